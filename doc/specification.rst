@@ -346,9 +346,14 @@ counter and a start address.
 The ``end`` bit marks the last instruction of the program. When an
 instruction with the end bit issues, and it is not an ENDLOOP that jumps
 back, the slot's vertex is retired and the slot fetches address 0 in that
-cycle for its next vertex. No issue cycle is spent on the end itself. A
-program without an end bit runs past address 255 into address 0, which is
-undefined.
+cycle for its next vertex. No issue cycle is spent on the end itself.
+Retiring closes the slot's loop levels. A program without an end bit runs
+past address 255 into address 0, which is undefined.
+
+RCP or RSQ can carry the end bit. Its result is then written after the
+vertex has retired, into the temporary of the slot's next vertex. The
+pending-result rules of the Interlock section still hold there, so the next
+vertex neither reads nor writes that temporary before the result lands.
 
 Pipeline
 --------
