@@ -176,6 +176,7 @@ Later cases
      - No reset clears a flop of the other domain. ``reg_ack`` changes only
        on ``reg_clk`` edges, and the other domain sees a reset only through
        the handshake synchronizers. A request that a core reset interrupts
-       is carried out after the reset.
+       is carried out once, before or after the reset, and acknowledged
+       once.
      - runs ``reset_core`` and ``reset_both``, whose port assertion checks
        that ``reg_ack`` changes only on ``reg_clk`` edges

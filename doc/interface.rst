@@ -296,10 +296,16 @@ Where requests meet
      - The second waits until 18 cycles after the first issued, in either
        slot.
    * - ``rst_n`` during a register access
-     - ``reg_ack`` changes only on ``reg_clk`` edges. A request that was not
-       yet acknowledged is carried out after the core leaves reset, so its
-       effect is that of one access after the reset. A request that was
-       already acknowledged is not repeated.
+     - ``reg_ack`` changes only on ``reg_clk`` edges, and every request is
+       acknowledged once. A request that the core had not yet carried out
+       when the reset took effect is carried out after the core leaves
+       reset. A request that the core had carried out, but whose
+       acknowledge had not yet reached ``reg_ack``, is not repeated. Its
+       acknowledge comes after the reset, a read returns the value from
+       before the reset, and a write to a control register is replaced by
+       the register's reset value, while a code or constant write stays.
+       Which of the two happens depends on where in the transfer the reset
+       falls.
    * - ``reg_rst_n`` during a register access
      - ``reg_ack`` is low during the reset. A request that the core had
        taken completes once and is not acknowledged. A request that the core

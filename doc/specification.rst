@@ -596,10 +596,10 @@ its own side.
 A core reset alone clears the slots, the buffers, both streams and the
 control registers, and sets ``HOLD``. It keeps the contents of the code and
 constant SRAMs. While the core is in reset, ``attr_ready`` and ``vtx_valid``
-are low, and no register access completes. A register request that was not
-yet acknowledged is carried out after the core leaves reset, so its effect
-is that of one access after the reset. ``reg_ack`` changes only on
-``reg_clk`` edges.
+are low, and no register access completes. A register request that the
+core had not yet carried out is carried out after the core leaves reset. One
+that it had carried out is not repeated, and its acknowledge can reach
+``reg_ack`` after the reset. ``reg_ack`` changes only on ``reg_clk`` edges.
 
 A register reset alone clears the register domain and holds ``reg_ack`` low.
 A request that the core has already taken completes once in the core and is
