@@ -1,0 +1,331 @@
+Vertex shader verification
+==========================
+
+The testbench ``vshader_tb`` checks ``vshader`` at its ports only. It was
+written from *Vertex shader specification* and *Vertex shader interface*, and
+it takes every expected output beat from the cases of the reference model in
+``tests/cases``. A run passes when its last line is ``BENCH PASS``. Any
+mismatch, failed assertion or time-out prints an ``ERROR`` line, and the run
+then ends with ``BENCH FAIL``.
+
+Testbench
+---------
+
+The block stands once, as ``dut``, with every port connected by name. The
+test sequences are class methods, so that Verilator compiles each of them
+once instead of inlining every register access into one process.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/vshader_tb.sv``
+     - top module, clocks, watchdog and test selection
+   * - ``tb/vshader_tb_if.sv``
+     - the ports, the reset models and the state that the parts share
+   * - ``tb/vshader_tb_pkg.sv``
+     - register addresses, case reader and error count
+   * - ``tb/vshader_tb_host.sv``
+     - register host, a class that drives the four-phase handshake
+   * - ``tb/vshader_tb_tests.sv``
+     - test sequences, one method for each run
+   * - ``tb/vshader_tb_source.sv``
+     - attribute stream source with random ``attr_valid`` gaps
+   * - ``tb/vshader_tb_sink.sv``
+     - vertex stream sink with random and long ``vtx_ready`` stalls, and
+       the scoreboard
+   * - ``tb/vshader_tb_checks.sv``
+     - port assertions and the reset models
+   * - ``tb/vshader_tb_known.sv``
+     - checks that no control output is X or Z after reset
+
+The clock ``clk`` takes its period from ``+period_ns``. The register clock
+``reg_clk`` runs at 20 ns from an odd offset. The reset runs choose the
+offset at random and stretch single ``reg_clk`` cycles between trials, in
+steps that never put a ``reg_clk`` edge on a ``clk`` edge. ``test_mode``,
+``scan_en`` and ``scan_in`` stay at 0.
+
+The register host raises ``reg_req`` with address and data 1 ns after a
+``reg_clk`` edge and holds them until it samples ``reg_ack`` high. It then
+lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.
+While it is idle it changes ``reg_we``, ``reg_addr`` and ``reg_wdata`` in
+every cycle, because the block must sample them only with a request. It
+fails a run when ``reg_ack`` does not come within 400 cycles or when
+``reg_rdata`` is not 0 with the acknowledge of a write.
+
+A case is loaded while the block is drained. The host writes the
+instructions up to the last nonzero one, the constant rows that are nonzero
+or named by a constant source, ``IN_COUNT`` and ``OUT_COUNT``, reads the
+counts back and clears ``HOLD``. The source then sends the input beats, and
+the scoreboard compares every output beat, data and ``vtx_last``, with
+``out.hex`` in order. It reports the first eight mismatches of a case with
+their beat, vertex and attribute numbers. After the last beat the host sets
+``HOLD`` and polls ``STATUS`` until ``DRAINED`` is set. A ``STATUS`` read that
+shows ``DRAINED`` while an expected beat has not left fails the run.
+
+Every run has a watchdog on simulated time, and every wait for the block has
+its own limit. Progress lines report the case, the loading, every 1024 beats
+on both streams and each reset trial.
+
+Running the bench
+-----------------
+
+Build the bench with Verilator from the top of the repository, with the
+kit's SRAM models and cell library.
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+     --top-module vshader_tb -Mdir build/tb/obj -o vshader_tb \
+     $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
+     rtl/*.sv tb/vshader_tb_pkg.sv tb/vshader_tb_if.sv tb/vshader_tb_host.sv \
+     tb/vshader_tb_tests.sv tb/vshader_tb_source.sv tb/vshader_tb_sink.sv \
+     tb/vshader_tb_checks.sv tb/vshader_tb_known.sv tb/vshader_tb.sv
+   build/tb/obj/vshader_tb +test=workload +period_ns=7.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - use
+   * - ``+test=NAME``
+     - the run, from the table below
+   * - ``+period_ns=P``
+     - ``clk`` period in ns, 7.5 in every run
+   * - ``+seed=N``
+     - seed of the random gaps, stalls and reset points, 1 by default
+   * - ``+case_root=DIR``
+     - folder of the cases, ``tests/cases`` by default
+   * - ``+fault=NAME``
+     - corrupts the copy of a port that one check sees, so that you can see
+       the check fire; no run uses it
+
+The twelve runs take about 6 s together on one thread, without the build.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 44 28
+
+   * - run
+     - cases
+     - what it checks
+     - covers
+   * - ``workload``
+     - ``workload``
+     - Every output beat with ``vtx_ready`` held high and no input gaps.
+       It prints ``FIGURE vertex_cycles N``, the cycles from the last beat
+       of vertex 31 to the last beat of vertex 287 divided by 256, and a
+       line when N is above 8.00. It also prints the window's start and end
+       times as ``window_start_ns`` and ``window_end_ns``.
+     - specification, Throughput; review finding 1
+   * - ``random``
+     - ``random_1``, ``random_2``, ``random_3``
+     - Three random programs one after the other, with 30% gaps on
+       ``attr_valid``. Each program change goes through ``HOLD`` and
+       ``DRAINED``.
+     - specification, Instruction set, Interlock and Hold and drain; review
+       findings 2, 3 and 11
+   * - ``datapath``
+     - ``swizzle``, ``saturate``
+     - Swizzles, negation, write masks, saturation of the 48-bit sums and
+       of write-back, and rounding of halves.
+     - specification, Operand preparation and Operations; review findings
+       3 and 6
+   * - ``loops``
+     - ``loops``
+     - Loop counts of 1 and 256 passes, nested loops, and the end bit on
+       ``ENDLOOP``.
+     - specification, Program flow
+   * - ``scalar``
+     - ``scalar``
+     - ``RCP`` and ``RSQ`` special values and their hazards.
+     - specification, Scalar unit and Interlock; review findings 2 and 11
+   * - ``backpressure``
+     - ``workload``
+     - 25% gaps on ``attr_valid``, ``vtx_ready`` high 60% of the time, and
+       three stalls of 1000 cycles. At the end of each long stall no beat
+       may have been taken for 40 cycles and ``attr_ready`` must be low,
+       and no beat may be lost.
+     - interface, Streams; specification, Buffers
+   * - ``regs``
+     - ``workload``
+     - Reset values, unmapped addresses (read 0, no error), writes to
+       ``STATUS``, ``ERROR`` write 1 to clear, out-of-range counts, and the
+       counts at their limits while drained. While the workload runs, the
+       host reads constant rows and checks them, writes constant rows with
+       the values they hold, writes and reads code (ignored, read 0,
+       ``ERROR`` and ``STATUS`` bit 1 set, then cleared), writes the counts
+       (ignored, error) and touches unmapped addresses. The outputs must not
+       change, and the code must read back unchanged after the run.
+     - interface, Address map and Where requests meet; review finding 7
+   * - ``partial``
+     - ``partial``
+     - Draws of 1, 7, 9 and 21 vertices back to back, with ``vtx_last``
+       checked on every beat.
+     - specification, Buffers; review finding 4
+   * - ``reset_core``
+     - ``random_2``
+     - ``rst_n`` alone at 4 ``clk`` cycles. First it is swept over a write
+       of ``CTRL``, a read of ``CTRL`` and a constant write, at twelve
+       points (four for the constant write) in each ``reg_clk`` cycle from
+       the request to two cycles past the end of the transfer. Then it hits
+       the stream at four random points, with and without register traffic.
+       After each reset it checks the outcome below, the reset values,
+       ``DRAINED``, and code and constant words, and raises an access in the
+       first ``reg_clk`` cycle after ``rst_n`` rises. A whole case then runs
+       with only the counts written again, so the kept code and constants
+       must still be right.
+     - specification, Resets; interface, Where requests meet; review
+       finding 5
+   * - ``reset_reg``
+     - ``workload``
+     - ``reg_rst_n`` alone at 4 ``reg_clk`` cycles, five times while the
+       workload streams and the host reads and writes constants. The case
+       must complete with every beat right. Then it is swept over a constant
+       write, a code write and a constant read at four points in each cycle
+       of the transfer, followed by a read of the same word in the first
+       ``reg_clk`` cycle after the reset. At the end every word that the
+       bench has written is read back.
+     - specification, Resets; interface, Where requests meet; review
+       finding 5
+   * - ``reset_both``
+     - ``workload``
+     - Both resets at their minimum lengths, together, core first and
+       register first, each twice from a random point in the stream, three
+       times with the host busy. After each, the reset values, ``DRAINED``
+       and kept words are checked. A whole case then runs with only the
+       counts written again, and every written word is read back.
+     - specification, Resets; review finding 5
+   * - ``drain``
+     - ``drain_a``, ``drain_b``
+     - ``HOLD`` set while the last draw of ``drain_a`` is open, with the
+       source paused so that the draw is still open. A code write before
+       ``DRAINED`` must be ignored and set the error bit. The draw must
+       finish and leave completely with ``drain_a``'s ``OUT_COUNT``, no beat
+       after ``attr_last`` may be taken although the source offers one, and
+       ``DRAINED`` must not show before the last beat has left. ``drain_b``
+       is then loaded and run.
+     - specification, Hold and drain; interface, Hold and drain
+
+Enter the runs in the bench's ``plusargs`` list as ``+test=NAME``, one
+entry each.
+
+Port checks
+-----------
+
+Each check below prints its name with the ``ERROR`` line. The ``+fault``
+column names the plusarg that makes it fire, so you can see that it works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 54 28
+
+   * - check
+     - rule
+     - fires with
+   * - ``vtx_hold``
+     - Once ``vtx_valid`` is high, it stays high and ``vtx_data`` and
+       ``vtx_last`` stay unchanged until the beat is taken, unless a core
+       reset is under way.
+     - ``+fault=vtx_hold`` in ``backpressure``
+   * - ``ready_in_reset``
+     - ``attr_ready`` is low while the core is in reset.
+     - ``+fault=ready_in_reset``
+   * - ``valid_in_reset``
+     - ``vtx_valid`` is low while the core is in reset.
+     - ``+fault=valid_in_reset``
+   * - ``ready_off_edge``
+     - ``attr_ready``, ``vtx_valid``, ``vtx_data`` and ``vtx_last`` change
+       only on ``clk`` rising edges.
+     - ``+fault=ready_off_edge``
+   * - ``ack_without_req``
+     - ``reg_ack`` rises only while ``reg_req`` is high.
+     - ``+fault=ack_without_req``
+   * - ``ack_falls_early``
+     - ``reg_ack`` falls only after the block has sampled ``reg_req`` low.
+     - ``+fault=ack_falls_early``
+   * - ``ack_in_reg_reset``
+     - ``reg_ack`` is low while the register domain is in reset.
+     - ``+fault=ack_in_reg_reset`` in ``reset_reg``
+   * - ``rdata_hold``
+     - ``reg_rdata`` does not change while ``reg_ack`` is high.
+     - ``+fault=rdata_hold``
+   * - ``ack_off_edge``
+     - ``reg_ack`` and ``reg_rdata`` change only on ``reg_clk`` rising
+       edges, also when a reset asserts.
+     - ``+fault=ack_off_edge``
+   * - ``known_core``, ``known_reg``
+     - After the first reset, ``attr_ready``, ``vtx_valid``, ``vtx_last``
+       and ``reg_ack`` are never X or Z, nor ``vtx_data`` with
+       ``vtx_valid`` or ``reg_rdata`` with ``reg_ack``.
+     - X and Z driven on the inputs of ``vshader_tb_known`` in Icarus
+       Verilog, because Verilator has two states
+
+The bench also fails a run when ``attr_ready`` is high while ``HOLD`` is set
+and no draw is open (after a reset, after ``HOLD`` is written between draws,
+and after a drained draw), when an attribute beat past the case is taken,
+and when a vertex beat arrives that no accepted vertex explains.
+
+Resets
+------
+
+The bench never moves a reset on a clock edge, so it knows at which edge a
+reset takes effect and at which it ends. It expects the domain to be cleared
+one cycle after the reset takes effect, because *Vertex shader
+specification*, section Resets, gives one cycle of the minimum length to
+clearing. The core outputs must therefore be low from the third ``clk``
+edge after ``rst_n`` falls up to the first edge after the reset ends, and
+``reg_ack`` likewise on ``reg_clk``.
+
+No register access is carried out while the core is in reset. The bench
+therefore sorts each access of a ``rst_n`` sweep by the time of its
+``reg_ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_ack`` rose
+     - write of 0 to ``CTRL``
+     - read of ``CTRL`` (``HOLD`` clear before)
+     - constant write
+   * - before the reset ended
+     - ``CTRL`` reads 1, because the reset set ``HOLD``
+     - returns 0
+     - the new value is kept
+   * - after the reset ended
+     - ``CTRL`` reads 0 if the write was carried out after the reset, or 1
+       if it was carried out before and its acknowledge waited in the
+       synchronizer
+     - returns 1 or 0, for the same two reasons
+     - the new value is kept
+
+The second row allows both outcomes because *Vertex shader interface*,
+section Where requests meet, does. The bench can't tell them apart from the
+ports, so for those accesses it checks only that each completes once with
+one of the two values.
+
+In a ``reg_rst_n`` sweep the swept write must be found with its old or its
+new value, and with the new value when the host saw ``reg_ack``. No other
+word may change, and the access raised in the first cycle after the reset
+must complete with the right data.
+
+What is not checked
+-------------------
+
+The bench sees only the ports. It does not check that no input SRAM is
+written and read in one cycle, nor that an output SRAM takes one access per
+cycle (review findings 1 and 2), because these are RTL assertions beside the
+SRAMs. Scan shift, ``test_mode`` and the scan chains are outside the bench.
+Throughput is measured in the ``workload`` run only, and signoff judges the
+figure against its goal. The X and Z checks can fire only in a four-state
+simulator. Constant rows that a case neither names nor fills are not
+written, so their contents after power-up never reach a checked output.
+Resets never fall on a clock edge, so the uncertain first stage of a reset
+synchronizer is not exercised.
