@@ -391,11 +391,11 @@ MAD  o3, t0.zzzz, -c2.wxyz, t2 ; scale 2
 
 # swizzles of source B
 MUL  t3, c3.wwww, i0.wzyx
-MUL  t4, c3.xyxy, -t0.yzwx ; scale 1
-MAD  t4, i1.zwzw, t3.xxyy, t4 ; scale 2
-DP4  t5.x, t2, c4.yxwz ; scale 1
-DP3  t5.y, t2.wwxy, i2.zzzz ; scale 2
-DP4  t5.zw, c4.wzyx, -t3.yzwx ; scale 3
+MUL  o4, c3.xyxy, -t0.yzwx ; scale 1
+MAD  o5, i1.zwzw, t3.xxyy, t2 ; scale 2
+DP4  o6.x, t2, c4.yxwz ; scale 1
+DP3  o6.y, t2.wwxy, i2.zzzz ; scale 2
+DP4  o6.zw, c4.wzyx, -t3.yzwx ; scale 3
 
 # negation saturates at every port
 MOV  t1.xy, -i3
@@ -404,8 +404,7 @@ MUL  t3.xz, c5.xxxx, -i3 ; scale 3
 ADD  t3.yw, zero, -i3
 
 # write masks, all sixteen
-MOV  o4, t4
-MOV  o4.xz, t5.zwxy
+MOV  o4.xz, t0.zwxy
 MOV  o4.w, -t1
 MOV  o4.none, i0
 MOV  o5.xy, t3
@@ -414,9 +413,9 @@ MOV  o5.yz, i1
 MOV  o5.x, -t2
 MOV  t0.none, i0
 MOV  o6.xyz, t0
-MOV  o6.yw, t5
+MOV  o6.yw, t3
 MOV  o7.xyw, t2.yyyy
-MOV  o7.z, t4
+MOV  o7.z, t0
 MOV  o7.xzw, t3.wxyz
 MOV  o7.yzw, t1
 MOV  o7.y, i2.xxxx
@@ -448,7 +447,7 @@ def loops_case():
 
     source = """\
 # 256 passes
-MOV  t5, zero
+MOV  t0, zero
 LOOP 255
 MAC  t1, i1, c1
 ENDLOOP
@@ -463,21 +462,21 @@ MOV  o1, t2
 
 # nested loops, 3 by 4 passes and 3 by 1 pass
 MOV  t3, i2
-MOV  t4, zero
+MOV  t2, zero
 LOOP 2
-ADD  t4, t4, c4 ; scale 2
+ADD  t2, t2, c4 ; scale 2
 LOOP 3
 MAD  t3, t3, c5, i0 ; scale 1
 ENDLOOP
 LOOP 0
-ADD  t4.xy, t4, c6 ; scale 2
+ADD  t2.xy, t2, c6 ; scale 2
 ENDLOOP
 ENDLOOP
 MOV  o2, t3
-MOV  o3.xy, t4
+MOV  o3.xy, t2
 
 # end bit on an ENDLOOP that falls through after 3 passes
-MUL  t5, i1, c7 ; scale 2
+MUL  t0, i1, c7 ; scale 2
 LOOP 2
 MAC  o3.zw, i0, c7 ; scale 2
 ENDLOOP ; end

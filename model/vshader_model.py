@@ -7,7 +7,7 @@ import pathlib
 import sys
 from dataclasses import dataclass
 
-TEMPS = 6
+TEMPS = 4
 CODE_DEPTH = 256
 CONST_DEPTH = 256
 MAX_INPUTS = 16

@@ -1,7 +1,7 @@
 // Temporary registers of both slots
 
 module temp_regfile #(
-  parameter int TEMPS = 6
+  parameter int TEMPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

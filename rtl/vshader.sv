@@ -1,7 +1,7 @@
 // Vertex shader
 
 module vshader #(
-  parameter int TEMPS = 6
+  parameter int TEMPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

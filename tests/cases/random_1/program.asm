@@ -9,53 +9,53 @@ MOV  t1, i3.wyyw
 ENDLOOP
 MAC  o0.xyz, -t0.ywww, t1 ; scale 1
 ENDLOOP
-MOV  t5, t1.ywyy
+MOV  t1, t1.ywyy
 NOP
 .word 0xd33c1a7fafdd8733  # reserved opcode 13
-MUL  t5.xz, -c40, t5 ; scale 3
+MUL  t0.xz, -c40, t1
 # dependent at distance 1 and 2
-MUL  t1, c37.yxxz, i3 ; scale 1
-MUL  t3, t1.zyxx, -c70 ; scale 1
-MUL  o2.w, -c38, t1.yzzx ; scale 3
-RSQ  t0.yzw, t1.xxxz ; scale 2
-MUL  t4, c234.xxzx, i5.wwzx
+MOV  t3, t1
+MUL  t0, t3.yxzy, t3.yxxw ; scale 2
+MUL  t0.x, t3, t3.yzzx ; scale 3
+RSQ  t0.yzw, t0.xxxz ; scale 2
+MUL  t1, c234.xxzx, i5.wwzx ; scale 2
 LOOP 1
 MAC  t2.x, c123.ywyy, t0 ; scale 2
 MOV  t0, -t3.wzwz ; scale 1
 MUL  t0.xzw, t2.xxxx, c158.xxwx ; scale 1
 ENDLOOP
 ADD  t1.xw, i3, t0
-.word 0x128307bf000602c9  # MOV  t4.x, -c44.wyww ; scale 1, bits 3:0 set
-DP3  o3, c237.xxyy, t4.zzxz ; scale 1
+.word 0x124307bf000602cb  # MOV  t2.x, -c44.wyww ; scale 1, bits 3:0 set
+MAC  o0, i0.xzzz, t1 ; scale 2
 # scalar, then a read of its result
-RSQ  t0, c32 ; scale 1
-MOV  o3.w, t0.wzyz
+RSQ  t3, zero ; scale 1
+MOV  o3.w, t3.wzyz
 MAC  t3.none, c106, -c106.wxxw ; scale 1
 MAC  t3, i0, c251.wzyw ; scale 1
-MOV  o2, -t0 ; scale 1
+MOV  o2, -t3 ; scale 1
 # accumulate chain
-MAD  o1, t5, c62, zero ; scale 2
-MAC  t1, -t3.yyyx, i1.zwxw
-MAC  o1, i5.zzxz, -t3.xxwy ; scale 3
+MAD  t0, t1.wxww, t3.yyzy, i5
+MAC  t2.yz, i1, -c45.yywx
+MAC  t2, -c175.yxwx, -t3 ; scale 3
 # dependent at distance 1 and 2
 MOV  t0, i1 ; scale 1
-MAD  t3, t0, t0, c191
-MUL  t5.yz, t3.zzxy, t0.zzwy ; scale 2
+MAD  t2, t0, t0, c191
+MUL  t3.yz, c97.zzxy, t0.zzwy ; scale 2
 MOV  o2.yw, c154 ; scale 1
-MUL  t0.xyw, t5.wyxw, i5.yzww
-MUL  o2, t5.xxwy, t4.xwww
+MUL  t0.xyw, t3.wyxw, i5.yzww
+MUL  o2, t3.xxwy, t0.wwzw
 # accumulate chain
-MUL  o1.yz, -i5.xyww, c151 ; scale 1
-MAC  t0, t3, -i0.xwwx
-MAC  t4.xz, c213, c213.yzyy ; scale 2
-MUL  o1.none, t1.yxxx, c97.xyzx
-MAD  o4, c173.xxwy, t0, t0 ; scale 1
-MAD  t5, c237.xzyx, c237.zzyy, t0 ; scale 3
+MUL  t3, -t3.wxzw, t0.ywwz
+MAC  t2.yzw, i4.xyxz, i4.wwzw ; scale 2
+MAC  t0, i1.zzzy, t3.yxxx
+MUL  t0.xy, zero, t0 ; scale 2
+MAD  t0.xyw, c109.wyzy, -t0.zxwz, i4
+ADD  o3, -t0, c41 ; scale 3
 # scalar, then a write of its destination
-RCP  t3.xw, c234 ; scale 2
-ADD  t3.y, i2.wyzw, -t5 ; scale 1
-DP4  t2, -i2, c11 ; scale 2
+RCP  t2.w, c156 ; scale 2
+DP4  t2.z, t2.yzwy, t2.zxyx ; scale 1
+DP3  t3, i0.xzxz, t2 ; scale 2
 # remaining output components
-MOV  o0.w, t0
+MAD  o1, c201.zyww, t0.zxwx, t2 ; scale 2
 # scalar as the last instruction
-RSQ  t3, c112.zwwz ; scale 3 end
+RSQ  t3, i3 ; scale 1 end

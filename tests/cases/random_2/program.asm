@@ -8,59 +8,56 @@ ADD  t3.yz, -c190.yxww, i11
 LOOP 0
 MOV  t0.yw, i7 ; scale 1
 MUL  o4.none, c144.wyyw, c144 ; scale 3
-DP3  t5.xyw, t3.zyxz, t3 ; scale 3
-LOOP 2
-MAD  t0, -c142.wyzz, i1, -c142 ; scale 1
+DP3  t3.xyw, t3.zyxz, t3 ; scale 2
+LOOP 0
+MUL  o3, -c142.wyzz, i1 ; scale 1
+MAC  o0, c20.wyzz, c20 ; scale 2
 ENDLOOP
-DP4  o0, c20.wyzz, c20 ; scale 2
+MAC  t2, -t0.wwwy, -t0.ywww
 ENDLOOP
-MAC  t2.y, t0, t5.xwww
-MUL  o5, c159, t0 ; scale 1
-RSQ  t0.z, c184.wzyy ; scale 1
-ADD  t5.none, t2.yyyy, t3
-DP3  t4, t3, t0
+ADD  o5.w, i13, -c187
+ADD  o7.zw, c187, i11
+RCP  t3.w, c116.wwxx ; scale 1
+MUL  t2, -t3, i0.zwxw
+MAC  t2, i10.wwwz, -t2.yyyz ; scale 3
 NOP
-.word 0xe037010e25f013ba  # reserved opcode 14
+.word 0xe32486bbc553a16d  # reserved opcode 14
 # accumulate chain
-MUL  t5.x, c193.zzww, t2.yyyy ; scale 2
-MAC  t2.none, t4.xzxx, i9 ; scale 1
-MAC  t2.x, c52.ywxx, t5.yywy
-MAC  o6, t5.wywy, c251
-MOV  t2, i0.xywy ; scale 2
-.word 0x45de1f260e425ac6  # MAD  o6, -t3, c172, -i2 ; scale 2, bits 3:0 set
-DP4  o2.w, i15.zxyz, -t2.zzwx ; scale 1
+MUL  t0.none, zero, i6.yyyz ; scale 1
+MAC  t0.xyz, zero, c255.ywwz ; scale 2
+MAC  o0, t0.wwzx, -i8 ; scale 3
+MOV  t2, t3 ; scale 2
+.word 0x45de19300e4a400f  # MAD  o6, t3.zyzx, -t0, i2 ; scale 2, bits 3:0 set
+MAC  o2.w, i15.zxyz, -t2.zzwx ; scale 1
 # scalar, then a read of its result
-RSQ  t4, c193 ; scale 3
-MAD  t1.yw, t4.zzyz, t0.xxzy, zero ; scale 1
-ADD  o7, c117.yyyz, t4
+RSQ  t2, c171
+MAD  t1.yw, t2.zzyz, t0.xxzy, zero ; scale 1
+ADD  o7, c117.yyyz, t2
 # dependent at distance 1 and 2
 ADD  t3, t1.wwww, i11 ; scale 2
 DP4  t1, t3, c246 ; scale 1
 MUL  o1.xy, i9, t3 ; scale 1
-RCP  t1.yzw, t4.yyyx
-MAD  t2.xw, c55.xwzx, c55.xxww, -t1 ; scale 3
+RCP  t1.yzw, t2.yyxy ; scale 1
+MAC  o1, t1.xwwz, i3.wwxz ; scale 1
 # dependent at distance 1 and 2
-MAD  t1, t4, i13, t1
-MUL  t3, t1.yyzy, i4 ; scale 1
-MAD  o4.xzw, c146.yyxz, t1, c146 ; scale 1
+MAD  t2, c153.wxxz, -c153, -i7 ; scale 3
+MUL  t3, t2.yyzy, i4 ; scale 1
+MAD  o4.xzw, c146.yyxz, t2, c146 ; scale 1
 # accumulate chain
-MOV  t5.none, -i9.zyyx ; scale 1
+MOV  t3.none, -i9.zyyx ; scale 3
 MAC  o7, c23.zzxz, -c23 ; scale 1
-MAC  t5, t3.yyyw, t3 ; scale 1
-MAC  o1.xy, t1.yyxy, t0 ; scale 2
-MAD  t1, t1.yzzx, zero, t3 ; scale 3
+MAC  t3, t3.yyyw, t3 ; scale 1
+MAC  t1.zw, t3.yxyz, t3.wyyx
+MAC  o6, -t3.zzxw, c74.xwxw ; scale 2
 LOOP 2
-DP3  o0, -t5.ywzy, t4.yzxy
-MOV  t3, i8.xywx
+DP4  t1, i0.wzyx, -t0.zxyw
 ENDLOOP
-MUL  t5, i11, -t3.xxxw ; scale 1
-MAC  o2.xw, t3.ywzz, -i12 ; scale 3
+MOV  t0.w, c134 ; scale 2
+MAD  t3, t0, -t2.wwzx, -i13 ; scale 2
+DP3  t1.xzw, i12.ywyw, c34.xxyz ; scale 3
 DP3  o5, i13, -c67 ; scale 1
-MUL  t1.y, -i1.xyzx, t5 ; scale 3
 # remaining output components
-DP4  o1.zw, t1, -t5 ; scale 1
-MOV  o2.yz, c14 ; scale 2
-DP4  o3, zero, t2.xwxx ; scale 1
-MAD  o4.y, c246.ywwy, t2, -t5 ; scale 2
+MUL  o2.xyz, -i1.xyzx, t1 ; scale 2
+MUL  o4.y, t3.zwyy, -t3 ; scale 1
 # scalar as the last instruction
-RCP  t3, zero ; scale 2 end
+RCP  t3, c14 ; scale 2 end

@@ -11,56 +11,55 @@ RSQ  t3.xyw, c132 ; scale 1
 MAD  o3, -i1, t1.zyxy, zero
 MOV  o2, i1 ; scale 1
 MAD  t0.none, c22, i1, t2 ; scale 1
-MUL  t4, -t1.zxzy, c135 ; scale 2
+MUL  t2, -t1.zxzy, c135 ; scale 1
 # scalar, then a read of its result
-RSQ  t2, i1.zxzx
+RSQ  t2, i0
 MOV  t2.y, -t2.wyzx
 # dependent at distance 1 and 2
 ADD  t3, i1, zero ; scale 1
-MAD  t0, t3.zwyw, i0.wyww, i0 ; scale 1
+MAD  t1, t3.zwyw, i0.wyww, i0 ; scale 1
 DP3  o0.xy, t3, t3.wxxy ; scale 1
 DP4  o4.none, -i1, c131.wzyx
-MAC  t4.xyz, t1.zyzx, i1.xxyx ; scale 1
+MAC  t0, t3, i1.yyxx ; scale 2
+LOOP 1
+MAD  o0, i1.zzwx, t1.wzxw, c211
+MUL  t1, t1.xxyx, -t1 ; scale 1
 LOOP 2
-MAD  t4.xz, c143.yzwx, t0.wwww, -t0
-MAC  t1, i1.xxyx, -t4 ; scale 1
-DP3  o2, -t4, t1 ; scale 1
-LOOP 2
-MAC  t4, -i1.yxxz, t0 ; scale 1
-ADD  o0, c119.xxwx, t2
+DP4  o2, -i1, t1 ; scale 1
+MAD  t1.xy, t0, t0.xxww, i1 ; scale 1
 ENDLOOP
-MUL  o3.yzw, i1, t1.wxwx
+MAC  o2.none, t1.zwxw, -t1
 ENDLOOP
-RSQ  t2, c204.wyxw ; scale 1
-LOOP 2
-MAD  o5, zero, i0, c22 ; scale 1
-DP4  t5, c105.xwwy, -t2 ; scale 1
-MUL  t4, i0.wxxx, c232 ; scale 2
+RCP  t0.xy, t3.wwyy
+LOOP 0
+DP3  t1.zw, -c219, i1.xwwx ; scale 2
+MAD  t3.z, i0.wzwx, i0.wywy, -t1
 ENDLOOP
-MAD  t0, -t4.yyyx, i0, i0 ; scale 1
-MOV  t0, zero ; scale 2
+MOV  t3.none, -c228.wwyw
+MAD  t1.xw, -t1, c30.ywwx, i0
 # scalar, then a write of its destination
-RCP  t3.yw, t1.yyyx ; scale 1
-ADD  t3.xyz, t0, i1 ; scale 2
-MUL  t2, zero, -t5.xywz
+RCP  t0.xy, -i0.ywxy ; scale 2
+MOV  t0.zw, zero
+MAD  t3, c14, c14.zywy, t0 ; scale 1
 NOP
-.word 0xc408508de0f5c664  # reserved opcode 12
-MAD  o3.yz, i0, t1.wwxw, i0 ; scale 2
-MAC  t5.z, i0.xwzw, -t3.xwzx
-MAD  t0.zw, i1, -t5, c156 ; scale 3
+.word 0xd70ee2b2c7307bfe  # reserved opcode 13
+MUL  t0.xzw, t0, c54 ; scale 1
+MAC  t3.xy, -c216.xwzx, t3.xxzx ; scale 2
+MAD  o1.yzw, c238, zero, t3
 # dependent at distance 1 and 2
-ADD  t1, -i0.wyzw, i0
-MAD  t3, t1.zxxy, i1.yyxw, c204 ; scale 1
-MUL  t5.zw, i0.xxyx, -t1 ; scale 1
-MUL  o7, i0.wwww, c163.yzzw ; scale 1
+MOV  t1, t3.wyxw
+MUL  t3, -t1.wxwz, -i1.zxzw
+MAD  t3.x, i0.xzyy, -t1.wyzw, i0
+ADD  o6.xy, t0, t3 ; scale 2
 # accumulate chain
-MUL  o7.yzw, -t3, t5.xyxw ; scale 1
-MAC  o5, t3.yzzz, -t0 ; scale 2
-MAC  o1, i1, c187 ; scale 2
-MAC  t3, i0, c8.yzxw ; scale 2
-.word 0x337488d03e760006  # MUL  o3.yw, i1.zzyx, t3.wyzw ; scale 1, bits 3:0 set
+MUL  o1.none, -t3.xwyx, i1 ; scale 1
+MAC  t0.y, -t3, t3
+MAC  o7.yzw, c170.wwyx, t3.xyxw ; scale 1
+.word 0x404a1d480e4a1002  # MAD  t2.xz, t3.yzzz, -t0, -i0, bits 3:0 set
 # remaining output components
-MAC  o4.xz, c78.xxwy, t3
-MAD  o6, -c245.xzzz, c245.zyyx, i0 ; scale 3
+ADD  o1.x, c237.xxzy, -t0 ; scale 1
+ADD  o4.xz, t2, -c232 ; scale 1
+MAC  o5, t2, -c228.wxzw ; scale 1
+MAC  o6.zw, t2.zwyz, zero
 # scalar as the last instruction
-RCP  t2, t5.zzxw ; scale 1 end
+RCP  t2, c149.ywxw ; scale 2 end

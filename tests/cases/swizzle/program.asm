@@ -10,11 +10,11 @@ MAD  o3, t0.zzzz, -c2.wxyz, t2 ; scale 2
 
 # swizzles of source B
 MUL  t3, c3.wwww, i0.wzyx
-MUL  t4, c3.xyxy, -t0.yzwx ; scale 1
-MAD  t4, i1.zwzw, t3.xxyy, t4 ; scale 2
-DP4  t5.x, t2, c4.yxwz ; scale 1
-DP3  t5.y, t2.wwxy, i2.zzzz ; scale 2
-DP4  t5.zw, c4.wzyx, -t3.yzwx ; scale 3
+MUL  o4, c3.xyxy, -t0.yzwx ; scale 1
+MAD  o5, i1.zwzw, t3.xxyy, t2 ; scale 2
+DP4  o6.x, t2, c4.yxwz ; scale 1
+DP3  o6.y, t2.wwxy, i2.zzzz ; scale 2
+DP4  o6.zw, c4.wzyx, -t3.yzwx ; scale 3
 
 # negation saturates at every port
 MOV  t1.xy, -i3
@@ -23,8 +23,7 @@ MUL  t3.xz, c5.xxxx, -i3 ; scale 3
 ADD  t3.yw, zero, -i3
 
 # write masks, all sixteen
-MOV  o4, t4
-MOV  o4.xz, t5.zwxy
+MOV  o4.xz, t0.zwxy
 MOV  o4.w, -t1
 MOV  o4.none, i0
 MOV  o5.xy, t3
@@ -33,9 +32,9 @@ MOV  o5.yz, i1
 MOV  o5.x, -t2
 MOV  t0.none, i0
 MOV  o6.xyz, t0
-MOV  o6.yw, t5
+MOV  o6.yw, t3
 MOV  o7.xyw, t2.yyyy
-MOV  o7.z, t4
+MOV  o7.z, t0
 MOV  o7.xzw, t3.wxyz
 MOV  o7.yzw, t1
 MOV  o7.y, i2.xxxx
