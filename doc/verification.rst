@@ -139,13 +139,17 @@ Runs
      - specification, Operand preparation and Operations; review findings
        3 and 6
    * - ``loops``
-     - ``loops``
+     - ``loops``, ``loop_nests``
      - Loop counts of 1 and 256 passes, nested loops, and the end bit on
-       ``ENDLOOP``.
+       ``ENDLOOP``. ``loop_nests`` runs counts whose bits differ between the
+       slots while both slots loop at once, so that a count loaded into the
+       wrong slot or level changes the number of passes.
      - specification, Program flow
    * - ``scalar``
-     - ``scalar``
-     - ``RCP`` and ``RSQ`` special values and their hazards.
+     - ``scalar``, ``addend``
+     - ``RCP`` and ``RSQ`` special values and their hazards. ``addend``
+       reads a pending scalar destination through addend C alone, and reads
+       temporaries on C right after they are written.
      - specification, Scalar unit and Interlock; review findings 2 and 11
    * - ``backpressure``
      - ``workload``
@@ -166,9 +170,12 @@ Runs
        change, and the code must read back unchanged after the run.
      - interface, Address map and Where requests meet; review finding 7
    * - ``partial``
-     - ``partial``
+     - ``partial``, ``batches``
      - Draws of 1, 7, 9 and 21 vertices back to back, with ``vtx_last``
-       checked on every beat.
+       checked on every beat. ``batches`` runs a one-instruction program
+       over many small draws with ``vtx_ready`` high 35% of the time, so
+       that both input buffers pass through every ownership state, and a
+       batch can return to the writer in the cycle in which it is taken.
      - specification, Buffers; review finding 4
    * - ``reset_core``
      - ``random_2``
@@ -329,3 +336,18 @@ simulator. Constant rows that a case neither names nor fills are not
 written, so their contents after power-up never reach a checked output.
 Resets never fall on a clock edge, so the uncertain first stage of a reset
 synchronizer is not exercised.
+
+Mutants
+-------
+
+The sign-off mutant check draws 50 mutants of the RTL. All but one are
+caught by the twelve runs. The one left, in the sequencer's scalar write
+(``scalar_done && tag_valid[0]`` with the tag's valid bit stuck at 1), is
+equivalent: a scalar result always finishes with its tag in the first entry,
+because every start follows its issue by a fixed two cycles and the 18-cycle
+spacing keeps the results in order. A SymbiYosys proof of
+``scalar_done |-> tag_valid[0]`` over the sequencer, operand stage and scalar
+unit, with any instruction stream, register traffic and core reset, passed
+with ``abc pdr``. That proof was run once on a copy of the RTL and is not
+part of the repository.
+

@@ -65,6 +65,13 @@ def random_constants(rng):
     return [[random_coefficient(rng) for _ in range(4)] for _ in range(model.CONST_DEPTH)]
 
 
+def used_constants(rng, rows, value=random_coefficient):
+    constants = [[0, 0, 0, 0] for _ in range(model.CONST_DEPTH)]
+    for row in rows:
+        constants[row] = [value(rng) for _ in range(4)]
+    return constants
+
+
 def random_draws(rng, lengths, in_count, value=random_input):
     return [[[[value(rng) for _ in range(4)] for _ in range(in_count)] for _ in range(length)]
             for length in lengths]
@@ -488,6 +495,83 @@ ENDLOOP ; end
     return Case("loops", 3, 4, source, constants, random_draws(rng, [1, 3], 3, value))
 
 
+def loop_nests_case():
+    rng = random.Random(304)
+
+    # Keep the sums far from saturation, so that one pass more or less changes the output
+    def small(rng):
+        return coefficient(rng.uniform(-0.05, 0.05), 0)
+
+    constants = used_constants(rng, [1, 2, 3, 4, 5, 6, 20, 21], small)
+
+    # The scalars at the top alternate between the slots, so the slots reach the loops about
+    # 19 cycles apart. One slot then issues LOOP while the other runs an inner loop whose
+    # counter has just crossed a multiple of 16, and the two values differ in bit 4.
+    source = """\
+# scalars first, so that the slots reach the loops apart
+RCP  t3.x, i0
+RSQ  t3.y, i1
+RCP  t3.zw, i2.wwww
+MUL  t0, i0, c1
+
+# inner count 16, whose counter clears bit 4 after the first pass
+LOOP 2
+LOOP 16
+MAC  t0, i1, c2
+ENDLOOP
+MAC  t0, i2, c3
+ENDLOOP
+MOV  o0, t0
+
+# outer count 17 with bit 4 set, inner count 3 with bit 4 clear
+MUL  t1, i3, c4
+LOOP 17
+LOOP 3
+MAC  t1, i0, c5
+ENDLOOP
+MAC  t1, i1, c20
+ENDLOOP
+MOV  o1, t1
+
+# inner count 35, whose counter sets bit 4 after four passes
+MUL  t2, i2, c6
+LOOP 1
+LOOP 35
+MAC  t2, i3, c21
+ENDLOOP
+LOOP 0
+MAC  t2, i1, c20
+ENDLOOP
+ENDLOOP
+
+# inner counts 4, 5, 7 and 12, then a top-level count of 100
+LOOP 1
+LOOP 4
+MAC  t2, i0, c6
+ENDLOOP
+LOOP 5
+MAC  t2, i2, c2
+ENDLOOP
+LOOP 7
+MAC  t2, i3, c3
+ENDLOOP
+LOOP 12
+MAC  t2, i1, c4
+ENDLOOP
+ENDLOOP
+LOOP 100
+MAC  t2, i0, c5
+ENDLOOP
+MOV  o2, t2
+ADD  o3, t3, -i0 ; end
+"""
+
+    def value(rng):
+        return rng.randint(-4 * ONE, 4 * ONE)
+
+    return Case("loop_nests", 4, 4, source, constants, random_draws(rng, [1, 2, 1, 3], 4, value))
+
+
 # Scalar unit
 
 def scalar_case():
@@ -536,6 +620,34 @@ RSQ  t3, i1.wwww ; end
                   rng.randint(-8 * ONE, 8 * ONE), rng.choice(SCALAR_VALUES + (rng.randint(1, ONE),))]
         vertices.append([first, second])
     return Case("scalar", 2, 3, source, constants, [vertices[:5], vertices[5:]])
+
+
+def addend_case():
+    rng = random.Random(405)
+    constants = used_constants(rng, [1, 2, 3, 4])
+
+    source = """\
+# addend C of the instruction before, t1 holding another value
+MOV  t1, c4
+MOV  t0, i0
+ADD  o0, i1, t0
+MAD  o1, i1, c2, t0 ; scale 1
+
+# addend C of a pending scalar result, t0 holding an older value
+MOV  t0, c3 ; scale 2
+MUL  t2, i1, c2 ; scale 1
+MOV  t3, i0.wzyx
+RCP  t0, i0.yyyy
+ADD  o2, i1, t0
+MAD  o3, i0, c1, t0 ; scale 1
+
+# two scalar results in flight, addend C of the newer one
+RCP  t1.x, i1.zzzz
+RSQ  t0, i0.wwww
+ADD  o4.xy, t3, t0
+MAD  o4.zw, t2, c2, t1 ; scale 1 end
+"""
+    return Case("addend", 2, 5, source, constants, random_draws(rng, [5, 7], 2))
 
 
 # Saturation and rounding
@@ -637,6 +749,19 @@ MOV  o2.yzw, i4.xxyz ; end
     return Case("partial", 5, 3, source, constants, random_draws(rng, [1, 7, 9, 21], 5))
 
 
+def batches_case():
+    rng = random.Random(607)
+    constants = used_constants(rng, [1])
+
+    # A one-instruction program retires each vertex in the cycle that takes it, so a batch
+    # returns to the writer in the cycle after the shader takes its last vertex.
+    source = """\
+MAD  o0, i0.wzyx, c1, -i0 ; scale 1 end
+"""
+    lengths = [1, 1, 2, 1, 3, 16, 1, 17, 5, 1, 1, 32, 4, 1, 15, 2, 1, 33, 1]
+    return Case("batches", 1, 1, source, constants, random_draws(rng, lengths, 1))
+
+
 # Drain between programs
 
 def drain_cases():
@@ -683,7 +808,8 @@ def all_cases():
              random_case("random_1", 11, 6, 4, [3, 9, 5]),
              random_case("random_2", 12, 16, 8, [16, 1, 5]),
              random_case("random_3", 13, 2, 7, [2, 6, 3, 5]),
-             swizzle_case(), loops_case(), scalar_case(), saturate_case(), partial_case()]
+             swizzle_case(), loops_case(), loop_nests_case(), scalar_case(), addend_case(),
+             saturate_case(), partial_case(), batches_case()]
             + drain_cases())
 
 

@@ -297,6 +297,16 @@ package vshader_tb_tests_pkg;
       if (second != "") run_case(second, 10, 90, 200);
     endtask
 
+    // Partial batches, then single-vertex and odd batches against a slow sink
+    // The one-instruction program of the second case retires each vertex in the cycle that takes it, so each
+    // input buffer returns to the writer right after the shader takes its last vertex.
+    task automatic test_partial();
+      vif.watchdog_us = 400.0;
+      wait_drained("after reset");
+      run_case("partial", 10, 90, 200);
+      run_case("batches", 0, 35, 200);
+    endtask
+
     // Stalls on both streams
     // The long stalls hold vtx_ready low far longer than the block needs to fill both output and both input
     // buffers, so attr_ready must fall during each one.
@@ -979,11 +989,11 @@ package vshader_tb_tests_pkg;
         "workload":     test_workload();
         "random":       test_random();
         "datapath":     test_cases("swizzle", "saturate");
-        "loops":        test_cases("loops", "");
-        "scalar":       test_cases("scalar", "");
+        "loops":        test_cases("loops", "loop_nests");
+        "scalar":       test_cases("scalar", "addend");
         "backpressure": test_backpressure();
         "regs":         test_regs();
-        "partial":      test_cases("partial", "");
+        "partial":      test_partial();
         "reset_core":   test_reset_core();
         "reset_reg":    test_reset_reg();
         "reset_both":   test_reset_both();
