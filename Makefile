@@ -1,0 +1,123 @@
+# Vertex shader build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TCLSH ?= tclsh
+OPENROAD ?= openroad
+
+# ORFS run
+# ORFS runs from the project root, because the SDC sources its neighbours by relative path, as
+# sign-off reads it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_DIR)) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))"
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/base
+REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/vshader/base
+STAMPS = $(FLOW_DIR)/stamps
+
+# Stage inputs
+COMMON_INPUTS = flow/config.mk
+SYNTH_INPUTS = $(COMMON_INPUTS) flow/synth.mk $(RTL_FILES)
+SDC_INPUTS = constraints/vshader_func.sdc constraints/grade_change.tcl
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/make_tracks.tcl \
+	flow/fastroute.tcl flow/scan_replace.tcl flow/lookup.tcl flow/macro_place.tcl flow/rows.tcl \
+	flow/pdn.tcl
+PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl
+
+# Run a stage only when the content of its inputs, its upstream stage included, has changed
+# $(1) stage, $(2) input files, $(3) product, $(4) commands
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$(cat $(2) | sha1sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged, keeping $(3)"; \
+	else \
+		echo "$(1): running"; \
+		rm -f $(STAMPS)/$(1); \
+		$(4) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: grade views synth floorplan place dplace core-size check-floorplan check-floorplan-bad
+
+# Grade change
+grade:
+	$(TCLSH) scripts/derive_grade.tcl $(KIT_DIR) constraints/grade_change.tcl doc/grade_change.rst
+
+# SRAM views for the flow
+# The kit's SRAM Liberty gives the output limit as "6.4e-14", a value in farads in a file whose
+# unit is the picofarad, which stops the resizer (RSZ-0169). The flow reads copies with 0.064 pF.
+SRAM_LIBS = $(wildcard $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_*.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_*.lib)
+SRAM_VIEWS = $(addprefix $(FLOW_DIR)/views/,$(notdir $(SRAM_LIBS)))
+
+views: $(SRAM_VIEWS)
+
+$(FLOW_DIR)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	grep -q 'max_capacitance : 0.064' $@.tmp
+	mv $@.tmp $@
+
+# Synthesis
+# The SDC goes in place of synthesis' own copy, so that a change to it reruns only the netlist read.
+synth: views
+	$(call stage,yosys,$(SYNTH_INPUTS),$(RESULTS)/1_2_yosys.v,$(ORFS) do-yosys-canonicalize do-yosys)
+	$(call stage,synth,$(SDC_INPUTS) $(RESULTS)/1_2_yosys.v,$(RESULTS)/1_synth.odb,cp constraints/vshader_func.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth)
+
+# Core outline from the synthesized area
+core-size: synth
+	$(TCLSH) scripts/derive_core_size.tcl $(REPORTS)/synth_stat.txt $(PLATFORM_DIR) flow/core_size.mk
+
+# Floorplan, macros, rows and grid
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS) $(STAMPS)/synth,$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
+
+# Global placement, which is where CI stops
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS) $(STAMPS)/floorplan,$(RESULTS)/3_3_place_gp.odb,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# Repair and detailed placement
+dplace: place
+	$(call stage,dplace,$(STAMPS)/place,$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Floorplan and scan check
+# The check compares the committed core with the area of the current synthesis.
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_ENV = CHECK_SETTINGS="flow/config.mk flow/core_size.mk" \
+	LOGIC_AREA=$$(sed -n 's/^CORE_LOGIC_AREA = //p' $(FLOW_DIR)/core_size.current.mk)
+
+$(FLOW_DIR)/core_size.current.mk: $(STAMPS)/synth
+	$(TCLSH) scripts/derive_core_size.tcl $(REPORTS)/synth_stat.txt $(PLATFORM_DIR) $@
+
+check-floorplan: place $(FLOW_DIR)/core_size.current.mk
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Show that the check fails on a turned SRAM and a pin on the wrong edge
+check-floorplan-bad: place $(FLOW_DIR)/core_size.current.mk
+	@mkdir -p $(FLOW_DIR)/cases
+	GOOD_DB=$(CHECK_DB) BAD_DB=$(FLOW_DIR)/cases/misplaced_sram.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/misplaced_sram.tcl
+	$(CHECK_ENV) CHECK_DB=$(FLOW_DIR)/cases/misplaced_sram.odb \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		| tee $(FLOW_DIR)/cases/misplaced_sram.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q 'FAIL  SRAM u_in_ram_b_lo orientation' $(FLOW_DIR)/cases/misplaced_sram.log
+	grep -q 'FAIL  pin sides' $(FLOW_DIR)/cases/misplaced_sram.log
+	grep -Eq 'checks, [1-9][0-9]* failed' $(FLOW_DIR)/cases/misplaced_sram.log
+	@echo "check-floorplan-bad: the check failed as expected"
+
+# Reference model, scalar unit test and integration checks
+include model/model.mk
+include tests/scalar/scalar.mk
+
+.PHONY: ci
+ci:
+	scripts/run_ci.sh

@@ -1,0 +1,211 @@
+Physical flow
+=============
+
+The block ``vshader`` is implemented flat on IHP SG13G2 at 133.3 MHz (7.5 ns) with
+OpenROAD-flow-scripts (ORFS). The ten SRAMs are the kit's macros, read as black boxes with their
+LEF and their slow, typical and fast Liberty views. The project's own settings and Tcl hooks are in
+``flow/``, the constraints in ``constraints/``, and the Makefile at the top runs ORFS from the
+project root.
+
+Running the flow
+----------------
+
+You run each stage with make from the project root. Every stage keeps a hash of the content of its
+inputs, its upstream stage's hash included, and runs again only when that hash changes or its
+product is missing. Touching a file without changing it therefore reruns nothing, and a change to a
+placement hook reruns placement but not synthesis or the floorplan.
+
+============================  ==================================================================
+Target                        What it does
+============================  ==================================================================
+``make grade``                Derives the grade change from the kit (see *Grade change*)
+``make synth``                Synthesizes ``rtl/*.sv`` and reads the functional SDC
+``make core-size``            Derives the core outline from the synthesis area report
+``make floorplan``            Floorplan, scan replacement, SRAM placement, rows, power grid
+``make place``                Scan stitching, pin placement and global placement (CI stops here)
+``make dplace``               Repair of slew, capacitance and fanout, then detailed placement
+``make check-floorplan``      Holds the placed design to the floorplan and scan targets
+``make check-floorplan-bad``  Shows that the check fails on a turned SRAM and a misplaced pin
+============================  ==================================================================
+
+The build goes to ``build/flow`` (``FLOW_DIR``), and every run uses 8 threads (``NUM_CORES``).
+``RTL_FILES`` names the sources and defaults to every file in ``rtl/``.
+
+Settings and hooks
+------------------
+
+``flow/config.mk`` holds what every stage shares: the SRAM views, the corners (slow and fast), the
+SDC and the routing layers. It includes one file of settings for each stage, and ORFS sources each
+stage's hooks at the point shown below.
+
+====================  =================================  ============================================================
+File                  Read by                            Job
+====================  =================================  ============================================================
+``synth.mk``          synthesis                          SystemVerilog through slang, area mapping
+``floorplan.mk``      floorplan                          Fixed core, the hooks below, removal of the mapper's buffers
+``core_size.mk``      floorplan                          Core and die outline, written by ``make core-size``
+``make_tracks.tcl``   ``MAKE_TRACKS``                    Tracks on the cells' grid, 0.48 um across and 0.42 um up
+``fastroute.tcl``     ``FASTROUTE_TCL``                  Capacity cut by 65% on Metal2, 50% on Metal3, 15% above
+``scan_replace.tcl``  ``POST_FLOORPLAN_TCL``             Every flop replaced by its scan twin
+``macro_place.tcl``   ``MACRO_PLACEMENT_TCL``            SRAMs placed by query, with their halos
+``rows.tcl``          ``TAPCELL_TCL``                    Rows cut under the SRAMs and their halos
+``pdn.tcl``           ``PDN_TCL``                        Core grid and SRAM grids
+``place.mk``          placement                          Density and the placement hooks
+``scan_stitch.tcl``   ``POST_GLOBAL_PLACE_SKIP_IO_TCL``  Eight chains stitched by place
+``pin_place.tcl``     ``PRE_IO_PLACEMENT_TCL``           Pin regions by edge and channel
+``cts.mk``            clock tree                         Tree settings and the repair hook
+``post_cts.tcl``      ``POST_CTS_TCL``                   Fresh SDC read, then setup and hold repair
+``lookup.tcl``        the hooks above                    SRAMs by wrapper, clock roots, synchronizer stages
+====================  =================================  ============================================================
+
+Signals route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, so the flow keeps
+signal wires off it to leave the pins reachable.
+
+Synthesis maps for area (``ABC_AREA``), because the delay script gives slower logic on this kit at
+this size. Both scripts add about one buffer for each logic cell, and the floorplan removes them
+again (``REMOVE_ABC_BUFFERS``), so the area that sizes the core leaves them out.
+
+Note that the flow reads run-time copies of the SRAM Liberty files, written by make under
+``build/flow/views``. The kit gives each SRAM output's capacitance limit as ``6.4e-14``, a value in
+farads in a file whose unit is the picofarad, and the resizer stops on it (RSZ-0169). The copies
+give 0.064 pF, which is the 64 fF that the value means.
+
+Constraints
+-----------
+
+``constraints/vshader_func.sdc`` and ``constraints/vshader_shift.sdc`` hold the two modes. Both
+source ``constraints/grade_change.tcl`` for the derates and limits, and both must be read from the
+project root, as sign-off and the flow read them.
+
+================  ==========================================  ============================
+Item              Functional mode                             Shift mode
+================  ==========================================  ============================
+``clk``           7.5 ns, 225 ps setup and 50 ps hold margin  40 ns
+``reg_clk``       20 ns, 600 ps setup and 50 ps hold margin   40 ns, same edges as ``clk``
+Attribute stream  3.4 ns each way                             25% of the period
+Vertex stream     3.75 ns each way, 40 fF                     25% of the period
+Register port     8 ns each way on ``reg_clk``                25% of the period
+Scan data         25% of the period                           25% of the period
+Test controls     0 at sign-off, free in the flow             1 by case analysis
+Resets            7.5 ns bound into the synchronizers         1 by case analysis
+Crossings         7.5 ns bound, hold dropped                  timed as one clock
+================  ==========================================  ============================
+
+Every port budget counts from the mean clock arrival at the registers (``at_mean_arrival``), so
+the SDC must be read again once the tree is built. ``post_cts.tcl`` does that with
+``::clock_tree_built`` set, from the path in ``VSHADER_SDC``, because ORFS drops ``SDC_FILE`` after
+synthesis.
+
+The flow reads only the functional SDC, with ``scan_en`` and ``test_mode`` left free. The timer then
+sees the scan path into every flop beside its functional path, so hold repair covers the shift
+paths, which are the shortest in the design, and setup repair times them at 7.5 ns, which is
+stricter than the 40 ns of shift. Sign-off's functional mode holds both controls at 0.
+
+The SDC picks its derates by ``SIGNOFF_ROLE``. The flow has one derate set for both of its corners,
+so it takes the slow set, which is the envelope of the two. Its late clock cell derate (1.1025)
+exceeds the fast corner's (1.0815) and the early derates are equal, so hold at the fast corner is
+repaired at least as hard as sign-off judges it.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle sized for 52% utilization, counting the synthesized cells without the
+mapper's buffers and the ten SRAMs. ``scripts/derive_core_size.tcl`` reads the synthesis area
+report, takes each cell's area from the typical Liberty and each SRAM's from its LEF, and writes
+``flow/core_size.mk``. The outline is fixed once the RTL is frozen, and ``make check-floorplan``
+holds the current synthesis to it within 1.5 points.
+
+============================  ============================
+Figure                        Value
+============================  ============================
+Logic cells without buffers   41,542 in 586,957 um2
+SRAMs                         10 in 761,040 um2
+Core                          1973.28 x 1315.44 um
+Die margin                    10.08 um across, 11.34 um up
+Utilization at the floorplan  51.9%
+============================  ============================
+
+The SRAM pins are all on the bottom edge of the master, so R0 faces them south and MX north.
+
+=========================================  =======================  ==================
+SRAMs                                      Place                    Orientation
+=========================================  =======================  ==================
+``u_code_ram``                             north edge, west end     R0
+``u_const_ram``                            north edge, east end     R0
+``u_in_ram_a_lo`` and ``u_in_ram_b_lo``    west edge from y = 0     MX below, R0 above
+``u_in_ram_a_hi`` and ``u_in_ram_b_hi``    west edge, 80 um higher  MX below, R0 above
+``u_out_ram_a_lo`` and ``u_out_ram_b_lo``  east edge from y = 0     MX below, R0 above
+``u_out_ram_a_hi`` and ``u_out_ram_b_hi``  east edge, 80 um higher  MX below, R0 above
+=========================================  =======================  ==================
+
+Each pair faces across an 80 um channel. The halo is 40 um on a macro's outer edges and 5 um on
+its pin edge, and the rows are cut under it, so each channel keeps 17 or 18 full rows (64 to 68 um).
+The tools read a halo in the master's frame, where the pin edge is the bottom in every
+orientation.
+
+The attribute pins are on the west edge beside their channel (``attr_data[63:0]`` and the
+handshake beside the ``lo`` channel, ``attr_data[127:64]`` beside the ``hi`` channel), and the
+vertex pins likewise on the east edge. The register port, clocks, resets, test and scan pins are on
+the north edge between the code and constant SRAMs, with both clocks in the middle 20 um of that
+gap.
+
+Power grid
+----------
+
+The grid has Metal1 followpins and TopMetal1 straps (2.2 um wide, 75.6 um pitch) across the core,
+which are the block's supply pins. Over each SRAM, Metal5 straps (2 um wide, 20 um pitch) cross the
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps. The gaps
+between the Metal5 straps leave room for clock branches. Nothing of the block is on TopMetal2.
+
+Scan
+----
+
+Every flop is replaced by its scan twin right after the floorplan, before the power grid, because
+``scan_replace`` crashes once the grid is built. After the first global placement,
+``scan_stitch.tcl`` stitches eight chains by place, balanced to within one flop. Each chain runs
+down the west half of its own vertical strip of the core and back up the east half, so that it
+starts and ends at the north edge. The ``reg_clk`` flops form the tail of the last chain behind a
+lockup latch (``sg13g2_dllrq_1``, reset tied inactive), which passes the bit on the low phase of
+``clk``. No chain ends on a flop that captures straight from another clock or from a reset port,
+as the first stage of a synchronizer does.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the global placement (set
+``CHECK_DB`` for another database). It prints each check as it runs and exits non-zero on a miss.
+It checks the outline and its aspect, the utilization from the current synthesis, each SRAM's
+master, place, orientation, status and halo, the channels and the rows in them, that no row
+reaches into a keep-out, the pin sides and layers, the routing and grid layers, the supply pins,
+and that every flop is a scan flop in one of eight balanced chains from ``scan_in`` to
+``scan_out``. ``make check-floorplan-bad`` applies ``tests/cases/misplaced_sram.tcl`` to a copy of
+the placed database and requires the check to fail on it.
+
+Results
+-------
+
+The figures below come from one run of the whole flow to detailed placement on the RTL in
+``rtl/``, the same run that gave the core outline above. Timing is at the slow corner with the
+flow's derates, estimated from placement with ideal clocks, and hold is left for the repair after
+the clock tree.
+
+==================  =========================  ===========  ========  ========
+Stage               Instances                  Utilization  WNS (ns)  TNS (ns)
+==================  =========================  ===========  ========  ========
+Synthesis           41,542 cells and 10 SRAMs  51.9%
+Floorplan           45,783 cells and 10 SRAMs  53.1%
+Global placement    55,124 cells and 10 SRAMs  59.2%        -1.326    -173.92
+Detailed placement  55,193 cells and 10 SRAMs  59.2%        -1.317    -162.50
+==================  =========================  ===========  ========  ========
+
+Synthesis gave 85,983 cells, of which 44,441 are the mapper's buffers, and 5,137 flops. The
+floorplan adds 4,262 tie cells, because every flop of the kit has a reset pin and a flop without a
+reset gets its own tie, and scan replacement then grows each flop. Global placement adds about
+9,300 buffers, mostly to bring nets within the fanout limit of 8 (1,017 of the 1,367 nets that its
+repair buffered). The worst path runs from the operand stage's source select into its scalar operand.
+
+In the same run, ``make check-floorplan`` passed its 88 checks, and sign-off's early run passed the
+constraints of both modes on the global placement. Detailed placement left 2 slew and 3 capacitance
+misses for the repair after the tree. A delay-mapped run (``ABC_AREA=0``) of an earlier RTL missed
+by 1.52 ns at global placement where the area-mapped run missed by 1.21 ns, so the flow maps for
+area.

@@ -1,0 +1,40 @@
+# Vertex shader flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HOOK_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = vshader
+export DESIGN_NICKNAME = vshader
+export PLATFORM = ihp-sg13g2
+
+# SRAM views
+# The flow reads run-time copies of the SRAM Liberty files, which the project Makefile writes under
+# WORK_HOME, because the kit's give the output capacitance limit in farads.
+export SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export SRAM_VIEW_DIR = $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Timing corners
+export CORNERS = slow fast
+
+# Constraints
+# Hooks after the clock tree read the SDC again under VSHADER_SDC, because the flow drops SDC_FILE
+# after synthesis.
+export SDC_FILE = $(PROJECT_DIR)/constraints/vshader_func.sdc
+export VSHADER_SDC = $(SDC_FILE)
+
+# Routing layers
+# Metal1 carries the cells' pins and rails, so signals route on Metal2 to Metal5.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Settings by stage
+include $(HOOK_DIR)/synth.mk
+include $(HOOK_DIR)/floorplan.mk
+include $(HOOK_DIR)/place.mk
+include $(HOOK_DIR)/cts.mk

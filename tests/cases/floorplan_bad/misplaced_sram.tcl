@@ -1,0 +1,30 @@
+# Misplaced SRAM and pin
+
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+source flow/lookup.tcl
+set srams [sram_instances $block]
+
+# Turn the upper input lo SRAM so that its pins face away from its channel
+set sram [dict get $srams u_in_ram_b_lo]
+set box [$sram getBBox]
+set x [$box xMin]
+set y [$box yMin]
+$sram setPlacementStatus PLACED
+$sram setOrient MX
+$sram setLocation $x $y
+$sram setPlacementStatus FIRM
+
+# Move an attribute pin from the west edge to the north edge
+set port [$block findBTerm "attr_data\[3\]"]
+set old [lindex [$port getBPins] 0]
+set layer [[lindex [$old getBoxes] 0] getTechLayer]
+odb::dbBPin_destroy $old
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set pin [odb::dbBPin_create $port]
+odb::dbBox_create $pin [[$block getTech] findLayer Metal2] $middle [expr {[$die yMax] - 500}] [expr {$middle + 200}] [$die yMax]
+$pin setPlacementStatus PLACED
+
+write_db $::env(BAD_DB)
+puts "misplaced_sram: wrote $::env(BAD_DB)"
