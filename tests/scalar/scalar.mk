@@ -11,6 +11,7 @@ SCALAR_SOURCES := rtl/scalar_unit.sv tests/scalar/scalar_reference.sv tests/scal
 SCALAR_SIM := $(SCALAR_BUILD)/sim/Vscalar_unit_tb
 
 $(SCALAR_SIM): $(SCALAR_SOURCES)
+	mkdir -p $(SCALAR_BUILD)/sim
 	verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module scalar_unit_tb \
 	  -Mdir $(SCALAR_BUILD)/sim -o Vscalar_unit_tb $(SCALAR_SOURCES)
 
