@@ -121,3 +121,19 @@ include tests/scalar/scalar.mk
 .PHONY: ci
 ci:
 	scripts/run_ci.sh
+
+# Layout picture for the README
+IMAGE_DB ?= $(RESULTS)/3_place.odb
+IMAGE_FILE ?= runs/layout.png
+
+.PHONY: image
+image:
+	@mkdir -p $(FLOW_DIR)/image
+	IMAGE_DB=$(IMAGE_DB) IMAGE_DEF=$(FLOW_DIR)/image/layout.def $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(FLOW_DIR)/image/layout.def -rd out_file=$(IMAGE_FILE) -rd width=720
+
+# SRAM read and write paths at placement
+.PHONY: sram-paths
+sram-paths: dplace
+	PLACED_DB=$(RESULTS)/3_place.odb PLACED_SDC=$(RESULTS)/3_place.sdc SRAM_VIEWS=$(FLOW_DIR)/views \
+		$(OPENROAD) -no_init -no_splash -exit scripts/sram_paths.tcl

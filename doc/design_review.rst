@@ -101,7 +101,8 @@ Findings
      - serious
      - The SRAMs are paired by half, so the A/B select sits at both copies'
        pins, and the stream pins sit beside their half's channel.
-     - placed timing at the slow corner on every SRAM read path
+     - placed timing at the slow corner on every SRAM read and write path
+       (``scripts/sram_paths.tcl``, run record *Adder mapping*)
    * - 10
      - The size estimate left out ties, hold buffers and the reset and
        scan-enable trees, and the cell area was low for the kit.

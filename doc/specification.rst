@@ -642,6 +642,57 @@ chain ends on a synchronizer's first stage. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain k. In the RTL, the scan outputs are
 tied low.
 
+Size and margins
+----------------
+
+``TEMPS`` is 4. The plan set it within 4 to 8 to come nearest 32,000 placed
+instances after the first placement, and every setting lies above that
+count. The planned size is therefore corrected here to about 56,000 placed
+instances, within the ceiling of 64,000 that the limits give. The run record
+*First placement of the full design* gives the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - logic cells after synthesis, mapping buffers aside
+     - 42,856, of which 5,137 flops
+     - synthesis with Han-Carlson adders
+   * - cell area after synthesis
+     - 617,549 um2
+     - the same run
+   * - SRAM area
+     - 761,040 um2
+     - 6 x 93,181 um2 and 4 x 50,490 um2
+   * - core, 3:2 at 52% starting utilization
+     - 1,995.84 x 1,330.56 um
+     - (617,549 + 761,040) / 0.52, on the row and track grid
+   * - placed instances
+     - about 55,800
+     - placement of the same netlist
+
+The core is fixed from the synthesis area at RTL freeze by
+``scripts/derive_core_size.tcl``, and the floorplan check fails when a later
+synthesis moves the starting utilization by more than 1.5 points.
+
+The clock budget at the slow corner, with the 1.1025 late derate, is 7.5 ns
+less 225 ps of setup uncertainty. The margins that follow from it are these.
+
+* An SRAM read takes 5.7 to 6.0 ns from the clock to its outputs with
+  derates. With about 0.1 ns of setup, 0.9 to 1.2 ns is left for the wire
+  to the capture flop and a 2:1 select, so the capture flops sit in the
+  channel at the SRAM's pins and nothing else lies on that path.
+* An attribute input arrives 3.4 ns after the clock, which leaves 3.9 ns for
+  the wire from the west pins to the skid buffer's flops in the channel.
+* A vertex output must be at the pin 3.75 ns before the next edge into
+  40 fF, which leaves 3.5 ns from the output flop's clock pin.
+* The register port has 8 ns of its 20 ns period outside the block on each
+  side, so its paths have about 11 ns inside.
+* A clock insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
+  keep the port budgets aligned with vertex fetch and primitive assembly.
+
 Memories
 --------
 

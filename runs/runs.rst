@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run below is of the full design. Slack is at the slow corner with the
+grade's derates, in ``func``, with wires estimated from placement and ideal
+clocks. Overflow and DRC counts need global and detailed routing, which no
+run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - instances
+     - record
+   * - ``TEMPS`` 6, ripple adders
+     - detailed placement
+     - -1.72
+     - -258.3
+     - not read
+     - not run
+     - not run
+     - 628,732
+     - 58,557
+     - *First placement of the full design*
+   * - ``TEMPS`` 4, ripple adders
+     - detailed placement
+     - -1.317
+     - -162.5
+     - -0.67 slow, -0.28 fast, before the tree
+     - not run
+     - not run
+     - 586,957
+     - 55,193
+     - *First placement of the full design*
+   * - ``TEMPS`` 4, Han-Carlson adders
+     - detailed placement
+     - -0.24
+     - -1.27
+     - not read
+     - not run
+     - not run
+     - 617,549
+     - 55,792
+     - *Adder mapping*
+   * - derived core, 1,995.84 x 1,330.56 um
+     - detailed placement
+     - -0.31
+     - -3.77
+     - not read
+     - not run
+     - not run
+     - 617,549
+     - 56,083
+     - below
+
+The last run is the same netlist as the one before it, placed in the core
+derived again from its area. Global placement read -0.95 ns and -126.6 ns,
+and detailed placement -0.31 ns and -3.77 ns. Its worst path runs from the
+constant SRAM's capture flops at the north-east to the B operand flops in
+the middle band, where the 2:1 select, narrowing and swizzle sit after a
+wire of about 1 mm::
+
+    -0.306 u_operand.const_row[*] -> u_operand.operand_b[*]
+    -0.263 u_operand.const_row[*] -> u_operand.operand_b[*]
+     0.228 vtx_ready -> u_output_buffer.vtx_data[*]
+
+Every SRAM path has positive slack there, the worst read being 0.55 ns
+(``u_const_ram``) and the worst write 1.71 ns. The floorplan check passed
+all 88 of its checks, with eight chains of 642 to 643 flops. The picture
+``layout.png`` is of this run.
+

@@ -1,0 +1,93 @@
+# vshader: vertex shader block
+
+`vshader` is the programmable vertex shader of an automotive instrument-cluster
+graphics SoC, on IHP SG13G2 at 133.3 MHz, to AEC-Q100 Grade 1 long-life rules.
+It takes vertex attributes on a 128-bit stream from vertex fetch, runs a loaded
+vertex program on four 32-bit s15.16 lanes with two vertices in flight, and sends
+the results on a 128-bit stream to primitive assembly. A 50 MHz register port
+loads the code and the constants. The block is one flat level with ten SRAMs.
+
+![Placed vshader, 1,996 x 1,331 um core](runs/layout.png)
+
+The picture shows the placed design: the code and constant SRAMs on the north
+edge, the input buffer SRAMs on the west and the output buffer SRAMs on the east,
+each pair facing a channel, with the datapath in the middle band.
+
+## Status
+
+The design is not signed off. It has been built at full size through detailed
+placement, with its scan chains stitched. The clock tree, routing, GDS and a
+full `signoff` run have not been done yet, so every target that needs them is
+still open.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock, slow corner with OCV and aging | 7.5 ns, no negative slack | WNS -0.31 ns, TNS -3.77 ns at detailed placement, ideal clocks | *Runs*, derived core (runs/) |
+| SRAM paths at placement | positive slack | worst read 0.55 ns, worst write 1.71 ns | *Runs*, derived core, `scripts/sram_paths.tcl` |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` in `signoff --only bench` |
+| bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last proved equivalent) | `signoff --only mutants` |
+| starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
+| placed instances | about 32,000 planned, at most 64,000 | 56,083, planned size corrected in the specification | *Runs*, derived core |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | not built yet | |
+| transition limits | 0.9 ns data, 0.5 ns clock | not measured on a built tree yet | |
+| clock trunks | Metal4 and Metal5 at double width and spacing | not built yet | |
+| static IR drop | within 2% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+## Using the repository
+
+You need the installed tools of the IHP SG13G2 flow: Yosys with `read_slang`,
+OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus
+Verilog, KLayout, Python 3, GNU make, and the kit under `$PDK_ROOT`. The project's
+sign-off is the installed `signoff` command, which the checks below call. The
+project does not work without it.
+
+The test command is
+
+    make ci
+
+It runs the reference model's tests, the scalar unit's test, `signoff lock`,
+`signoff run signoff/vshader.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement, `signoff run --early` on the placed database, and
+the floorplan and scan check together with its proof of failure on a bad input.
+It ends with a line `ci: N passed, N failed`, and takes about 30 minutes on 8
+cores.
+
+| command | what it does |
+|---|---|
+| `make model-test` | reference model and case checks |
+| `make cases` | regenerates `tests/cases/` from the model |
+| `make grade` | derives the grade change from the kit |
+| `make synth`, `make core-size` | synthesis and the core outline from its area |
+| `make floorplan`, `make place`, `make dplace` | the flow stage by stage, into `build/flow` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make sram-paths` | worst read and write slack of every SRAM at placement |
+| `make image` | redraws `runs/layout.png` from the placed database |
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the instruction set, the
+  pipeline, buffers, resets, floorplan sizes and margins.
+- `doc/interface.rst`: ports, registers and what happens when requests meet.
+- `doc/design_review.rst`: the plan's review findings and their fixes.
+- `doc/verification.rst`: the testbench's runs and what each covers.
+- `doc/flow.rst`: the physical flow and its settings.
+- `doc/grade_change.rst`: the derived set-up against the kit's values.
+- `runs/`: the runs table and a record of each run that decided something.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model, assembler and case generator |
+| `tests/` | generated cases, the scalar unit's test and the checks' bad inputs |
+| `constraints/` | the SDC for `func` and `shift`, and the derived grade change |
+| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks |
+| `scripts/` | the project's own scripts and checks |
+| `signoff/` | the sign-off configuration and the specification's limits |
+
+RTL freeze has not been declared.
