@@ -117,6 +117,7 @@ check-floorplan-bad: place $(FLOW_DIR)/core_size.current.mk
 # Reference model, scalar unit test and integration checks
 include model/model.mk
 include tests/scalar/scalar.mk
+include tests/checks.mk
 
 .PHONY: ci
 ci:

@@ -351,3 +351,42 @@ unit, with any instruction stream, register traffic and core reset, passed
 with ``abc pdr``. That proof was run once on a copy of the RTL and is not
 part of the repository.
 
+Own checks
+----------
+
+Three checks of the project's own stand beside the bench, and each has a
+target that shows it failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input
+   * - ``make check-xprop``
+     - An Icarus four-state simulation of the RTL. After both resets have
+       been held for their minimum lengths, no control output
+       (``attr_ready``, ``vtx_valid``, ``vtx_last``, ``reg_ack``,
+       ``scan_out``) may be X or Z in any cycle, through register accesses
+       and a short stream of the ``addend`` case. Icarus drops the RTL's
+       concurrent assertions (``-gsupported-assertions``).
+     - ``make check-xprop-bad``, on a copy of the RTL without the reset of
+       ``vtx_valid``
+   * - ``make check-scan``
+     - A Verilator simulation of the placed netlist in shift mode, with
+       cell models from the kit's Liberty. It measures each chain's length
+       from ``scan_in[k]`` to ``scan_out[k]``, shifts a walking one and
+       2,048 pseudo-random bits through all eight chains, and requires the
+       chains to be balanced within one flop.
+     - ``make check-scan-bad``, on a netlist with one scan input cut
+   * - ``make check-tm2``
+     - The kit's TopMetal2 wide-line spacing rule (TM2.bR) measured on the
+       GDS: 5 um between lines where one is wider than 5 um and they run
+       side by side for over 50 um.
+     - ``make check-tm2-bad``, on two drawn straps 3 um apart, with a pair
+       6 um apart that must pass
+
+On the placed design of the runs table's last run, ``check-scan`` measured
+chain 0 at 643 flops and chains 1 to 7 at 642, and passed both patterns
+unchanged. The TopMetal2 check has no final GDS to read yet.
+

@@ -42,6 +42,11 @@ step place make place
 step early signoff_step build/signoff/ci-early --early "$PLACED"
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+step xprop make check-xprop
+step xprop-bad make check-xprop-bad
+step scan make check-scan SCAN_DB="$PLACED"
+step scan-bad make check-scan-bad SCAN_DB="$PLACED"
+step tm2-bad make check-tm2-bad
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,5 @@
+# Netlist from a placed database
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
+exit
