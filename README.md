@@ -50,10 +50,10 @@ The test command is
 
 It runs the reference model's tests, the scalar unit's test, `signoff lock`,
 `signoff run signoff/vshader.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement, `signoff run --early` on the placed database, and
-the floorplan and scan check together with its proof of failure on a bad input.
-It ends with a line `ci: N passed, N failed`, and takes about 30 minutes on 8
-cores.
+flow through global placement, `signoff run --early` on the placed database, the
+floorplan and scan check, the four-state simulation, the scan shift simulation of
+the placed netlist, and each check's proof of failure on a bad input. It ends
+with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 
 | command | what it does |
 |---|---|
@@ -64,6 +64,7 @@ cores.
 | `make floorplan`, `make place`, `make dplace` | the flow stage by stage, into `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sram-paths` | worst read and write slack of every SRAM at placement |
+| `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make image` | redraws `runs/layout.png` from the placed database |
 
 ## Documents
