@@ -30,7 +30,8 @@ SDC_INPUTS = constraints/vshader_func.sdc constraints/grade_change.tcl
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/scan_replace.tcl flow/lookup.tcl flow/macro_place.tcl flow/rows.tcl \
 	flow/pdn.tcl
-PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl
+PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
+	flow/supply_connect.tcl
 
 # Run a stage only when the content of its inputs, its upstream stage included, has changed
 # $(1) stage, $(2) input files, $(3) product, $(4) commands

@@ -5,3 +5,9 @@ export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pin_place.tcl
 
 # Stitch the scan chains by place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+
+# Tie added cells to the supplies
+# Timing-driven placement and repair add buffers after the grid is built, and the flow itself connects
+# them only in its final report.
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/supply_connect.tcl

@@ -412,5 +412,27 @@ if {[llength $lengths] == 8} {
         "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops in chains"
 }
 
+# Supply connections
+# Cells that repair adds after the grid must be tied to VDD and VSS by global_connect.
+set unconnected 0
+set first_unconnected ""
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "POWER" : "GROUND"}]
+        if {$net eq "NULL" || [$net getSigType] ne $expected} {
+            incr unconnected
+            if {$first_unconnected eq ""} {
+                set first_unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+check "supply pins" [expr {$unconnected == 0}] "$unconnected supply pins on no supply net of their kind $first_unconnected"
+
 puts "check_floorplan: $checks checks, $failures failed"
 exit [expr {$failures > 0}]

@@ -28,3 +28,35 @@ reason = "scan flops and chains are inserted by the flow after synthesis; the RT
 
 [power]
 workload = "test=workload"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, each into a sync_2ff"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan_out carries the last flop of each chain, and chain 7 ends in the register domain; nothing reads scan_out outside scan shift, where both clocks come from one source"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_address", "u_reg_port.held_write", "u_reg_port.held_data", "u_reg_port.response"]
+reason = "held request and read data, loaded only when a request is taken or completed and stable until the other domain's synchronized level moves"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its domain's two-flop reset_sync"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the core flops and the register-domain tail of scan chain 7"
+
