@@ -112,6 +112,8 @@ check-floorplan-bad: place $(FLOW_DIR)/core_size.current.mk
 		| tee $(FLOW_DIR)/cases/misplaced_sram.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q 'FAIL  SRAM u_in_ram_b_lo orientation' $(FLOW_DIR)/cases/misplaced_sram.log
 	grep -q 'FAIL  pin sides' $(FLOW_DIR)/cases/misplaced_sram.log
+	grep -q 'FAIL  SRAM u_out_ram_a_lo.u_sram legal' $(FLOW_DIR)/cases/misplaced_sram.log
+	grep -q 'FAIL  supply pins' $(FLOW_DIR)/cases/misplaced_sram.log
 	grep -Eq 'checks, [1-9][0-9]* failed' $(FLOW_DIR)/cases/misplaced_sram.log
 	@echo "check-floorplan-bad: the check failed as expected"
 

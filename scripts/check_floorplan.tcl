@@ -412,6 +412,36 @@ if {[llength $lengths] == 8} {
         "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops in chains"
 }
 
+# Macro legality
+# Every SRAM must lie inside the core, on the manufacturing grid, and clear of every other SRAM.
+set grid [$tech getManufacturingGrid]
+set core_box [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set inside [expr {[$box xMin] >= [$core_box xMin] && [$box yMin] >= [$core_box yMin] \
+        && [$box xMax] <= [$core_box xMax] && [$box yMax] <= [$core_box yMax]}]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    set clear 1
+    foreach other $macros {
+        if {$other eq $macro} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            set clear 0
+        }
+    }
+    check "SRAM [$macro getName] legal" [expr {$inside && $on_grid && $clear}] \
+        "inside core $inside, on grid $on_grid, clear of other SRAMs $clear"
+}
+
 # Supply connections
 # Cells that repair adds after the grid must be tied to VDD and VSS by global_connect.
 set unconnected 0

@@ -26,5 +26,21 @@ set pin [odb::dbBPin_create $port]
 odb::dbBox_create $pin [[$block getTech] findLayer Metal2] $middle [expr {[$die yMax] - 500}] [expr {$middle + 200}] [$die yMax]
 $pin setPlacementStatus PLACED
 
+# Slide the lower output lo SRAM up into the one above it
+set sram [dict get $srams u_out_ram_a_lo]
+set box [$sram getBBox]
+set above [[dict get $srams u_out_ram_b_lo] getBBox]
+$sram setPlacementStatus PLACED
+$sram setLocation [$box xMin] [expr {[$above yMin] - [$box getDY] / 2}]
+$sram setPlacementStatus FIRM
+
+# Cut one cell's ground pin from its net
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        [$inst findITerm VSS] disconnect
+        break
+    }
+}
+
 write_db $::env(BAD_DB)
 puts "misplaced_sram: wrote $::env(BAD_DB)"
