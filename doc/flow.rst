@@ -38,25 +38,26 @@ Settings and hooks
 SDC and the routing layers. It includes one file of settings for each stage, and ORFS sources each
 stage's hooks at the point shown below.
 
-====================  =================================  ============================================================
-File                  Read by                            Job
-====================  =================================  ============================================================
-``synth.mk``          synthesis                          SystemVerilog through slang, area mapping
-``floorplan.mk``      floorplan                          Fixed core, the hooks below, removal of the mapper's buffers
-``core_size.mk``      floorplan                          Core and die outline, written by ``make core-size``
-``make_tracks.tcl``   ``MAKE_TRACKS``                    Tracks on the cells' grid, 0.48 um across and 0.42 um up
-``fastroute.tcl``     ``FASTROUTE_TCL``                  Capacity cut by 65% on Metal2, 50% on Metal3, 15% above
-``scan_replace.tcl``  ``POST_FLOORPLAN_TCL``             Every flop replaced by its scan twin
-``macro_place.tcl``   ``MACRO_PLACEMENT_TCL``            SRAMs placed by query, with their halos
-``rows.tcl``          ``TAPCELL_TCL``                    Rows cut under the SRAMs and their halos
-``pdn.tcl``           ``PDN_TCL``                        Core grid and SRAM grids
-``place.mk``          placement                          Density and the placement hooks
-``scan_stitch.tcl``   ``POST_GLOBAL_PLACE_SKIP_IO_TCL``  Eight chains stitched by place
-``pin_place.tcl``     ``PRE_IO_PLACEMENT_TCL``           Pin regions by edge and channel
-``cts.mk``            clock tree                         Tree settings and the repair hook
-``post_cts.tcl``      ``POST_CTS_TCL``                   Fresh SDC read, then setup and hold repair
-``lookup.tcl``        the hooks above                    SRAMs by wrapper, clock roots, synchronizer stages
-====================  =================================  ============================================================
+======================  ====================================================  =============================================================
+File                    Read by                                               Job
+======================  ====================================================  =============================================================
+``synth.mk``            synthesis                                             SystemVerilog through slang, area mapping, Han-Carlson adders
+``floorplan.mk``        floorplan                                             Fixed core, the hooks below, removal of the mapper's buffers
+``core_size.mk``        floorplan                                             Core and die outline, written by ``make core-size``
+``make_tracks.tcl``     ``MAKE_TRACKS``                                       Tracks on the cells' grid, 0.48 um across and 0.42 um up
+``fastroute.tcl``       ``FASTROUTE_TCL``                                     Capacity cut by 65% on Metal2, 50% on Metal3, 15% above
+``scan_replace.tcl``    ``POST_FLOORPLAN_TCL``                                Every flop replaced by its scan twin
+``macro_place.tcl``     ``MACRO_PLACEMENT_TCL``                               SRAMs placed by query, with their halos
+``rows.tcl``            ``TAPCELL_TCL``                                       Rows cut under the SRAMs and their halos
+``pdn.tcl``             ``PDN_TCL``                                           Core grid and SRAM grids
+``place.mk``            placement                                             Density and the placement hooks
+``scan_stitch.tcl``     ``POST_GLOBAL_PLACE_SKIP_IO_TCL``                     Eight chains stitched by place
+``pin_place.tcl``       ``PRE_IO_PLACEMENT_TCL``                              Pin regions by edge and channel
+``supply_connect.tcl``  ``POST_GLOBAL_PLACE_TCL``, ``POST_DETAIL_PLACE_TCL``  Added buffers tied to VDD and VSS
+``cts.mk``              clock tree                                            Tree settings and the repair hook
+``post_cts.tcl``        ``POST_CTS_TCL``                                      Fresh SDC read, then setup and hold repair
+``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages
+======================  ====================================================  =============================================================
 
 Signals route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, so the flow keeps
 signal wires off it to leave the pins reachable.
