@@ -121,6 +121,7 @@ check-floorplan-bad: place $(FLOW_DIR)/core_size.current.mk
 include model/model.mk
 include tests/scalar/scalar.mk
 include tests/checks.mk
+include tests/clock/clock.mk
 
 .PHONY: ci
 ci:

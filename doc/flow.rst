@@ -56,15 +56,18 @@ File                    Read by                                               Jo
 ``supply_connect.tcl``  ``POST_GLOBAL_PLACE_TCL``, ``POST_DETAIL_PLACE_TCL``  Added buffers tied to VDD and VSS
 ``cts.mk``              clock tree                                            Tree settings and the repair hook
 ``post_cts.tcl``        ``POST_CTS_TCL``                                      Fresh SDC read, then setup and hold repair
+``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages
 ======================  ====================================================  =============================================================
 
 Signals route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, so the flow keeps
 signal wires off it to leave the pins reachable.
 
-Synthesis maps for area (``ABC_AREA``), because the delay script gives slower logic on this kit at
+Synthesis maps for area (``ABC_AREA``), because the delay script gave slower logic on this kit at
 this size. Both scripts add about one buffer for each logic cell, and the floorplan removes them
-again (``REMOVE_ABC_BUFFERS``), so the area that sizes the core leaves them out.
+again (``REMOVE_ABC_BUFFERS``), so the area that sizes the core leaves them out. Adders map to
+Han-Carlson trees, and Yosys's generic ABC pass is left out (``SYNTH_ARGS = -noabc``), because it
+turned the trees back into ripple chains. The run record *Adder mapping* gives the figures.
 
 Note that the flow reads run-time copies of the SRAM Liberty files, written by make under
 ``build/flow/views``. The kit gives each SRAM output's capacitance limit as ``6.4e-14``, a value in
@@ -182,31 +185,24 @@ and that every flop is a scan flop in one of eight balanced chains from ``scan_i
 ``scan_out``. ``make check-floorplan-bad`` applies ``tests/cases/misplaced_sram.tcl`` to a copy of
 the placed database and requires the check to fail on it.
 
+Clock tree
+----------
+
+``make cts`` builds the tree on the detailed placement. ``CTS_ARGS`` clusters the leaves by 8
+sinks, the kit's fanout limit, places buffers every 100 um and puts ``sg13g2_buf_16`` at the root.
+``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin, reads the SDC again, repairs
+setup and hold, and puts the grade's trunk rule (0.40 um width and 0.42 um spacing on Metal4 and
+Metal5) on every net above the leaf buffers, which ``cts_trunks.tcl`` finds by tracing from the
+clock pins. The rule goes on after repair, because repair can stop on a clock net that carries a
+rule (ODB-0445).
+
 Results
 -------
 
-The figures below come from one run of the whole flow to detailed placement on the RTL in
-``rtl/``, the same run that gave the core outline above. Timing is at the slow corner with the
-flow's derates, estimated from placement with ideal clocks, and hold is left for the repair after
-the clock tree.
-
-==================  =========================  ===========  ========  ========
-Stage               Instances                  Utilization  WNS (ns)  TNS (ns)
-==================  =========================  ===========  ========  ========
-Synthesis           41,542 cells and 10 SRAMs  51.9%
-Floorplan           45,783 cells and 10 SRAMs  53.1%
-Global placement    55,124 cells and 10 SRAMs  59.2%        -1.326    -173.92
-Detailed placement  55,193 cells and 10 SRAMs  59.2%        -1.317    -162.50
-==================  =========================  ===========  ========  ========
-
-Synthesis gave 85,983 cells, of which 44,441 are the mapper's buffers, and 5,137 flops. The
-floorplan adds 4,262 tie cells, because every flop of the kit has a reset pin and a flop without a
-reset gets its own tie, and scan replacement then grows each flop. Global placement adds about
-9,300 buffers, mostly to bring nets within the fanout limit of 8 (1,017 of the 1,367 nets that its
-repair buffered). The worst path runs from the operand stage's source select into its scalar operand.
-
-In the same run, ``make check-floorplan`` passed its 88 checks, and sign-off's early run passed the
-constraints of both modes on the global placement. Detailed placement left 2 slew and 3 capacitance
-misses for the repair after the tree. A delay-mapped run (``ABC_AREA=0``) of an earlier RTL missed
-by 1.52 ns at global placement where the area-mapped run missed by 1.21 ns, so the flow maps for
-area.
+The runs table in ``runs/`` gives every run's figures, and each run that decided something has a
+record there. The current flow, in the run named *derived core* in that table, gave 42,856 logic
+cells and 5,137 flops at synthesis, 56,083 placed instances at 59% utilization, and a slow-corner
+WNS of -0.31 ns and TNS of -3.77 ns at detailed placement with ideal clocks. Of those instances,
+4,262 are tie cells, because every flop of the kit has a reset pin and a flop without a reset gets
+its own tie, and about 9,300 are buffers that bring nets within the fanout limit of 8. The clock
+tree's figures are in the record *First clock tree*.

@@ -1,8 +1,16 @@
 # Clock tree settings
 
-# Respect the kit's fanout limit of 8 on the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Build the tree
+# CTS_ARGS replaces the flow's own tree options, so the kit's fanout limit of 8 is repeated here as
+# the leaf cluster size. The tree gets no rule of its own, because the post-tree hook puts the
+# grade's trunk rule on the nets above the leaf buffers once timing repair is done.
+export CTS_ARGS = -sink_clustering_enable \
+	-sink_clustering_size 8 \
+	-distance_between_buffers 100 \
+	-root_buf sg13g2_buf_16 \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+	-apply_ndr none \
+	-repair_clock_nets
 
 # Repair after the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -59,9 +59,19 @@ run has reached yet.
      - 617,549
      - 56,083
      - below
+   * - first clock tree
+     - clock tree, global route stopped
+     - -0.096
+     - -0.82
+     - +0.024 slow, +0.026 fast
+     - not converged
+     - not run
+     - not read
+     - not read
+     - *First clock tree*
 
-The last run is the same netlist as the one before it, placed in the core
-derived again from its area. Global placement read -0.95 ns and -126.6 ns,
+The derived-core run is the same netlist as the one before it, placed in the
+core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
 and detailed placement -0.31 ns and -3.77 ns. Its worst path runs from the
 constant SRAM's capture flops at the north-east to the B operand flops in
 the middle band, where the 2:1 select, narrowing and swizzle sit after a

@@ -16,9 +16,10 @@ each pair facing a channel, with the datapath in the middle band.
 ## Status
 
 The design is not signed off. It has been built at full size through detailed
-placement, with its scan chains stitched. The clock tree, routing, GDS and a
-full `signoff` run have not been done yet, so every target that needs them is
-still open.
+placement, with its scan chains stitched, and a first clock tree has been built
+on that placement. Global routing of that tree did not converge, so routing, the
+GDS and a full `signoff` run have not been done yet, and every target that needs
+them is still open. The clock figures below use wires estimated from placement.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -30,9 +31,10 @@ still open.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last proved equivalent) | `signoff --only mutants` |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 56,083, planned size corrected in the specification | *Runs*, derived core |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | not built yet | |
-| transition limits | 0.9 ns data, 0.5 ns clock | not measured on a built tree yet | |
-| clock trunks | Metal4 and Metal5 at double width and spacing | not built yet | |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.956 ns and 0.503 ns, estimated wires | *First clock tree* |
+| clock transition | 0.5 ns at every clock pin | worst 0.493 ns slow, 0.491 ns fast, estimated wires | *First clock tree* |
+| data transition | 0.9 ns | not measured on extracted wires yet | |
+| clock trunks | Metal4 and Metal5 at double width and spacing | rule set on 738 trunk nets, not routed, report not run | *First clock tree* |
 | static IR drop | within 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -64,6 +66,8 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make floorplan`, `make place`, `make dplace` | the flow stage by stage, into `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sram-paths` | worst read and write slack of every SRAM at placement |
+| `make cts` | the clock tree and the repair after it |
+| `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make image` | redraws `runs/layout.png` from the placed database |
 
