@@ -24,11 +24,12 @@ them is still open. The clock figures below use wires estimated from placement.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, slow corner with OCV and aging | 7.5 ns, no negative slack | WNS -0.31 ns, TNS -3.77 ns at detailed placement, ideal clocks | *Runs*, derived core (runs/) |
+| clock after the first tree, repaired | no negative setup or hold slack | setup -0.096 ns slow; hold +0.024 ns slow, +0.026 ns fast; estimated wires | *First clock tree* |
 | SRAM paths at placement | positive slack | worst read 0.55 ns, worst write 1.71 ns | *Runs*, derived core, `scripts/sram_paths.tcl` |
 | throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` in `signoff --only bench` |
 | bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last proved equivalent) | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last shown equivalent by a proof run outside the repository, see doc/verification.rst) | `signoff --only mutants` |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 56,083, planned size corrected in the specification | *Runs*, derived core |
 | clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.956 ns and 0.503 ns, estimated wires | *First clock tree* |
