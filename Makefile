@@ -142,3 +142,9 @@ image:
 sram-paths: dplace
 	PLACED_DB=$(RESULTS)/3_place.odb PLACED_SDC=$(RESULTS)/3_place.sdc SRAM_VIEWS=$(FLOW_DIR)/views \
 		$(OPENROAD) -no_init -no_splash -exit scripts/sram_paths.tcl
+
+# RTL lint
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall --top-module vshader tests/lint/waivers.vlt tests/lint/kit_cells.sv $(RTL_FILES)
+	@echo "lint: rtl clean under -Wall"

@@ -34,6 +34,7 @@ signoff_step() {
 
 PLACED=build/flow/results/ihp-sg13g2/vshader/base/3_3_place_gp.odb
 
+step lint make lint
 step model make model-test
 step scalar make test-scalar
 step lock signoff lock

@@ -1,0 +1,15 @@
+// Kit cell ports for lint
+
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
+module RM_IHPSG13_1P_256x64_c2_bm_bist (input A_CLK, input A_MEN, input A_WEN, input A_REN, input [7:0] A_ADDR,
+  input [63:0] A_DIN, input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK, input A_BIST_EN,
+  input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN, input [7:0] A_BIST_ADDR, input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);
+endmodule
+module RM_IHPSG13_1P_64x64_c2_bm_bist (input A_CLK, input A_MEN, input A_WEN, input A_REN, input [5:0] A_ADDR,
+  input [63:0] A_DIN, input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK, input A_BIST_EN,
+  input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN, input [5:0] A_BIST_ADDR, input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);
+endmodule
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+endmodule

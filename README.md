@@ -51,7 +51,7 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the scalar unit's test, `signoff lock`,
+It runs Verilator's lint of the RTL, the reference model's tests, the scalar unit's test, `signoff lock`,
 `signoff run signoff/vshader.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the four-state simulation, the scan shift simulation of
@@ -60,6 +60,7 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 
 | command | what it does |
 |---|---|
+| `make lint` | Verilator lint of the RTL under `-Wall`, with two written waivers |
 | `make model-test` | reference model and case checks |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make grade` | derives the grade change from the kit |
