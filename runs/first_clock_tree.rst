@@ -53,7 +53,20 @@ and it had dropped the trunk rule on 46 clock nets to reduce congestion::
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_7_0_0_clk_regs
 
 The run was stopped there. The trunk report therefore has no routed or
-global-routed database to read, and its clean result is unproven. A likely
-cause is ``set_routing_layers -clock Metal4-Metal5``, which holds every clock
-net to the two trunk layers, not only the trunks, together with 1,740 leaf
-buffers of the largest size. Both are the next things to change.
+global-routed database to read, and its clean result is unproven.
+
+A second global route, on the same database with the clock nets free on
+Metal2 to Metal5 and the flow's layer adjustments (65% off Metal2, 50% off
+Metal3, 15% above), was stopped by its 40-minute limit while it still ran
+rounds of 30 extra iterations against overflow. It dropped the trunk rule on
+10 nets. The routing resources it reported after the adjustments were::
+
+    Metal2     Vertical      2191916        729249          66.73%
+    Metal3     Horizontal    2242231       1050112          53.17%
+    Metal4     Vertical      2208474       1763198          20.16%
+    Metal5     Horizontal    2426705       1940800          20.02%
+
+So the clock layer range alone does not explain the overflow. The next runs
+should read the congestion map of a global route with a shorter iteration
+limit, and weigh the layer adjustments, the dense middle band around the
+operand stage and the 1,740 leaf buffers of the largest size.
