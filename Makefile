@@ -29,9 +29,9 @@ SYNTH_INPUTS = $(COMMON_INPUTS) flow/synth.mk $(RTL_FILES)
 SDC_INPUTS = constraints/vshader_func.sdc constraints/grade_change.tcl
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/scan_replace.tcl flow/lookup.tcl flow/macro_place.tcl flow/rows.tcl \
-	flow/pdn.tcl
+	flow/pdn.tcl flow/pdn_finish.tcl flow/sram_layout.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
-	flow/supply_connect.tcl
+	flow/supply_connect.tcl flow/sram_cells.tcl flow/sram_release.tcl flow/sram_layout.tcl
 
 # Run a stage only when the content of its inputs, its upstream stage included, has changed
 # $(1) stage, $(2) input files, $(3) product, $(4) commands
@@ -126,6 +126,63 @@ include tests/clock/clock.mk
 .PHONY: ci
 ci:
 	scripts/run_ci.sh
+
+# Routing, antenna repair and fill cells
+ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/fastroute.tcl constraints/grade_change.tcl
+
+.PHONY: route final handoff power-sources signoff
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS) $(STAMPS)/cts,$(RESULTS)/5_route.odb,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, netlist, parasitics and GDS
+final: route
+	$(call stage,final,$(STAMPS)/route,$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
+
+# Hand-off views
+# Each timing view is written in a session of its own, because with both corners loaded the fast
+# view gets the slow corner's clock-to-output times.
+HANDOFF_DIR ?= build/handoff
+
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/vshader_slow.lib $(HANDOFF_DIR)/vshader_slow.lib
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/vshader_fast.lib $(HANDOFF_DIR)/vshader_fast.lib
+	cp $(RESULTS)/vshader.lef $(HANDOFF_DIR)/vshader.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/vshader.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/vshader.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/vshader.spef
+	cp constraints/vshader_func.sdc constraints/vshader_shift.sdc constraints/grade_change.tcl $(HANDOFF_DIR)/
+	cp doc/grade_change.rst $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+# Supply feed points for the IR-drop analysis, from the floorplan's grid
+power-sources: floorplan
+	GRID_DB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/power_sources.toml \
+		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
+# Full sign-off from a clean checkout
+# The flow runs to GDS, the command judges the result, and the project's own checks run on the
+# final layout. Any failing step stops the run.
+SIGNOFF_OUT ?= build/signoff/vshader
+FINAL_DB = $(RESULTS)/6_final.odb
+
+signoff: final handoff
+	GRID_DB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_DIR)/power_sources.toml \
+		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+	diff -q $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
+	signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/vshader_final.v
+	$(MAKE) --no-print-directory check-xprop
+	$(MAKE) --no-print-directory check-clock-slew CLOCK_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-clock-latency CLOCK_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory report-trunks TRUNK_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-tm2 GDS=$(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
+	@echo "signoff: the flow, the command and the own checks ran to the end"
 
 # Layout picture for the README
 IMAGE_DB ?= $(RESULTS)/3_place.odb

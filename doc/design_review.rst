@@ -181,3 +181,16 @@ Later cases
        once.
      - runs ``reset_core`` and ``reset_both``, whose port assertion checks
        that ``reg_ack`` changes only on ``reg_clk`` edges
+   * - 17
+     - The flat SRAM stacks close each channel at the die edge and open it
+       only toward the centre. About 800 nets join a channel to the other
+       channel of its group or to the datapath above, their straight path
+       crosses an SRAM that blocks both vertical routing layers, and global
+       routing keeps an overflow near 2,700 after 25 iterations.
+     - serious
+     - The buffer SRAMs stand upright in four columns a side, each pair
+       facing across a channel that opens north into the datapath. Nets
+       between channels cross the SRAMs on Metal5, and the columns are
+       placed so that the core's TopMetal1 straps land on their supply pins.
+     - global routing of the full design without overflow, and the
+       floorplan check of orientations, channels, rows and SRAM supply vias

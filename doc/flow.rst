@@ -50,10 +50,14 @@ File                    Read by                                               Jo
 ``macro_place.tcl``     ``MACRO_PLACEMENT_TCL``                               SRAMs placed by query, with their halos
 ``rows.tcl``            ``TAPCELL_TCL``                                       Rows cut under the SRAMs and their halos
 ``pdn.tcl``             ``PDN_TCL``                                           Core grid and SRAM grids
+``pdn_finish.tcl``      ``POST_PDN_TCL``                                      Upright SRAMs' halos restored, their via stacks thinned
+``sram_layout.tcl``     ``macro_place.tcl``, ``pdn.tcl``, the floorplan check  SRAM places, channels, halos and the grid's strap positions
 ``place.mk``            placement                                             Density and the placement hooks
 ``scan_stitch.tcl``     ``POST_GLOBAL_PLACE_SKIP_IO_TCL``                     Eight chains stitched by place
-``pin_place.tcl``       ``PRE_IO_PLACEMENT_TCL``                              Pin regions by edge and channel
-``supply_connect.tcl``  ``POST_GLOBAL_PLACE_TCL``, ``POST_DETAIL_PLACE_TCL``  Added buffers tied to VDD and VSS
+``pin_place.tcl``       ``PRE_IO_PLACEMENT_TCL``                              Pin regions by edge, beside the SRAM columns
+``sram_cells.tcl``      ``PRE_GLOBAL_PLACE_TCL``                              Cells on the upright SRAMs' pins held beside them
+``sram_release.tcl``    ``POST_GLOBAL_PLACE_TCL``                             Those cells freed, added buffers tied to VDD and VSS
+``supply_connect.tcl``  ``POST_DETAIL_PLACE_TCL``                              Added buffers tied to VDD and VSS
 ``cts.mk``              clock tree                                            Tree settings and the repair hook
 ``post_cts.tcl``        ``POST_CTS_TCL``                                      Fresh SDC read, then setup and hold repair
 ``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
@@ -129,37 +133,66 @@ Die margin                    10.08 um across, 11.34 um up
 Utilization at the floorplan  51.9%
 ============================  ============================
 
-The SRAM pins are all on the bottom edge of the master, so R0 faces them south and MX north.
+The SRAM pins are all on the bottom edge of the master. The code and constant SRAMs lie flat in
+the north corners in R0, with their pins facing south. The eight buffer SRAMs stand upright in two
+groups of four columns from the core's bottom edge, the input group at the west edge and the output
+group at the east edge. In each group the ``lo`` pair (lanes x and y) lies west of the ``hi`` pair
+(lanes z and w), in the order of the lanes in the datapath.
 
-=========================================  =======================  ==================
-SRAMs                                      Place                    Orientation
-=========================================  =======================  ==================
-``u_code_ram``                             north edge, west end     R0
-``u_const_ram``                            north edge, east end     R0
-``u_in_ram_a_lo`` and ``u_in_ram_b_lo``    west edge from y = 0     MX below, R0 above
-``u_in_ram_a_hi`` and ``u_in_ram_b_hi``    west edge, 80 um higher  MX below, R0 above
-``u_out_ram_a_lo`` and ``u_out_ram_b_lo``  east edge from y = 0     MX below, R0 above
-``u_out_ram_a_hi`` and ``u_out_ram_b_hi``  east edge, 80 um higher  MX below, R0 above
-=========================================  =======================  ==================
+=========================================  ==========================  ==================
+SRAMs                                      Place                       Orientation
+=========================================  ==========================  ==================
+``u_code_ram``                             north edge, west end        R0
+``u_const_ram``                            north edge, east end        R0
+``u_in_ram_a_lo`` and ``u_in_ram_b_lo``    west group, columns 1, 2    R90 west, MXR90 east
+``u_in_ram_a_hi`` and ``u_in_ram_b_hi``    west group, columns 3, 4    R90 west, MXR90 east
+``u_out_ram_a_lo`` and ``u_out_ram_b_lo``  east group, columns 1, 2    R90 west, MXR90 east
+``u_out_ram_a_hi`` and ``u_out_ram_b_hi``  east group, columns 3, 4    R90 west, MXR90 east
+=========================================  ==========================  ==================
 
-Each pair faces across an 80 um channel. The halo is 40 um on a macro's outer edges and 5 um on
-its pin edge, and the rows are cut under it, so each channel keeps 17 or 18 full rows (64 to 68 um).
-The tools read a halo in the master's frame, where the pin edge is the bottom in every
-orientation.
+R90 puts the pins on the east edge and MXR90 on the west edge, both with bit 0 at the bottom, so
+the A and B copies of a bit face each other across the pair's channel. Each channel is 80 um wide
+and opens north into the datapath, so the capture flops and the buffer select in the channel reach
+the operand stage in a straight line, and no net has to run around an SRAM. Nets between the
+``lo`` and ``hi`` channels cross the SRAMs on Metal5, which the SRAMs leave free. A channel, or
+the 80 um gap between two pairs, widens by up to one strap pitch where that puts a TopMetal1 strap
+over each SRAM's supply pins (see the power grid below). The halo is 40 um on a macro's outer edges
+and 5 um on its pin edge, and the rows are cut under it, so each channel keeps rows about 70 um
+long over the full height of the column. The tools read a halo in the master's frame, where the pin
+edge is the bottom in every orientation.
 
-The attribute pins are on the west edge beside their channel (``attr_data[63:0]`` and the
-handshake beside the ``lo`` channel, ``attr_data[127:64]`` beside the ``hi`` channel), and the
-vertex pins likewise on the east edge. The register port, clocks, resets, test and scan pins are on
-the north edge between the code and constant SRAMs, with both clocks in the middle 20 um of that
-gap.
+The first floorplan of the plan stacked each pair flat at the side edges, with the channels opening
+east or west toward the centre. Global routing could not finish on it: about 800 nets joined a
+channel to the other channel of its group or to the datapath above it, their straight path crossed
+an SRAM that blocks both vertical layers, and the router's overflow stayed near 2,700 after 25
+iterations. The run record *Global routing of the flat SRAM stacks* gives the figures.
+
+The attribute pins are on the west edge between the input group and the code SRAM, and the vertex
+pins on the east edge between the output group and the constant SRAM, so each stream meets its
+channels where they open. The register port, clocks, resets, test and scan pins are on the north
+edge between the code and constant SRAMs, with both clocks in the middle 20 um of that gap.
 
 Power grid
 ----------
 
 The grid has Metal1 followpins and TopMetal1 straps (2.2 um wide, 75.6 um pitch) across the core,
-which are the block's supply pins. Over each SRAM, Metal5 straps (2 um wide, 20 um pitch) cross the
-macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps. The gaps
-between the Metal5 straps leave room for clock branches. Nothing of the block is on TopMetal2.
+which are the block's supply pins. Over each flat SRAM, Metal5 straps (2 um wide, 20 um pitch) cross
+the macro's upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps.
+The gaps between the Metal5 straps leave room for clock branches. On an upright SRAM the Metal4
+pins run across the column, parallel to Metal5, so via stacks join them straight to the TopMetal1
+straps above. ``VSS!`` spans the column's width and ``VDDARRAY!`` the part more than 45.5 um from
+the pin edge, so ``macro_place.tcl`` places each column where a VDD strap lies over that part and a
+VSS strap over the column. ``make check-floorplan`` counts the via stacks on each upright SRAM.
+
+pdngen reads an instance's halo in the placed frame without turning it, so on an upright SRAM it
+takes the 40 um outer halo for the pin edge and leaves the channels' followpins without a strap
+(PDN-0179). ``pdn.tcl`` therefore narrows those halos to 5 um while the grid is built, after the
+rows are cut, and ``pdn_finish.tcl`` restores them.
+
+A strap over an upright SRAM gets a via stack on every supply bar of its net, about one every 5.6 um
+along the column, and a VDD and a VSS strap side by side then leave Metal5 no track across the
+column. ``pdn_finish.tcl`` keeps the stacks on every third bar of each supply pin, and on its first
+and last, so signals cross the columns on Metal5 between them. Nothing of the block is on TopMetal2.
 
 Scan
 ----

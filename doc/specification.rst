@@ -685,7 +685,8 @@ less 225 ps of setup uncertainty. The margins that follow from it are these.
   to the capture flop and a 2:1 select, so the capture flops sit in the
   channel at the SRAM's pins and nothing else lies on that path.
 * An attribute input arrives 3.4 ns after the clock, which leaves 3.9 ns for
-  the wire from the west pins to the skid buffer's flops in the channel.
+  the wire from the west pins to the skid buffer's flops above the input
+  SRAMs.
 * A vertex output must be at the pin 3.75 ns before the next edge into
   40 fF, which leaves 3.5 ns from the output flop's clock pin.
 * The register port has 8 ns of its 20 ns period outside the block on each

@@ -38,3 +38,4 @@ include $(HOOK_DIR)/synth.mk
 include $(HOOK_DIR)/floorplan.mk
 include $(HOOK_DIR)/place.mk
 include $(HOOK_DIR)/cts.mk
+include $(HOOK_DIR)/route.mk

@@ -12,3 +12,4 @@ export PDN_TCL = $(HOOK_DIR)/pdn.tcl
 # Replace flops before the grid
 # scan_replace crashes once the power grid is built, so it runs at the end of the first floorplan step.
 export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_replace.tcl
+export POST_PDN_TCL = $(HOOK_DIR)/pdn_finish.tcl

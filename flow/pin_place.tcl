@@ -3,33 +3,27 @@
 source $::env(HOOK_DIR)/lookup.tcl
 set srams [sram_instances [ord::get_db_block]]
 
-# Return the channel between a facing pair as a range of y
-proc channel_span {srams lower upper} {
-    set bottom [lindex [box_um [dict get $srams $lower]] 3]
-    set top [lindex [box_um [dict get $srams $upper]] 1]
-    return [format "%.2f-%.2f" $bottom $top]
+# Return the free span of a side edge between a buffer group and the SRAM above it
+proc edge_span {srams group_member north_member} {
+    set bottom [lindex [box_um [dict get $srams $group_member]] 3]
+    set top [lindex [box_um [dict get $srams $north_member]] 1]
+    return [format "%.2f-%.2f" [expr {$bottom + 10.0}] [expr {$top - 10.0}]]
 }
 
-# Expand bus bits into pin names
-proc bus_bits {name first last} {
-    set bits {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-        lappend bits "$name\[$bit\]"
+# Attribute stream on the west edge, above the input columns, where the channels open
+set attr_pins {}
+set vtx_pins {}
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[string match attr_* [$port getName]]} {
+        lappend attr_pins [$port getName]
+    } elseif {[string match vtx_* [$port getName]]} {
+        lappend vtx_pins [$port getName]
     }
-    return $bits
 }
+set_io_pin_constraint -pin_names $attr_pins -region left:[edge_span $srams u_in_ram_a_lo u_code_ram]
 
-# Attribute stream on the west edge, each half beside its input channel
-set attr_lo [concat [bus_bits attr_data 0 63] attr_valid attr_last attr_ready]
-set_io_pin_constraint -pin_names $attr_lo -region left:[channel_span $srams u_in_ram_a_lo u_in_ram_b_lo]
-set_io_pin_constraint -pin_names [bus_bits attr_data 64 127] \
-    -region left:[channel_span $srams u_in_ram_a_hi u_in_ram_b_hi]
-
-# Vertex stream on the east edge, each half beside its output channel
-set vtx_lo [concat [bus_bits vtx_data 0 63] vtx_valid vtx_last vtx_ready]
-set_io_pin_constraint -pin_names $vtx_lo -region right:[channel_span $srams u_out_ram_a_lo u_out_ram_b_lo]
-set_io_pin_constraint -pin_names [bus_bits vtx_data 64 127] \
-    -region right:[channel_span $srams u_out_ram_a_hi u_out_ram_b_hi]
+# Vertex stream on the east edge, above the output columns
+set_io_pin_constraint -pin_names $vtx_pins -region right:[edge_span $srams u_out_ram_b_hi u_const_ram]
 
 # North edge between the code and constant SRAMs
 set gap_left [lindex [box_um [dict get $srams u_code_ram]] 2]

@@ -9,10 +9,6 @@ foreach name {CHECK_DB CHECK_SETTINGS LOGIC_AREA} {
 }
 set tolerance_pct 1.5
 set target_pct 52.0
-set channel 80.0
-set min_channel_rows 64.0
-set outer_halo 40.0
-set pin_halo 5.0
 set grid_slack 4.0
 
 set failures 0
@@ -105,22 +101,27 @@ puts [format "check_floorplan: note  utilization in the database is %.1f%% (%.0f
 
 # SRAMs
 source flow/lookup.tcl
+source flow/sram_layout.tcl
 set srams [sram_instances $block]
-set layout {
-    u_code_ram      RM_IHPSG13_1P_256x64_c2_bm_bist north west R0
-    u_const_ram     RM_IHPSG13_1P_256x64_c2_bm_bist north east R0
-    u_in_ram_a_lo   RM_IHPSG13_1P_256x64_c2_bm_bist 0     west MX
-    u_in_ram_b_lo   RM_IHPSG13_1P_256x64_c2_bm_bist 1     west R0
-    u_in_ram_a_hi   RM_IHPSG13_1P_256x64_c2_bm_bist 2     west MX
-    u_in_ram_b_hi   RM_IHPSG13_1P_256x64_c2_bm_bist 3     west R0
-    u_out_ram_a_lo  RM_IHPSG13_1P_64x64_c2_bm_bist  0     east MX
-    u_out_ram_b_lo  RM_IHPSG13_1P_64x64_c2_bm_bist  1     east R0
-    u_out_ram_a_hi  RM_IHPSG13_1P_64x64_c2_bm_bist  2     east MX
-    u_out_ram_b_hi  RM_IHPSG13_1P_64x64_c2_bm_bist  3     east R0
-}
+set channel $sram_channel
+set outer_halo $sram_outer_halo
+set pin_halo $sram_pin_halo
 check "SRAM count" [expr {[dict size $srams] == 10}] "[dict size $srams] found, 10 expected"
+
+# Return the halo of each edge in the placed frame as {left bottom right top}
+proc placed_halo {orientation} {
+    global outer_halo pin_halo
+    switch $orientation {
+        R0 { return [list $outer_halo $pin_halo $outer_halo $outer_halo] }
+        MX { return [list $outer_halo $outer_halo $outer_halo $pin_halo] }
+        R90 { return [list $outer_halo $outer_halo $pin_halo $outer_halo] }
+        MXR90 { return [list $pin_halo $outer_halo $outer_halo $outer_halo] }
+    }
+    return [list $outer_halo $outer_halo $outer_halo $outer_halo]
+}
+
 set boxes [dict create]
-foreach {wrapper master_name row side orientation} $layout {
+foreach {wrapper master_name column side orientation} $sram_layout {
     if {![dict exists $srams $wrapper]} {
         check "SRAM $wrapper" 0 "not found"
         continue
@@ -135,18 +136,24 @@ foreach {wrapper master_name row side orientation} $layout {
     check "SRAM $wrapper master" [expr {[[$inst getMaster] getName] eq $master_name}] [[$inst getMaster] getName]
     check "SRAM $wrapper orientation" [expr {[$inst getOrient] eq $orientation}] "[$inst getOrient], expected $orientation"
     check "SRAM $wrapper fixed" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+
+    # Flat SRAMs sit in the north corners, and each group's outer column at its side edge
     if {$side eq "west"} {
         set edge_gap [expr {$x0 - $core_left}]
     } else {
         set edge_gap [expr {$core_right - $x1}]
     }
-    check "SRAM $wrapper $side edge" [expr {abs($edge_gap) < $grid_slack}] [format "%.2f um from the core edge" $edge_gap]
-    if {$row eq "north"} {
+    if {$column eq "north"} {
+        check "SRAM $wrapper $side edge" [expr {abs($edge_gap) < $grid_slack}] [format "%.2f um from the core edge" $edge_gap]
         check "SRAM $wrapper north edge" [expr {abs($core_top - $y1) < $grid_slack}] \
             [format "%.2f um from the core edge" [expr {$core_top - $y1}]]
-    } elseif {$row == 0} {
+    } else {
         check "SRAM $wrapper south edge" [expr {abs($y0 - $core_bottom) < $grid_slack}] \
             [format "%.2f um from the core edge" [expr {$y0 - $core_bottom}]]
+        if {$column == 0} {
+            check "SRAM $wrapper $side edge" [expr {$edge_gap > -0.01 && $edge_gap <= $grid_strap_pitch}] \
+                [format "%.2f um from the core edge, at most one strap pitch" $edge_gap]
+        }
     }
     set halo [$inst getHalo]
     if {$halo eq "NULL"} {
@@ -159,32 +166,87 @@ foreach {wrapper master_name row side orientation} $layout {
 }
 
 # Channels and the gaps between pairs
-foreach {lower upper} {u_in_ram_a_lo u_in_ram_b_lo u_in_ram_a_hi u_in_ram_b_hi
-                       u_out_ram_a_lo u_out_ram_b_lo u_out_ram_a_hi u_out_ram_b_hi} {
-    if {![dict exists $boxes $lower] || ![dict exists $boxes $upper]} {
+# A channel or gap may be wider than planned by up to one strap pitch, which the floorplan uses to
+# put the grid's straps over the supply pins.
+proc column_gap {boxes west east} {
+    return [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+}
+foreach {west east} $sram_pairs {
+    if {![dict exists $boxes $west] || ![dict exists $boxes $east]} {
         continue
     }
-    set gap [expr {[lindex [dict get $boxes $upper] 1] - [lindex [dict get $boxes $lower] 3]}]
-    check "channel $lower to $upper" [expr {abs($gap - $channel) < 1.0}] [format "%.2f um, %.0f um planned" $gap $channel]
-    set span_left [lindex [dict get $boxes $lower] 0]
-    set span_right [lindex [dict get $boxes $lower] 2]
+    set gap [column_gap $boxes $west $east]
+    check "channel $west to $east" [expr {$gap > $channel - 0.01 && $gap <= $channel + $grid_strap_pitch}] \
+        [format "%.2f um, %.0f um planned" $gap $channel]
+    set span_left [expr {[lindex [dict get $boxes $west] 2] + $pin_halo}]
+    set span_right [expr {[lindex [dict get $boxes $east] 0] - $pin_halo}]
+    set span_bottom [lindex [dict get $boxes $west] 1]
+    set span_top [lindex [dict get $boxes $west] 3]
     set rows 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[um [$box yMin]] >= [lindex [dict get $boxes $lower] 3] && [um [$box yMax]] <= [lindex [dict get $boxes $upper] 1]
+        if {[um [$box yMin]] >= $span_bottom && [um [$box yMax]] <= $span_top
             && [um [$box xMin]] <= $span_left + $grid_slack && [um [$box xMax]] >= $span_right - $grid_slack} {
             set rows [expr {$rows + [um [$box dy]]}]
         }
     }
-    check "rows in channel $lower to $upper" [expr {$rows >= $min_channel_rows}] \
-        [format "%.2f um of full-width rows, at least %.2f um" $rows $min_channel_rows]
+    set min_rows [expr {0.95 * ($span_top - $span_bottom)}]
+    check "rows in channel $west to $east" [expr {$rows >= $min_rows}] \
+        [format "%.2f um of rows across the channel, at least %.2f um" $rows $min_rows]
 }
-foreach {lower upper} {u_in_ram_b_lo u_in_ram_a_hi u_out_ram_b_lo u_out_ram_a_hi} {
-    if {![dict exists $boxes $lower] || ![dict exists $boxes $upper]} {
+foreach {west east} $sram_pair_gaps {
+    if {![dict exists $boxes $west] || ![dict exists $boxes $east]} {
         continue
     }
-    set gap [expr {[lindex [dict get $boxes $upper] 1] - [lindex [dict get $boxes $lower] 3]}]
-    check "gap $lower to $upper" [expr {abs($gap - $channel) < 1.0}] [format "%.2f um, %.0f um planned" $gap $channel]
+    set gap [column_gap $boxes $west $east]
+    check "gap $west to $east" [expr {$gap > $channel - 0.01 && $gap <= $channel + $grid_strap_pitch}] \
+        [format "%.2f um, %.0f um planned" $gap $channel]
+}
+
+# Supply of the upright SRAMs
+# Via stacks from the TopMetal1 straps land on the Metal4 supply pins. VDD needs some over the
+# VDDARRAY! part of the column, VSS some anywhere on it.
+proc pin_vias {net_name x0 y0 x1 y1} {
+    global block
+    set found 0
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                continue
+            }
+            set via [$wire getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$wire getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "Metal4"} {
+                continue
+            }
+            if {[um [$wire xMin]] >= $x0 && [um [$wire xMax]] <= $x1 && [um [$wire yMin]] >= $y0 && [um [$wire yMax]] <= $y1} {
+                incr found
+            }
+        }
+    }
+    return $found
+}
+foreach {wrapper master_name column side orientation} $sram_layout {
+    if {$column eq "north" || ![dict exists $boxes $wrapper]} {
+        continue
+    }
+    lassign [dict get $boxes $wrapper] x0 y0 x1 y1
+    if {$orientation eq "R90"} {
+        set array_x0 $x0
+        set array_x1 [expr {$x1 - $sram_array_supply_start}]
+    } else {
+        set array_x0 [expr {$x0 + $sram_array_supply_start}]
+        set array_x1 $x1
+    }
+    set vdd [pin_vias VDD $array_x0 $y0 $array_x1 $y1]
+    set vss [pin_vias VSS $x0 $y0 $x1 $y1]
+    check "SRAM $wrapper supply" [expr {$vdd > 0 && $vss > 0}] "$vdd VDD vias on the VDDARRAY! part, $vss VSS vias"
 }
 
 # Keep-outs
@@ -192,14 +254,9 @@ foreach {lower upper} {u_in_ram_b_lo u_in_ram_a_hi u_out_ram_b_lo u_out_ram_a_hi
 set keepouts {}
 dict for {wrapper inst} $srams {
     set box [$inst getBBox]
-    set bottom_halo $pin_halo
-    set top_halo $outer_halo
-    if {[$inst getOrient] eq "MX"} {
-        set bottom_halo $outer_halo
-        set top_halo $pin_halo
-    }
-    lappend keepouts [list $wrapper [expr {[um [$box xMin]] - $outer_halo}] [expr {[um [$box yMin]] - $bottom_halo}] \
-        [expr {[um [$box xMax]] + $outer_halo}] [expr {[um [$box yMax]] + $top_halo}]]
+    lassign [placed_halo [$inst getOrient]] left_halo bottom_halo right_halo top_halo
+    lappend keepouts [list $wrapper [expr {[um [$box xMin]] - $left_halo}] [expr {[um [$box yMin]] - $bottom_halo}] \
+        [expr {[um [$box xMax]] + $right_halo}] [expr {[um [$box yMax]] + $top_halo}]]
 }
 proc overlaps {x0 y0 x1 y1 keepout} {
     lassign $keepout name left bottom right top
@@ -263,16 +320,10 @@ foreach port [$block getBTerms] {
     set y [expr {($y0 + $y1) / 2}]
     set x [expr {($x0 + $x1) / 2}]
     if {[string match attr_* $name]} {
-        set span [span_of $boxes u_in_ram_a_lo u_in_ram_b_lo]
-        if {[regexp {\[(\d+)\]} $name -> bit] && $bit >= 64} {
-            set span [span_of $boxes u_in_ram_a_hi u_in_ram_b_hi]
-        }
+        set span [span_of $boxes u_in_ram_a_lo u_code_ram]
         set placed [expr {abs($x0 - $die_left) < 0.01 && $y >= [lindex $span 0] && $y <= [lindex $span 1]}]
     } elseif {[string match vtx_* $name]} {
-        set span [span_of $boxes u_out_ram_a_lo u_out_ram_b_lo]
-        if {[regexp {\[(\d+)\]} $name -> bit] && $bit >= 64} {
-            set span [span_of $boxes u_out_ram_a_hi u_out_ram_b_hi]
-        }
+        set span [span_of $boxes u_out_ram_b_hi u_const_ram]
         set placed [expr {abs($x1 - $die_right) < 0.01 && $y >= [lindex $span 0] && $y <= [lindex $span 1]}]
     } else {
         set gap_left [lindex [dict get $boxes u_code_ram] 2]
@@ -285,7 +336,7 @@ foreach port [$block getBTerms] {
 }
 check "pins placed" [expr {[llength $unplaced_pins] == 0}] "[llength $unplaced_pins] of $signal_ports unplaced [lrange $unplaced_pins 0 4]"
 check "pin sides" [expr {[llength $misplaced] == 0}] \
-    "attributes west and vertices east beside their channels, the rest north between the north SRAMs: [llength $misplaced] off [lrange $misplaced 0 4]"
+    "attributes west and vertices east above their SRAM columns, the rest north between the north SRAMs: [llength $misplaced] off [lrange $misplaced 0 4]"
 check "pin layers" [expr {[llength $high_pins] == 0}] "[llength $high_pins] above [dict get $settings MAX_ROUTING_LAYER] [lrange $high_pins 0 4]"
 
 # Routing layers

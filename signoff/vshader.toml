@@ -1,4 +1,4 @@
-include = "signoff/vshader.limits.toml"
+include = ["signoff/vshader.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

@@ -20,7 +20,7 @@ SCAN_NETLIST ?= $(CHECKS_DIR)/scan/vshader_placed.v
 SCAN_SEED ?= 1
 SCAN_SIM = $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))/scan_sim
 
-$(CHECKS_DIR)/scan/vshader_placed.v: $(SCAN_DB)
+$(CHECKS_DIR)/scan/vshader_placed.v $(CHECKS_DIR)/scan/vshader_final.v: $(SCAN_DB)
 	@mkdir -p $(@D)
 	SCAN_DB=$< SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -threads $(CHECK_JOBS) -exit tests/scan/write_netlist.tcl
 

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 source flow/lookup.tcl
 set srams [sram_instances $block]
 
-# Turn the upper input lo SRAM so that its pins face away from its channel
+# Turn the east input lo SRAM flat, with its pins away from its channel
 set sram [dict get $srams u_in_ram_b_lo]
 set box [$sram getBBox]
 set x [$box xMin]
@@ -26,12 +26,12 @@ set pin [odb::dbBPin_create $port]
 odb::dbBox_create $pin [[$block getTech] findLayer Metal2] $middle [expr {[$die yMax] - 500}] [expr {$middle + 200}] [$die yMax]
 $pin setPlacementStatus PLACED
 
-# Slide the lower output lo SRAM up into the one above it
+# Slide the west output lo SRAM into its partner across the channel
 set sram [dict get $srams u_out_ram_a_lo]
 set box [$sram getBBox]
-set above [[dict get $srams u_out_ram_b_lo] getBBox]
+set partner [[dict get $srams u_out_ram_b_lo] getBBox]
 $sram setPlacementStatus PLACED
-$sram setLocation [$box xMin] [expr {[$above yMin] - [$box getDY] / 2}]
+$sram setLocation [expr {[$partner xMin] - [$box getDX] / 2}] [$box yMin]
 $sram setPlacementStatus FIRM
 
 # Cut one cell's ground pin from its net
