@@ -45,7 +45,7 @@ File                    Read by                                               Jo
 ``floorplan.mk``        floorplan                                             Fixed core, the hooks below, removal of the mapper's buffers
 ``core_size.mk``        floorplan                                             Core and die outline, written by ``make core-size``
 ``make_tracks.tcl``     ``MAKE_TRACKS``                                       Tracks on the cells' grid, 0.48 um across and 0.42 um up
-``fastroute.tcl``       ``FASTROUTE_TCL``                                     Capacity cut by 65% on Metal2, 50% on Metal3, 15% above
+``fastroute.tcl``       ``FASTROUTE_TCL``, ``PRE_GLOBAL_ROUTE_TCL``           Capacity cut by layer, clock nets on Metal4 and Metal5
 ``scan_replace.tcl``    ``POST_FLOORPLAN_TCL``                                Every flop replaced by its scan twin
 ``macro_place.tcl``     ``MACRO_PLACEMENT_TCL``                               SRAMs placed by query, with their halos
 ``rows.tcl``            ``TAPCELL_TCL``                                       Rows cut under the SRAMs and their halos
@@ -60,6 +60,8 @@ File                    Read by                                               Jo
 ``supply_connect.tcl``  ``POST_DETAIL_PLACE_TCL``                              Added buffers tied to VDD and VSS
 ``cts.mk``              clock tree                                            Tree settings and the repair hook
 ``post_cts.tcl``        ``POST_CTS_TCL``                                      Fresh SDC read, then setup and hold repair
+``route.mk``            global and detailed routing                           Iterations, fill cells, antenna repair, the routing hooks
+``grt_trunks.tcl``      ``POST_GLOBAL_ROUTE_TCL``                             Trunk rule on the nets above the leaf buffers
 ``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages
 ======================  ====================================================  =============================================================
@@ -223,11 +225,14 @@ Clock tree
 
 ``make cts`` builds the tree on the detailed placement. ``CTS_ARGS`` clusters the leaves by 8
 sinks, the kit's fanout limit, places buffers every 100 um and puts ``sg13g2_buf_16`` at the root.
-``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin, reads the SDC again, repairs
-setup and hold, and puts the grade's trunk rule (0.40 um width and 0.42 um spacing on Metal4 and
-Metal5) on every net above the leaf buffers, which ``cts_trunks.tcl`` finds by tracing from the
-clock pins. The rule goes on after repair, because repair can stop on a clock net that carries a
-rule (ODB-0445).
+``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin, reads the SDC again and repairs
+setup and hold. It also defines the grade's trunk rule (0.40 um width and 0.42 um spacing on
+Metal4 and Metal5). Global routing runs with every clock net on Metal4 and Metal5 but without the
+rule, and ``grt_trunks.tcl`` then puts the rule on every net above the leaf buffers, which
+``cts_trunks.tcl`` finds by tracing from the clock pins, so that the detailed router widens and
+spaces the trunks inside their global routes. With the rule in force during global routing, every
+gcell in which a trunk crosses an SRAM column on Metal5 overflowed by 200 tracks, and the router
+dropped the rule from one or two nets a round (GRT-0273) without converging.
 
 Results
 -------

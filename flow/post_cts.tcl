@@ -30,11 +30,12 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Give the trunks the grade's wire rule
-# The rule goes on after repair, because repair_timing can stop on a clock net that carries one
-# (ODB-0445). The routing layer range for clock nets applies to the nets above the leaf buffers.
+# Define the grade's wire rule for the trunks
+# The rule is defined here and put on the trunk nets after global routing, by
+# flow/grt_trunks.tcl. Carried through global routing, it overflowed every gcell where a trunk
+# crosses an SRAM column on Metal5 (the router charges 200 tracks for a rule that does not fit), and
+# the router then spent round after round dropping it from one net at a time (GRT-0273).
 source $::env(PROJECT_DIR)/constraints/grade_change.tcl
-source $::env(HOOK_DIR)/cts_trunks.tcl
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer $grade_trunk_layers {
@@ -42,10 +43,4 @@ foreach layer $grade_trunk_layers {
     lappend trunk_spacings $layer $grade_trunk_spacing($layer)
 }
 create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacings
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets [clock_trunk_nets $block {clk reg_clk}]
-foreach net $trunk_nets {
-    $net setNonDefaultRule $trunk_rule
-}
-set_routing_layers -clock [join [list [lindex $grade_trunk_layers 0] [lindex $grade_trunk_layers end]] -]
-puts "Clock trunk rule on [llength $trunk_nets] nets"
+puts "Clock trunk rule defined for [join $grade_trunk_layers { and }]"

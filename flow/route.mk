@@ -1,8 +1,11 @@
 # Routing and finishing settings
 
 # Global route
-# Each report step writes the congestion map, so a run that does not converge shows where.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose
+# Each report step writes the congestion map, so a run that does not converge shows where. Over an
+# upright SRAM the router counts 3 to 6 free Metal5 tracks in a gcell row that holds 17, and keeps
+# an overflow of about 3,500 there after 10 iterations, although only the straps' via stacks lie
+# on Metal5 there. The flow therefore goes on to detailed routing with the overflow left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Fill cells only
 # The platform's list also holds decap cells, which break Metal1 spacing (M1.b) next to routed wires.
@@ -11,3 +14,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Antenna repair after global and after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Trunk rule after global routing
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_trunks.tcl
+
+# Layer ranges and adjustments again before global routing
+# The floorplan reads FASTROUTE_TCL once. Sourcing it again here puts the clock layer range of the
+# grade in force for certain when the clock nets are routed.
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/fastroute.tcl
