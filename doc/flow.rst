@@ -45,7 +45,7 @@ File                    Read by                                               Jo
 ``floorplan.mk``        floorplan                                             Fixed core, the hooks below, removal of the mapper's buffers
 ``core_size.mk``        floorplan                                             Core and die outline, written by ``make core-size``
 ``make_tracks.tcl``     ``MAKE_TRACKS``                                       Tracks on the cells' grid, 0.48 um across and 0.42 um up
-``fastroute.tcl``       ``FASTROUTE_TCL``, ``PRE_GLOBAL_ROUTE_TCL``           Capacity cut by layer, clock nets on Metal4 and Metal5
+``fastroute.tcl``       ``FASTROUTE_TCL``                                     Capacity cut for placement: 65% on Metal2, 50% on Metal3, 15% above
 ``scan_replace.tcl``    ``POST_FLOORPLAN_TCL``                                Every flop replaced by its scan twin
 ``macro_place.tcl``     ``MACRO_PLACEMENT_TCL``                               SRAMs placed by query, with their halos
 ``rows.tcl``            ``TAPCELL_TCL``                                       Rows cut under the SRAMs and their halos
@@ -61,6 +61,7 @@ File                    Read by                                               Jo
 ``cts.mk``              clock tree                                            Tree settings and the repair hook
 ``post_cts.tcl``        ``POST_CTS_TCL``                                      Fresh SDC read, then setup and hold repair
 ``route.mk``            global and detailed routing                           Iterations, fill cells, antenna repair, the routing hooks
+``grt_layers.tcl``      ``PRE_GLOBAL_ROUTE_TCL``                              Capacity cut for routing: 40%, 30%, 5%, 0; clocks on Metal4, Metal5
 ``grt_trunks.tcl``      ``POST_GLOBAL_ROUTE_TCL``                             Trunk rule on the nets above the leaf buffers
 ``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages

@@ -18,7 +18,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Trunk rule after global routing
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_trunks.tcl
 
-# Layer ranges and adjustments again before global routing
-# The floorplan reads FASTROUTE_TCL once. Sourcing it again here puts the clock layer range of the
-# grade in force for certain when the clock nets are routed.
-export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/fastroute.tcl
+# Layer ranges and adjustments for routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_layers.tcl
