@@ -235,6 +235,24 @@ spaces the trunks inside their global routes. With the rule in force during glob
 gcell in which a trunk crosses an SRAM column on Metal5 overflowed by 200 tracks, and the router
 dropped the rule from one or two nets a round (GRT-0273) without converging.
 
+Routing
+-------
+
+``make route`` runs global routing, antenna repair, detailed routing and fill cells. Global
+routing uses capacities of its own (``grt_layers.tcl``), less cut than those that placement judges
+congestion by, and it ends with overflow over the SRAM columns, where the router counts only 3 to 6
+free Metal5 tracks in a gcell row that holds 17. The flow goes on to detailed routing with that
+overflow, which sees the layers as they are. ``grt_layers.tcl`` wraps ``global_route`` so that the
+stage's later incremental routes and the antenna repair accept the overflow too, since the flow
+passes ``-allow_congestion`` to its first route only.
+
+The flow's repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its
+incremental route ran for over 20 minutes on this overflow without ending. ``post_cts.tcl``
+repairs slew, capacitance and fanout before setup and hold instead, on placement parasitics.
+Antennas are repaired after detailed routing only: after global routing the repair put in 226
+diodes for 203 violations, and the incremental route that followed had not ended after 8 minutes.
+The fill cells are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells.
+
 Results
 -------
 

@@ -14,3 +14,17 @@ set_global_routing_layer_adjustment Metal5 0.0
 source $::env(PROJECT_DIR)/constraints/grade_change.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock [lindex $grade_trunk_layers 0]-[lindex $grade_trunk_layers end]
+
+# Let every global route of the stage leave overflow
+# The flow passes GLOBAL_ROUTE_ARGS, and with it -allow_congestion, to its first global route only.
+# Its later incremental routes, and the antenna repair after them, would stop on the overflow over
+# the SRAM columns (GRT-0116), so the command is wrapped to add the flag to every call.
+if {[info commands ::global_route_flow] eq ""} {
+    rename ::global_route ::global_route_flow
+    proc ::global_route {args} {
+        if {"-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        return [::global_route_flow {*}$args]
+    }
+}

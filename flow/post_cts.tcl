@@ -23,7 +23,10 @@ source $::env(VSHADER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
+# Repair slew, capacitance and fanout, then setup and hold at both corners
+# The flow's own repair after global routing is skipped (route.mk), so the electrical repair runs
+# here, on placement parasitics.
+repair_design_helper
 repair_timing_helper
 
 # Legalize the repair buffers

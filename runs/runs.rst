@@ -3,8 +3,8 @@ Runs
 
 Every run below is of the full design. Slack is at the slow corner with the
 grade's derates, in ``func``, with wires estimated from placement and ideal
-clocks. Overflow and DRC counts need global and detailed routing, which no
-run has reached yet.
+clocks unless the stage says otherwise. Overflow is the global router's
+count after its extra iterations.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +69,26 @@ run has reached yet.
      - not read
      - not read
      - *First clock tree*
+   * - flat stacks, first tree, global route again
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 5,652 after 3 iterations, about 2,700 after 10 to 25
+     - not run
+     - not read
+     - not read
+     - *Global routing of the flat SRAM stacks*
+   * - upright SRAM columns
+     - global route, with overflow
+     - -0.38 at detailed placement, -0.09 after the tree
+     - -2.96 at detailed placement, -1.27 after the tree
+     - +0.03 after the tree (own timer, slow and fast)
+     - 3,641 after 20 iterations, routing capacities
+     - see *Upright SRAM columns*
+     - 885,346 after the tree
+     - 55,946 placed, 58,102 after the tree
+     - *Upright SRAM columns*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -9,33 +9,35 @@ loads the code and the constants. The block is one flat level with ten SRAMs.
 
 ![Placed vshader, 1,996 x 1,331 um core](runs/layout.png)
 
-The picture shows the placed design: the code and constant SRAMs on the north
-edge, the input buffer SRAMs on the west and the output buffer SRAMs on the east,
-each pair facing a channel, with the datapath in the middle band.
+The picture shows the placed design: the code and constant SRAMs lie flat on the
+north edge, and the eight buffer SRAMs stand upright in four columns at the west
+(input) and east (output) edges, each pair facing a channel that opens north into
+the datapath in the middle.
 
 ## Status
 
-The design is not signed off. It has been built at full size through detailed
-placement, with its scan chains stitched, and a first clock tree has been built
-on that placement. Global routing of that tree did not converge, so routing, the
-GDS and a full `signoff` run have not been done yet, and every target that needs
-them is still open. The clock figures below use wires estimated from placement.
+The design is not signed off. It has been built at full size through the clock
+tree and global routing on the floorplan with upright SRAM columns. Global
+routing ends with overflow over the SRAM columns, where the router counts only a
+third of Metal5's tracks, and the flow goes on to detailed routing with it. The
+results of detailed routing, the GDS and a full `signoff` run are recorded in
+runs/ as they are made; until then every target that needs them is open.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, slow corner with OCV and aging | 7.5 ns, no negative slack | WNS -0.31 ns, TNS -3.77 ns at detailed placement, ideal clocks | *Runs*, derived core (runs/) |
-| clock after the first tree, repaired | no negative setup or hold slack | setup -0.096 ns slow; hold +0.024 ns slow, +0.026 ns fast; estimated wires | *First clock tree* |
-| SRAM paths at placement | positive slack | worst read 0.55 ns, worst write 1.71 ns | *Runs*, derived core, `scripts/sram_paths.tcl` |
+| clock, slow corner with OCV and aging | 7.5 ns, no negative slack | WNS -0.38 ns, TNS -2.96 ns at detailed placement, ideal clocks; -0.09 ns and -1.27 ns after the tree, estimated wires | *Upright SRAM columns* |
+| hold after the tree | no negative slack at slow and fast | +0.03 ns, estimated wires, 879 hold buffers | *Upright SRAM columns* |
 | throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` in `signoff --only bench` |
 | bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last shown equivalent by a proof run outside the repository, see doc/verification.rst) | `signoff --only mutants` |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 56,083, planned size corrected in the specification | *Runs*, derived core |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.956 ns and 0.503 ns, estimated wires | *First clock tree* |
-| clock transition | 0.5 ns at every clock pin | worst 0.493 ns slow, 0.491 ns fast, estimated wires | *First clock tree* |
+| placed instances | about 32,000 planned, at most 64,000 | 55,946 placed, 58,102 after the tree; planned size corrected in the specification | *Upright SRAM columns* |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.770 ns and 0.571 ns, estimated wires | `make check-clock-latency` on the tree |
+| clock transition | 0.5 ns at every clock pin | worst 0.381 ns in `shift` fast and within the limit at every mode and corner, estimated wires | `make check-clock-slew` on the tree |
 | data transition | 0.9 ns | not measured on extracted wires yet | |
-| clock trunks | Metal4 and Metal5 at double width and spacing | rule set on 738 trunk nets, not routed, report not run | *First clock tree* |
+| clock trunks | Metal4 and Metal5 at double width and spacing | rule defined, put on the trunks after global routing; not yet routed | *Upright SRAM columns* |
+| global routing | no overflow | 3,641 after 20 iterations, over the SRAM columns | *Upright SRAM columns* |
 | static IR drop | within 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
