@@ -395,7 +395,7 @@ proc chain_inputs {net depth} {
         set master [[[$iterm getInst] getMaster] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* $master])} {
             lappend found $iterm
-        } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf_|dlygate)} $master]} {
             lappend found {*}[chain_inputs [[[$iterm getInst] findITerm X] getNet] [expr {$depth + 1}]]
         }
     }
@@ -412,7 +412,7 @@ proc reaches_port {net name depth} {
     }
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} $master]
             && [reaches_port [[[$iterm getInst] findITerm X] getNet] $name [expr {$depth + 1}]]} {
             return 1
         }

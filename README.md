@@ -34,7 +34,7 @@ runs/ as they are made; until then every target that needs them is open.
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 55,946 placed, 58,102 after the tree; planned size corrected in the specification | *Upright SRAM columns* |
 | clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.770 ns and 0.571 ns, estimated wires | `make check-clock-latency` on the tree |
-| clock transition | 0.5 ns at every clock pin | worst 0.381 ns in `shift` fast and within the limit at every mode and corner, estimated wires | `make check-clock-slew` on the tree |
+| clock transition | 0.5 ns at every clock pin | worst 0.382 ns slow, 0.381 ns fast, in both modes, estimated wires | `make check-clock-slew` on the tree |
 | data transition | 0.9 ns | not measured on extracted wires yet | |
 | clock trunks | Metal4 and Metal5 at double width and spacing | rule defined, put on the trunks after global routing; not yet routed | *Upright SRAM columns* |
 | global routing | no overflow | 3,641 after 20 iterations, over the SRAM columns | *Upright SRAM columns* |
@@ -99,4 +99,10 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `scripts/` | the project's own scripts and checks |
 | `signoff/` | the sign-off configuration and the specification's limits |
 
-RTL freeze has not been declared.
+## RTL freeze
+
+The RTL is frozen at commit `327cbac` ("Set TEMPS to 4 after the first placement
+count"), the last commit that changed `rtl/`. The placements, clock trees and
+routes since then called for no RTL change, and the core outline in
+`flow/core_size.mk` is fixed from this RTL's synthesis area. A later RTL change
+is an ECO, made as a patch in `eco/` with its own sign-off configuration.
