@@ -67,3 +67,69 @@ own (``flow/grt_layers.tcl``), and placement keeps the conservative ones:
      - 1,195 (Metal3 34, Metal5 1,121)
 
 The flow goes on to detailed routing with the overflow that is left.
+
+Routing stage
+-------------
+
+The flow's repair after global routing and its antenna repair after global
+routing were taken out of the routing stage, because each ran an incremental
+global route that did not end on the overflow over the columns (over 20 and
+8 minutes); slew and capacitance are repaired after the clock tree instead.
+Global routing then ended with 1,192 overflow (Metal5 1,134), and detailed
+routing, on 8 threads, converged in 1 hour 11 minutes with the antenna
+repair::
+
+    iteration   0      1      2     3    4   5   6   7   8   9  10  11
+    violations  30,227 10,675 9,701 378  26  3   3   2   1   1   1   0
+
+The antenna repair then found 183 violations, put in diodes, and routed
+again to no violation (4,572, 399, 293, ... 0), with 8 and then 1 violation
+in the next rounds and none in the last. Wire length is 4,350,775 um.
+
+First sign-off of the routed layout
+-----------------------------------
+
+``signoff`` ran on the final database and GDS in groups, each with its own
+output folder (``--only timing``, ``layout``, ``logic``, ``power,ir``,
+``drc``, ``lvs``, ``gatesim`` and the project checks). The function checks
+(lock, design, bench, coverage, mutants) are those of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -2.04 ns in ``func`` at the slow corner, 995 of 11,450
+       endpoints, worst ``u_operand.b_select_op[28]`` to ``operand_b[16]``;
+       hold -0.11 ns ``func`` fast, -0.60 ns ``shift`` slow
+       (``u_reg_port.held_data`` to ``access_data``)
+   * - electrical
+     - 359 pins over 0.9 ns at slow, worst 2.26 ns; SRAM read data up to
+       74.4 fF against 64 fF
+   * - clocks
+     - 18 of 5,138 clock pins over 150 ps at typical, worst 385 ps
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - placement, macros, grid, routing, antenna
+     - pass (routing: no marker, open or short)
+   * - size, structure, equiv, rtl, crossings
+     - pass
+   * - power, ir
+     - pass: 54.865 mW on the workload (clock 27.9 mW, macros 4.6 mW),
+       static drop 0.27% (3.3 mV) from the 243 feed points of each rail
+   * - gatesim
+     - fail: from random and all-ones starts every run sees a vertex beat
+       at 3.8 ns, before the synchronized core reset takes effect
+
+The project's checks on the final layout, with the sign-off's extracted
+parasitics where they time: clock slew worst 0.447 ns slow and 0.337 ns
+fast (pass), insertion delay 2.785 ns (pass) and skew 0.689 ns (fail, 0.571
+ns on placement estimates), floorplan and scan 107 checks (pass), scan shift
+of every chain of the final netlist 17 checks (pass), TopMetal2 (pass, the block has none),
+four-state simulation 13 checks (pass), and the trunk report 615 of 651
+nets clean, 36 with Metal2 or Metal3 segments at 0.20 um (fail).
+
+The setup misses and the slew over 0.9 ns come from routed wires that no
+repair saw, since the repair after global routing was skipped; the next
+pass repairs on the routed database by a scripted ECO.

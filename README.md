@@ -16,30 +16,35 @@ the datapath in the middle.
 
 ## Status
 
-The design is not signed off. It has been built at full size through the clock
-tree and global routing on the floorplan with upright SRAM columns. Global
-routing ends with overflow over the SRAM columns, where the router counts only a
-third of Metal5's tracks, and the flow goes on to detailed routing with it. The
-results of detailed routing, the GDS and a full `signoff` run are recorded in
-runs/ as they are made; until then every target that needs them is open.
+The design is not signed off. It has been taken at full size to a routed
+layout and a GDS on the floorplan with upright SRAM columns, and `signoff` has
+judged that layout once, check group by check group. Detailed routing ended
+with no violation and no antenna, and the logic, layout and power checks pass,
+but the first routed pass misses setup, hold and slew, because the repair after
+global routing was skipped (see *Upright SRAM columns* in runs/). Every miss
+stands in `signoff/pending`. Figures on estimated wires are marked so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, slow corner with OCV and aging | 7.5 ns, no negative slack | WNS -0.38 ns, TNS -2.96 ns at detailed placement, ideal clocks; -0.09 ns and -1.27 ns after the tree, estimated wires | *Upright SRAM columns* |
-| hold after the tree | no negative slack at slow and fast | +0.03 ns, estimated wires, 879 hold buffers | *Upright SRAM columns* |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -2.04 ns in `func`, 995 of 11,450 endpoints, extracted | first routed pass, `signoff --only timing` |
+| hold, slow and fast | no negative slack | -0.11 ns `func` fast, -0.60 ns `shift` slow, extracted | first routed pass |
+| data transition | 0.9 ns | 359 pins over at slow, worst 2.26 ns | first routed pass |
+| clock transition | 0.5 ns at every clock pin | worst 0.447 ns slow, 0.337 ns fast, in both modes, with the sign-off's parasitics | `make check-clock-slew` on the final layout |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.785 ns and 0.689 ns (skew missed), with the sign-off's slow parasitics | `make check-clock-latency` on the final layout |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 615 of 651 trunk nets clean, 36 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
+| detailed routing | no violation | 0 violations, 0 antenna violations; global routing left 1,192 overflow | first routed pass |
+| static IR drop | within 2% per rail | 0.27% (3.3 mV), fed at the TopMetal2 crossings every 150 um | `signoff --only power,ir` |
+| power, transform workload | reported | 54.9 mW (clock 27.9 mW, macros 4.6 mW, leakage 0.015 mW) | `signoff --only power,ir` |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout |
+| bench on the netlists | passes from every start | fails from random and all-ones starts: a vertex beat before the reset takes effect | `signoff --only gatesim` |
+| logic: size, structure, equivalence, RTL, crossings | pass | pass | `signoff --only logic` |
 | throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` in `signoff --only bench` |
 | bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
 | coverage | 90% of lines and branches | passed | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last shown equivalent by a proof run outside the repository, see doc/verification.rst) | `signoff --only mutants` |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 55,946 placed, 58,102 after the tree; planned size corrected in the specification | *Upright SRAM columns* |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.770 ns and 0.571 ns, estimated wires | `make check-clock-latency` on the tree |
-| clock transition | 0.5 ns at every clock pin | worst 0.382 ns slow, 0.381 ns fast, in both modes, estimated wires | `make check-clock-slew` on the tree |
-| data transition | 0.9 ns | not measured on extracted wires yet | |
-| clock trunks | Metal4 and Metal5 at double width and spacing | rule defined, put on the trunks after global routing; not yet routed | *Upright SRAM columns* |
-| global routing | no overflow | 3,641 after 20 iterations, over the SRAM columns | *Upright SRAM columns* |
-| static IR drop | within 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS | clean | not finished in this pass (the runs were started on the final GDS and had not ended when this was written) | `signoff --only drc`, `--only lvs` |
 
 ## Using the repository
 
@@ -71,6 +76,9 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sram-paths` | worst read and write slack of every SRAM at placement |
 | `make cts` | the clock tree and the repair after it |
+| `make route`, `make final` | routing, fill cells, the final database and the GDS |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC into `build/handoff` |
+| `make signoff` | the whole flow from a clean checkout, `signoff`, and the project's checks on the final layout |
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make image` | redraws `runs/layout.png` from the placed database |
