@@ -118,6 +118,10 @@ output folder (``--only timing``, ``layout``, ``logic``, ``power,ir``,
    * - power, ir
      - pass: 54.865 mW on the workload (clock 27.9 mW, macros 4.6 mW),
        static drop 0.27% (3.3 mV) from the 243 feed points of each rail
+   * - lvs
+     - pass, 11 of 11 items, the SRAMs compared as the kit's black boxes
+   * - drc
+     - started on the final GDS, not ended when this record was written
    * - gatesim
      - fail: from random and all-ones starts every run sees a vertex beat
        at 3.8 ns, before the synchronized core reset takes effect

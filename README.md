@@ -44,7 +44,8 @@ stands in `signoff/pending`. Figures on estimated wires are marked so.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last shown equivalent by a proof run outside the repository, see doc/verification.rst) | `signoff --only mutants` |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 55,946 placed, 58,102 after the tree; planned size corrected in the specification | *Upright SRAM columns* |
-| DRC, LVS | clean | not finished in this pass (the runs were started on the final GDS and had not ended when this was written) | `signoff --only drc`, `--only lvs` |
+| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | `signoff --only lvs` |
+| DRC | clean | not finished in this pass (started on the final GDS, not ended when this was written) | `signoff --only drc` |
 
 ## Using the repository
 
