@@ -121,7 +121,10 @@ output folder (``--only timing``, ``layout``, ``logic``, ``power,ir``,
    * - lvs
      - pass, 11 of 11 items, the SRAMs compared as the kit's black boxes
    * - drc
-     - started on the final GDS, not ended when this record was written
+     - no verdict: the front-end, back-end and well parts of the kit's deck
+       gave 0 markers (``front.lyrdb``, ``back.lyrdb``, ``wells.lyrdb``);
+       the extra rules had run 42 minutes without ending when this record
+       was written
    * - gatesim
      - fail: from random and all-ones starts every run sees a vertex beat
        at 3.8 ns, before the synchronized core reset takes effect

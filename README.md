@@ -45,7 +45,7 @@ stands in `signoff/pending`. Figures on estimated wires are marked so.
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 55,946 placed, 58,102 after the tree; planned size corrected in the specification | *Upright SRAM columns* |
 | LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | `signoff --only lvs` |
-| DRC | clean | not finished in this pass (started on the final GDS, not ended when this was written) | `signoff --only drc` |
+| DRC | clean | no verdict yet: the front-end, back-end and well parts of the kit's deck gave 0 markers; the extra rules had run 42 minutes without ending when this was written | `signoff --only drc` |
 
 ## Using the repository
 
