@@ -28,9 +28,19 @@ module vshader_tb_sink
     end
   endfunction
 
+  // Judge no beat before the first reset has acted
+  // From an unknown or random start the outputs stand undefined until the reset takes effect.
+  bit reset_acted = 1'b0;
+
+  always @(posedge bus.clk) begin
+    if (bus.core_in_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   always @(posedge bus.clk) begin
     // Check the beat taken at this edge
-    if (bus.vtx_valid && bus.vtx_ready && !bus.sink_discard) begin
+    if (bus.vtx_valid && bus.vtx_ready && !bus.sink_discard && reset_acted) begin
       if (!bus.sink_expecting || bus.sink_position >= out_beats) begin
         error($sformatf("vertex beat that no accepted vertex explains (case %s, %0d of %0d beats received): %s",
                         case_name, bus.sink_position, out_beats, hex128(bus.vtx_data)));
