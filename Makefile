@@ -135,9 +135,27 @@ ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/grt_trunk
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS) $(STAMPS)/cts,$(RESULTS)/5_route.odb,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Timing ECO on the routed database
+# One round extracts the routed wires, repairs slew, capacitance, clock slew and skew, setup and
+# hold, and routes the block again from its global routes, in a flow variant of its own.
+include flow/eco.mk
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
+ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/cts_trunks.tcl flow/grt_layers.tcl flow/fastroute.tcl $(SDC_INPUTS)
+
+.PHONY: eco
+eco: route
+	$(call stage,eco,$(ECO_INPUTS) $(STAMPS)/route,$(ECO_RESULTS)/7_eco.odb,\
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) \
+		ECO_INPUT_DB=$(abspath $(RESULTS)/5_route.odb) ECO_OUTPUT_DB=$(abspath $(ECO_RESULTS)/7_eco.odb))
+
 # Final database, netlist, parasitics and GDS
-final: route
-	$(call stage,final,$(STAMPS)/route,$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
+# The flow's finishing steps run in the ECO variant on the ECO's database.
+final: eco
+	$(call stage,final,$(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
+		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+		cp $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
+		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 # Hand-off views
 # Each timing view is written in a session of its own, because with both corners loaded the fast
@@ -146,14 +164,14 @@ HANDOFF_DIR ?= build/handoff
 
 handoff: final
 	@mkdir -p $(HANDOFF_DIR)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/vshader_slow.lib $(HANDOFF_DIR)/vshader_slow.lib
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/vshader_fast.lib $(HANDOFF_DIR)/vshader_fast.lib
-	cp $(RESULTS)/vshader.lef $(HANDOFF_DIR)/vshader.lef
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/vshader.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/vshader.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/vshader.spef
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	cp $(ECO_RESULTS)/vshader_slow.lib $(HANDOFF_DIR)/vshader_slow.lib
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	cp $(ECO_RESULTS)/vshader_fast.lib $(HANDOFF_DIR)/vshader_fast.lib
+	cp $(ECO_RESULTS)/vshader.lef $(HANDOFF_DIR)/vshader.lef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/vshader.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/vshader.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/vshader.spef
 	cp constraints/vshader_func.sdc constraints/vshader_shift.sdc constraints/grade_change.tcl $(HANDOFF_DIR)/
 	cp doc/grade_change.rst $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
@@ -167,7 +185,7 @@ power-sources: floorplan
 # The flow runs to GDS, the command judges the result, and the project's own checks run on the
 # final layout. Any failing step stops the run.
 SIGNOFF_OUT ?= build/signoff/vshader
-FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
 signoff: final handoff
 	GRID_DB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_DIR)/power_sources.toml \
@@ -180,7 +198,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory check-clock-slew CLOCK_DB=$(FINAL_DB)
 	$(MAKE) --no-print-directory check-clock-latency CLOCK_DB=$(FINAL_DB)
 	$(MAKE) --no-print-directory report-trunks TRUNK_DB=$(FINAL_DB)
-	$(MAKE) --no-print-directory check-tm2 GDS=$(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
 	@echo "signoff: the flow, the command and the own checks ran to the end"
 

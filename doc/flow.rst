@@ -26,6 +26,12 @@ Target                        What it does
 ``make dplace``               Repair of slew, capacitance and fanout, then detailed placement
 ``make check-floorplan``      Holds the placed design to the floorplan and scan targets
 ``make check-floorplan-bad``  Shows that the check fails on a turned SRAM and a misplaced pin
+``make cts``                  Clock tree, then repair with the SDC read again
+``make route``                Global and detailed routing, antenna repair, fill cells
+``make eco``                  Timing ECO on the routed database (see *Timing ECO*)
+``make final``                Final database, netlist, parasitics and GDS of the ECO's result
+``make handoff``              Hand-off views into ``build/handoff``
+``make signoff``              The flow, ``signoff`` and the project's checks on the final layout
 ============================  ==================================================================
 
 The build goes to ``build/flow`` (``FLOW_DIR``), and every run uses 8 threads (``NUM_CORES``).
@@ -65,6 +71,8 @@ File                    Read by                                               Jo
 ``grt_trunks.tcl``      ``POST_GLOBAL_ROUTE_TCL``                             Trunk rule on the nets above the leaf buffers
 ``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages
+``eco.mk``              ``make eco``                                          Clock slew and skew targets, repair margins of the ECO
+``eco.tcl``             ``make eco``                                          Timing ECO on the routed database, two rounds
 ======================  ====================================================  =============================================================
 
 Signals route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, so the flow keeps
@@ -252,6 +260,47 @@ repairs slew, capacitance and fanout before setup and hold instead, on placement
 Antennas are repaired after detailed routing only: after global routing the repair put in 226
 diodes for 203 violations, and the incremental route that followed had not ended after 8 minutes.
 The fill cells are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells.
+
+Timing ECO
+----------
+
+``make eco`` runs ``flow/eco.tcl`` on the routed database, in the flow variant ``eco``, with the
+settings of ``flow/eco.mk``. The flow's own repairs see placement estimates only, and on the first
+routed layout the extracted wires gave a setup WNS of -2.04 ns and 359 pins over the data slew
+limit, mostly weak gates whose routes detour round an SRAM column. The ECO extracts the routed
+wires with the kit's rules, scaled to the corners as sign-off scales them (capacitance times 1.12
+at slow and 0.88 at fast), and repairs on those parasitics. Its figures before the first repair
+equal sign-off's on the same layout (-2.042 ns setup, 359 slew and 4 capacitance violations).
+
+Each round makes these edits, in this order:
+
+#. ``repair_design`` with 10% slew and capacitance margins.
+#. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
+   limit, because the resizer does not rebuffer some long routed nets (RSZ-0075).
+#. A ``sg13g2_buf_16`` at the centre of the sinks of every clock net whose worst sink slew at the
+   slow corner exceeds ``ECO_CLOCK_SLEW`` (0.2 ns). Sign-off holds clock pins to 150 ps at the
+   typical corner.
+#. ``sg13g2_buf_16`` delay stages in front of the sinks of every leaf net whose earliest register
+   or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
+   stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks.
+#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.05 ns margin.
+#. ``detailed_placement`` with every unchanged cell locked, so that only new and resized cells
+   move.
+
+Hold between ``reg_clk`` and ``clk`` is timed in the ECO, although the functional constraints drop
+it. In scan shift both clock pins take the tester's edges, so the register port's held buses and
+the tail of scan chain 7 need hold against ``clk``. The ECO lifts the functional mode's hold
+exception between the clocks (``unset_path_exceptions``), which gives the same check, because the
+clocks share their edge at time 0. The held buses then get hold buffers, which cost nothing in the
+functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
+
+The first round routes the whole block again from its global routes. The detailed router cannot
+take back the wires of a database read from disk: it joins the extended end points that it writes
+at SRAM and port pins to the next path of the net and stops (DRT-1010), and with those 2,366 nets
+removed as well it met about 350,000 violations in its first pass. The second round runs in the
+same session, extracts the new wires, repairs what is left, and routes only the nets that it
+touched. The trunk rule is put on every net that the edits turned into a trunk after global
+routing, as in the routing stage. The run record *Timing ECO* gives the figures.
 
 Results
 -------

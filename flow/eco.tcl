@@ -1,0 +1,363 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set work_dir [file dirname $::env(ECO_OUTPUT_DB)]
+set stem [file rootname [file tail $::env(ECO_OUTPUT_DB)]]
+set started [clock seconds]
+
+proc eco_log {text} {
+    set minutes [expr {([clock seconds] - $::started) / 60.0}]
+    puts [format "ECO %s %6.1f min: %s" $::stem $minutes $text]
+}
+
+# Read the routed design and the functional constraints
+read_db $::env(ECO_INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+cd $::env(PROJECT_DIR)
+set ::clock_tree_built 1
+source constraints/vshader_func.sdc
+set_propagated_clock [all_clocks]
+source constraints/grade_change.tcl
+source flow/cts_trunks.tcl
+source $::env(FASTROUTE_TCL)
+source flow/grt_layers.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+eco_log "read [file tail $::env(ECO_INPUT_DB)] with the functional constraints"
+
+# Time hold between the two clocks as scan shift does
+# In shift both clock pins take the tester's edges, so the register port's held buses and the tail
+# of scan chain 7 need hold against clk. The functional mode drops hold between the clocks, which
+# are asynchronous there. Lifting that exception gives the same check here: the clocks share their
+# edge at time 0, and nothing else of the functional constraints bears on hold.
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Extract the routed wires at each corner
+# The kit's extraction rules are nominal. The slow corner takes their capacitance times 1.12 and the
+# fast corner times 0.88, as sign-off does.
+define_process_corner -ext_model_index 0 nominal
+proc extract_corners {round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set scale_now 1.0
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set factor [expr {$scale / $scale_now}]
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        set scale_now $scale
+        set spef $::work_dir/${::stem}_${round}_$corner.spef
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+    eco_log "round $round: extracted the routed wires"
+}
+
+proc eco_report {title} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach min_max {max min} {
+            lappend figures [expr {[sta::worst_slack_scene $scene $min_max] * 1e9}]
+            lappend figures [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e9}]
+        }
+        eco_log [format "%s: %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner {*}$figures]
+    }
+    eco_log [format "%s: %d slew and %d capacitance violations" $title \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Buffer the drivers that the repair left over their limits
+# The resizer cannot rebuffer some long routed nets (RSZ-0075), mostly weak gates whose wire detours
+# round an SRAM. A strong buffer beside each such driver takes the wire.
+proc buffer_weak_drivers {round} {
+    set report $::work_dir/${::stem}_${round}_electrical.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set nets [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq ""} {
+            set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+            eco_log "round $round: no pin $name"
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    close $file
+    set count 0
+    dict for {name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+            -buffer_name eco_drive -net_name eco_drive
+        incr count
+    }
+    eco_log "round $round: buffered $count drivers left over their slew or capacitance limit"
+}
+
+# Split clock nets whose far pins see a slow edge
+# A sink behind a long tree wire sees an edge far slower than the tree's buffers give. A buffer at
+# the centre of the net's sinks takes the wire's load off the driver.
+proc split_clock_nets {round} {
+    set split 0
+    foreach net [sta::find_all_clk_nets] {
+        set worst 0.0
+        set loads {}
+        set x_sum 0
+        set y_sum 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lappend loads $pin
+            lassign [$iterm getAvgXY] found x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $loads] == 0} {
+            continue
+        }
+        set count [llength $loads]
+        set location [list [expr {double($x_sum) / $count / $::dbu}] [expr {double($y_sum) / $count / $::dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location $location \
+            -buffer_name eco_clock_split -net_name eco_clock_split
+        eco_log [format "round %d: split clock net %s, %d sinks, worst slew %.3f ns" $round [$net getName] $count $worst]
+        incr split
+    }
+    eco_log "round $round: split $split clock nets"
+}
+
+# Delay the earliest clock sinks
+# Skew counts over every register and SRAM clock pin of clk. Each leaf net whose earliest sink
+# arrives more than the target ahead of the latest one gets buffers in front of its sinks, one per
+# step of delay that it lacks.
+proc delay_early_sinks {round} {
+    set core_clock [get_clocks clk]
+    set leaf_sinks [dict create]
+    set latest 0.0
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv)_[0-9]+$|^sg13g2_s?lgcp_|antenna} [$master getName]]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![get_property $pin is_register_clock]} {
+                continue
+            }
+            if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            dict lappend leaf_sinks [$net getName] [list $pin $arrival $iterm]
+        }
+    }
+    set delayed_nets 0
+    set delay_buffers 0
+    dict for {net_name sinks} $leaf_sinks {
+        set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+        set lacking [expr {$latest - $::env(ECO_SKEW_TARGET) - $earliest}]
+        if {$lacking <= 0} {
+            continue
+        }
+        set pins [lmap sink $sinks {lindex $sink 0}]
+        set x_sum 0
+        set y_sum 0
+        foreach sink $sinks {
+            lassign [[lindex $sink 2] getAvgXY] found x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set count [llength $sinks]
+        set location [list [expr {double($x_sum) / $count / $::dbu}] [expr {double($y_sum) / $count / $::dbu}]]
+        set buffers [expr {int(ceil($lacking / $::env(ECO_SKEW_STEP)))}]
+        for {set i 0} {$i < $buffers} {incr i} {
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+                -buffer_name eco_clock_delay -net_name eco_clock_delay
+        }
+        eco_log [format "round %d: delayed %d sinks of %s by %d buffers, %.3f ns short" $round $count $net_name $buffers $lacking]
+        incr delayed_nets
+        incr delay_buffers $buffers
+    }
+    eco_log [format "round %d: latest clk sink at %.3f ns, %d buffers on %d leaf nets" $round $latest $delay_buffers $delayed_nets]
+}
+
+# Legalize only what the repair added or changed
+# Every other cell is locked in place, so the routes of untouched nets stay valid. Returns the nets
+# whose pins changed or moved.
+proc legalize_changes {round cells_before nets_before} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            incr changed
+        }
+    }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    eco_log "round $round: legalized $changed new or changed cells"
+
+    set touched {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$moved} {
+                break
+            }
+            set inst [$iterm getInst]
+            set moved [expr {[dict get $cells_before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+        }
+        if {$moved} {
+            lappend touched $net
+        }
+    }
+    return $touched
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# One round of repair
+proc repair_round {round} {
+    extract_corners $round
+    eco_report "round $round, before"
+
+    # Note each cell's master and place, and each net's pins
+    set cells_before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets_before [dict create]
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets_before [$net getName] [net_pins $net]
+        }
+    }
+
+    # Repair slew and capacitance on the routed wires, then the clock tree
+    # The margins keep room for the wires that the new cells' nets will get.
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    buffer_weak_drivers $round
+    split_clock_nets $round
+    delay_early_sinks $round
+    eco_report "round $round, after electrical and clock repair"
+
+    # Repair setup, then hold
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    eco_report "round $round, after setup repair"
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    eco_report "round $round, after hold repair"
+    report_check_types -max_slew -max_capacitance -violators
+
+    return [legalize_changes $round $cells_before $nets_before]
+}
+
+# Route the edited block
+proc route_round {round} {
+    global_route -end_incremental -congestion_report_file $::work_dir/${::stem}_${round}_congestion.rpt
+
+    # Put the trunk rule on the nets that now drive only tree cells
+    # As in the routing stage, the rule goes on after global routing, which would drop it (GRT-0273).
+    set trunk_rule [$::block findNonDefaultRule clock_trunk]
+    foreach net [clock_trunk_nets $::block {clk reg_clk}] {
+        if {[$net getNonDefaultRule] ne $trunk_rule} {
+            $net setNonDefaultRule $trunk_rule
+            eco_log "round $round: trunk rule on [$net getName]"
+        }
+    }
+
+    detailed_route -output_drc $::work_dir/${::stem}_${round}_drc.rpt -verbose 1
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 5} {
+        repair_antennas
+        detailed_route -output_drc $::work_dir/${::stem}_${round}_drc.rpt -verbose 1
+        incr antenna_rounds
+    }
+    eco_log "round $round: routed after $antenna_rounds antenna rounds"
+}
+
+# First round
+# The detailed router cannot take the wires of the routed database back as they are. It joins the
+# extended end points that it writes at SRAM and port pins to the next path of the net and stops
+# (DRT-1010), and with those nets and the edited ones removed it met about 350,000 violations in its
+# first pass. The first round therefore routes the whole block again from its global routes, with
+# the edited nets' routes renewed.
+remove_fillers
+repair_round 1
+set removed 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+eco_log "round 1: removed the wires of $removed nets"
+route_round 1
+write_db $work_dir/${stem}_1.odb
+
+# Second round, in the same session
+# The router takes back the wires that it wrote in this session, so only the nets that the second
+# round touches are routed again.
+set touched [repair_round 2]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+eco_log "round 2: [llength $touched] nets to route again"
+route_round 2
+extract_corners 3
+eco_report "after the ECO"
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUTPUT_DB)
+eco_log "wrote [file tail $::env(ECO_OUTPUT_DB)]"
