@@ -151,10 +151,11 @@ eco: route
 # Final database, netlist, parasitics and GDS
 # The flow's finishing steps run in the ECO variant on the ECO's database.
 final: eco
-	$(call stage,final,$(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
+	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		cp $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
+		ECO_DB=$(ECO_RESULTS)/7_eco.odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
+			$(OPENROAD) -no_init -no_splash -exit flow/eco_names.tcl && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 # Hand-off views
@@ -185,18 +186,25 @@ power-sources: floorplan
 # The flow runs to GDS, the command judges the result, and the project's own checks run on the
 # final layout. Any failing step stops the run.
 SIGNOFF_OUT ?= build/signoff/vshader
+# SIGNOFF_ARGS = --record renews runs/signoff.csv with the run's figures.
+SIGNOFF_ARGS ?=
+# The clock checks read the parasitics that sign-off extracted for each corner.
+CLOCK_SPEF_DIR = $(FLOW_DIR)/clock/spef
 FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
 signoff: final handoff
 	GRID_DB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_DIR)/power_sources.toml \
 		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 	diff -q $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
-	signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/vshader_final.v
 	$(MAKE) --no-print-directory check-xprop
-	$(MAKE) --no-print-directory check-clock-slew CLOCK_DB=$(FINAL_DB)
-	$(MAKE) --no-print-directory check-clock-latency CLOCK_DB=$(FINAL_DB)
+	mkdir -p $(CLOCK_SPEF_DIR)
+	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(CLOCK_SPEF_DIR)/slow.spef
+	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(CLOCK_SPEF_DIR)/fast.spef
+	$(MAKE) --no-print-directory check-clock-slew CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef
+	$(MAKE) --no-print-directory check-clock-latency CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef
 	$(MAKE) --no-print-directory report-trunks TRUNK_DB=$(FINAL_DB)
 	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)

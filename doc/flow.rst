@@ -72,7 +72,8 @@ File                    Read by                                               Jo
 ``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages
 ``eco.mk``              ``make eco``                                          Clock slew and skew targets, repair margins of the ECO
-``eco.tcl``             ``make eco``                                          Timing ECO on the routed database, two rounds
+``eco.tcl``             ``make eco``                                          Timing ECO on the routed database
+``eco_names.tcl``       ``make final``                                        Nets that share a buffer's name renamed before the final steps
 ======================  ====================================================  =============================================================
 
 Signals route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, so the flow keeps
@@ -272,7 +273,7 @@ wires with the kit's rules, scaled to the corners as sign-off scales them (capac
 at slow and 0.88 at fast), and repairs on those parasitics. Its figures before the first repair
 equal sign-off's on the same layout (-2.042 ns setup, 359 slew and 4 capacitance violations).
 
-Each round makes these edits, in this order:
+The ECO makes these edits, in this order:
 
 #. ``repair_design`` with 10% slew and capacitance margins.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
@@ -294,13 +295,24 @@ exception between the clocks (``unset_path_exceptions``), which gives the same c
 clocks share their edge at time 0. The held buses then get hold buffers, which cost nothing in the
 functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
-The first round routes the whole block again from its global routes. The detailed router cannot
-take back the wires of a database read from disk: it joins the extended end points that it writes
-at SRAM and port pins to the next path of the net and stops (DRT-1010), and with those 2,366 nets
-removed as well it met about 350,000 violations in its first pass. The second round runs in the
-same session, extracts the new wires, repairs what is left, and routes only the nets that it
-touched. The trunk rule is put on every net that the edits turned into a trunk after global
-routing, as in the routing stage. The run record *Timing ECO* gives the figures.
+The ECO then routes the whole block again, globally and in detail, with the same settings as the
+routing stage. The detailed router cannot take back the wires of a database read from disk: it
+joins the extended end points that it writes at SRAM and port pins to the next path of the net and
+stops (DRT-1010), and with those 2,366 nets removed as well it met about 350,000 violations in its
+first pass. As in the routing stage, the trunk rule is taken off for global routing and put back on
+every trunk, new ones included, before detailed routing.
+
+Antennas are reported and not repaired. The antenna repair routes its diodes' nets globally in the
+same session, and with the block's overflow over the SRAM columns that route stops (GRT-0232); with
+a global route of the edited nets alone, the router stopped on congested guides instead
+(DRT-0352). The ECO's routed layout has 111 nets over the antenna ratio, which stand in the pending
+list. A second round on the ECO's own wires, for what the first leaves, is not possible for the same
+reasons.
+
+The ECO names its buffers and their nets from one counter, so that a net can share its name with
+a buffer. ``make final`` therefore first renames every such net (``eco_names.tcl``), because a
+parasitics reader takes a shared name's internal nodes for pins of the buffer, and Yosys stops
+reading the netlist. The run record *Timing ECO* gives the figures.
 
 Results
 -------
@@ -312,3 +324,7 @@ WNS of -0.31 ns and TNS of -3.77 ns at detailed placement with ideal clocks. Of 
 4,262 are tie cells, because every flop of the kit has a reset pin and a flop without a reset gets
 its own tie, and about 9,300 are buffers that bring nets within the fanout limit of 8. The clock
 tree's figures are in the record *First clock tree*.
+
+The routed layout after the timing ECO, judged by a whole sign-off run, is described in the run
+record *Timing ECO*: setup -1.494 ns at the slow corner over 433 endpoints, 262 pins over the data
+slew limit, 111 nets over the antenna ratio, and DRC, LVS, IR drop and the logic checks clean.

@@ -46,6 +46,11 @@ offset at random and stretch single ``reg_clk`` cycles between trials, in
 steps that never put a ``reg_clk`` edge on a ``clk`` edge. ``test_mode``,
 ``scan_en`` and ``scan_in`` stay at 0.
 
+The sink judges no beat before the first reset has taken effect, because
+the outputs stand undefined until then. On the netlists, which sign-off
+also starts from random states and from all ones, a vertex beat came at
+3.8 ns, one edge before the synchronized reset acted.
+
 The register host raises ``reg_req`` with address and data 1 ns after a
 ``reg_clk`` edge and holds them until it samples ``reg_ack`` high. It then
 lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.

@@ -204,9 +204,8 @@ proc delay_early_sinks {round} {
 }
 
 # Legalize only what the repair added or changed
-# Every other cell is locked in place, so the routes of untouched nets stay valid. Returns the nets
-# whose pins changed or moved.
-proc legalize_changes {round cells_before nets_before} {
+# Every other cell is locked in place, so that untouched nets keep their length.
+proc legalize_changes {round cells_before} {
     set changed 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -227,37 +226,6 @@ proc legalize_changes {round cells_before nets_before} {
     }
     check_placement -verbose
     eco_log "round $round: legalized $changed new or changed cells"
-
-    set touched {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-        foreach iterm [$net getITerms] {
-            if {$moved} {
-                break
-            }
-            set inst [$iterm getInst]
-            set moved [expr {[dict get $cells_before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-        }
-        if {$moved} {
-            lappend touched $net
-        }
-    }
-    return $touched
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
 }
 
 # One round of repair
@@ -265,21 +233,14 @@ proc repair_round {round} {
     extract_corners $round
     eco_report "round $round, before"
 
-    # Note each cell's master and place, and each net's pins
+    # Note each cell's master and place
     set cells_before [dict create]
     foreach inst [$::block getInsts] {
         dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    set nets_before [dict create]
-    foreach net [$::block getNets] {
-        if {![$net isSpecial]} {
-            dict set nets_before [$net getName] [net_pins $net]
-        }
-    }
 
     # Repair slew and capacitance on the routed wires, then the clock tree
     # The margins keep room for the wires that the new cells' nets will get.
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     buffer_weak_drivers $round
     split_clock_nets $round
@@ -293,12 +254,16 @@ proc repair_round {round} {
     eco_report "round $round, after hold repair"
     report_check_types -max_slew -max_capacitance -violators
 
-    return [legalize_changes $round $cells_before $nets_before]
+    legalize_changes $round $cells_before
 }
 
 # Route the edited block
 proc route_round {round} {
-    global_route -end_incremental -congestion_report_file $::work_dir/${::stem}_${round}_congestion.rpt
+    # Route every net globally, the trunks without their rule, as the routing stage does
+    foreach net [clock_trunk_nets $::block {clk reg_clk}] {
+        $net setNonDefaultRule NULL
+    }
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::work_dir/${::stem}_${round}_congestion.rpt
 
     # Put the trunk rule on the nets that now drive only tree cells
     # As in the routing stage, the rule goes on after global routing, which would drop it (GRT-0273).
@@ -311,21 +276,22 @@ proc route_round {round} {
     }
 
     detailed_route -output_drc $::work_dir/${::stem}_${round}_drc.rpt -verbose 1
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < 5} {
-        repair_antennas
-        detailed_route -output_drc $::work_dir/${::stem}_${round}_drc.rpt -verbose 1
-        incr antenna_rounds
-    }
-    eco_log "round $round: routed after $antenna_rounds antenna rounds"
+    write_db $::work_dir/${::stem}_${round}_routed.odb
+
+    # Report antennas without repair
+    # The repair routes its diodes' nets globally inside the session, and with the block's own
+    # overflow over the SRAM columns that route stops (GRT-0232). The violations stay listed.
+    check_antennas -report_file $::work_dir/${::stem}_${round}_antennas.rpt
+    eco_log "round $round: routed, antennas reported in [file tail $::work_dir/${::stem}_${round}_antennas.rpt]"
 }
 
-# First round
+# Repair, then route the block again
 # The detailed router cannot take the wires of the routed database back as they are. It joins the
 # extended end points that it writes at SRAM and port pins to the next path of the net and stops
 # (DRT-1010), and with those nets and the edited ones removed it met about 350,000 violations in its
-# first pass. The first round therefore routes the whole block again from its global routes, with
-# the edited nets' routes renewed.
+# first pass. The ECO therefore routes the whole block again, globally and in detail. A global route
+# of the edited nets alone left the antenna repair without the other nets' routes, and the router
+# then found the guides congested (DRT-0352).
 remove_fillers
 repair_round 1
 set removed 0
@@ -338,22 +304,6 @@ foreach net [$block getNets] {
 }
 eco_log "round 1: removed the wires of $removed nets"
 route_round 1
-write_db $work_dir/${stem}_1.odb
-
-# Second round, in the same session
-# The router takes back the wires that it wrote in this session, so only the nets that the second
-# round touches are routed again.
-set touched [repair_round 2]
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-eco_log "round 2: [llength $touched] nets to route again"
-route_round 2
-extract_corners 3
-eco_report "after the ECO"
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

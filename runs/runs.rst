@@ -89,6 +89,36 @@ count after its extra iterations.
      - 885,346 after the tree
      - 55,946 placed, 58,102 after the tree
      - *Upright SRAM columns*
+   * - ECO on the routed layout, touched nets routed again
+     - ECO detailed route, stopped (DRT-1010, then 352,866 violations)
+     - -2.042 extracted before the ECO
+     - -400.46 extracted before the ECO
+     - -0.045 slow, -0.123 fast extracted before the ECO
+     - not read
+     - not reached
+     - not read
+     - not read
+     - *Timing ECO*
+   * - ECO, every wire routed again from the global routes
+     - ECO detailed route, 0 violations, then stopped in antenna repair (DRT-0352)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not read
+     - not read
+     - *Timing ECO*
+   * - timing ECO, every net routed again (``make eco``)
+     - GDS, whole sign-off run: SIGNOFF OPEN
+     - -1.494 extracted
+     - -141.3 extracted
+     - +0.086 slow, -0.078 fast, both modes, extracted
+     - 1,220
+     - 0 router violations, 0 DRC markers (extra rules not run), 111 antenna nets
+     - 911,600
+     - 59,732
+     - *Timing ECO*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -17,35 +17,45 @@ the datapath in the middle.
 ## Status
 
 The design is not signed off. It has been taken at full size to a routed
-layout and a GDS on the floorplan with upright SRAM columns, and `signoff` has
-judged that layout once, check group by check group. Detailed routing ended
-with no violation and no antenna, and the logic, layout and power checks pass,
-but the first routed pass misses setup, hold and slew, because the repair after
-global routing was skipped (see *Upright SRAM columns* in runs/). Every miss
-stands in `signoff/pending`. Figures on estimated wires are marked so.
+layout, a timing ECO on that layout and a GDS, and a whole `signoff run` on
+the result ended in SIGNOFF OPEN: 25 checks pass, DRC and LVS among them, and
+slack, electrical, clocks and antenna are open. The ECO (see *Timing ECO* in
+runs/) repaired the routed wires of the first layout and then had to route the
+whole block again, whose new detours it never saw, so setup and slew are still
+missed. Every miss stands in `signoff/pending`. Unless a row says otherwise,
+the figures below come from that whole run (`signoff run --record`, recorded
+in `runs/signoff.csv`) and from the project's own checks on the same layout.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -2.04 ns in `func`, 995 of 11,450 endpoints, extracted | first routed pass, `signoff --only timing` |
-| hold, slow and fast | no negative slack | -0.11 ns `func` fast, -0.60 ns `shift` slow, extracted | first routed pass |
-| data transition | 0.9 ns | 359 pins over at slow, worst 2.26 ns | first routed pass |
-| clock transition | 0.5 ns at every clock pin | worst 0.447 ns slow, 0.337 ns fast, in both modes, with the sign-off's parasitics | `make check-clock-slew` on the final layout |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.785 ns and 0.689 ns (skew missed), with the sign-off's slow parasitics | `make check-clock-latency` on the final layout |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 615 of 651 trunk nets clean, 36 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
-| detailed routing | no violation | 0 violations, 0 antenna violations; global routing left 1,192 overflow | first routed pass |
-| static IR drop | within 2% per rail | 0.27% (3.3 mV), fed at the TopMetal2 crossings every 150 um | `signoff --only power,ir` |
-| power, transform workload | reported | 54.9 mW (clock 27.9 mW, macros 4.6 mW, leakage 0.015 mW) | `signoff --only power,ir` |
-| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout |
-| bench on the netlists | passes from every start | fails from random and all-ones starts: a vertex beat before the reset takes effect | `signoff --only gatesim` |
-| logic: size, structure, equivalence, RTL, crossings | pass | pass | `signoff --only logic` |
-| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` in `signoff --only bench` |
-| bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the last shown equivalent by a proof run outside the repository, see doc/verification.rst) | `signoff --only mutants` |
-| starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 55,946 placed, 58,102 after the tree; planned size corrected in the specification | *Upright SRAM columns* |
-| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | `signoff --only lvs` |
-| DRC | clean | no verdict yet: the front-end, back-end and well parts of the kit's deck gave 0 markers; the extra rules had run 42 minutes without ending when this was written | `signoff --only drc` |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -1.494 ns in `func`, 433 of 11,450 endpoints, TNS -141.3 ns; `shift` +16.48 ns | timing ECO, whole sign-off run |
+| hold, slow and fast | no negative slack | +0.086 ns slow, +0.013 ns typical, -0.078 ns fast (5 scan data pins), in both modes | timing ECO, whole sign-off run |
+| data transition | 0.9 ns | 262 pins over at slow, worst 2.59 ns; 5 drivers over their capacitance limit | timing ECO, whole sign-off run |
+| clock transition | 0.5 ns at every clock pin | worst 0.315 ns slow, 0.229 ns fast, in both modes; sign-off's 150 ps at typical missed on 25 of 5,138 pins (worst 259 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.825 ns and 0.653 ns (skew missed) | `make check-clock-latency` with the sign-off's slow parasitics |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 666 of 701 trunk nets clean, 35 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
+| detailed routing | no violation | 0 router violations; 111 nets over the antenna ratio; global routing left 1,220 overflow | timing ECO |
+| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run |
+| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | whole sign-off run |
+| static IR drop | within 2% per rail | 0.23% (2.8 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
+| power, transform workload | reported | 55.3 mW (clock 28.2 mW, macros 4.6 mW, leakage 0.015 mW) | whole sign-off run |
+| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist, chains of 642 and 643 flops | `make check-scan` on the final layout |
+| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
+| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan` |
+| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run |
+| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` |
+| bench runs | all pass | 12 of 12 | whole sign-off run |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the survivor shown equivalent by a proof run outside the repository, see doc/verification.rst) | whole sign-off run |
+| starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
+| placed instances | about 32,000 planned, at most 64,000 | 59,732 after the ECO; planned size corrected in the specification | whole sign-off run |
+
+`make signoff` has not yet been run from a clean checkout: the stages of the
+run above were made one by one in an existing build, and sign-off and the
+project's checks were run on the result with the commands that `make signoff`
+uses.
 
 ## Using the repository
 
@@ -77,9 +87,9 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sram-paths` | worst read and write slack of every SRAM at placement |
 | `make cts` | the clock tree and the repair after it |
-| `make route`, `make final` | routing, fill cells, the final database and the GDS |
+| `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, and the final database, netlist, parasitics and GDS |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC into `build/handoff` |
-| `make signoff` | the whole flow from a clean checkout, `signoff`, and the project's checks on the final layout |
+| `make signoff` | the whole flow from a clean checkout, `signoff`, and the project's checks on the final layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make image` | redraws `runs/layout.png` from the placed database |
