@@ -107,41 +107,71 @@ proc buffer_weak_drivers {round} {
         lassign [$driver getAvgXY] found x y
         insert_buffer -net $name -buffer_cell sg13g2_buf_8 \
             -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-            -buffer_name eco_drive -net_name eco_drive
+            -buffer_name eco${round}_drive_buffer -net_name eco${round}_drive_net
         incr count
     }
     eco_log "round $round: buffered $count drivers left over their slew or capacitance limit"
 }
 
 # Split clock nets whose far pins see a slow edge
-# A sink behind a long tree wire sees an edge far slower than the tree's buffers give. A buffer at
-# the centre of the net's sinks takes the wire's load off the driver.
+# A sink behind a long tree wire sees an edge far slower than the tree's buffers give. A copy of the
+# net's driving buffer, fed from the driver's own input and placed at the centre of the farther
+# half of the sinks, takes that half. The sinks keep their number of stages, so skew is not changed
+# by more than the wire. Nets driven by a clock gate are left as they are.
 proc split_clock_nets {round} {
     set split 0
     foreach net [sta::find_all_clk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
         set worst 0.0
-        set loads {}
-        set x_sum 0
-        set y_sum 0
+        set sinks {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set worst [expr {max($worst, [get_property $pin slew_max])}]
-            lappend loads $pin
             lassign [$iterm getAvgXY] found x y
-            incr x_sum $x
-            incr y_sum $y
+            lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
         }
-        if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $loads] == 0} {
+        if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2} {
             continue
         }
-        set count [llength $loads]
-        set location [list [expr {double($x_sum) / $count / $::dbu}] [expr {double($y_sum) / $count / $::dbu}]]
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location $location \
-            -buffer_name eco_clock_split -net_name eco_clock_split
-        eco_log [format "round %d: split clock net %s, %d sinks, worst slew %.3f ns" $round [$net getName] $count $worst]
+
+        # Take the farther half of the sinks
+        set sinks [lsort -integer -index 3 $sinks]
+        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+        set x_sum 0
+        set y_sum 0
+        foreach sink $far {
+            incr x_sum [lindex $sink 1]
+            incr y_sum [lindex $sink 2]
+        }
+
+        # Copy the driver and move the far sinks to the copy
+        set original [$driver getInst]
+        set name eco${round}_split_[$original getName]
+        set copy [odb::dbInst_create $::block [$original getMaster] ${name}_buffer]
+        foreach input [$original getITerms] {
+            if {[$input isInputSignal]} {
+                [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $::block ${name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        eco_log [format "round %d: split clock net %s, %d of %d sinks to a copy of %s, worst slew %.3f ns" \
+            $round [$net getName] [llength $far] [llength $sinks] [$original getName] $worst]
         incr split
     }
     eco_log "round $round: split $split clock nets"
@@ -150,11 +180,14 @@ proc split_clock_nets {round} {
 # Delay the earliest clock sinks
 # Skew counts over every register and SRAM clock pin of clk. Each leaf net whose earliest sink
 # arrives more than the target ahead of the latest one gets buffers in front of its sinks, one per
-# step of delay that it lacks.
+# step of delay that it lacks, up to a number of stages. A net that lacks more points at a late
+# sink, which the log names, and which more delay elsewhere would only chase toward the
+# insertion limit.
 proc delay_early_sinks {round} {
     set core_clock [get_clocks clk]
     set leaf_sinks [dict create]
     set latest 0.0
+    set latest_pin ""
     foreach net [sta::find_all_clk_nets] {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
@@ -169,10 +202,14 @@ proc delay_early_sinks {round} {
                 continue
             }
             set arrival [get_property $pin arrival_max_rise]
-            set latest [expr {max($latest, $arrival)}]
+            if {$arrival > $latest} {
+                set latest $arrival
+                set latest_pin [get_full_name $pin]
+            }
             dict lappend leaf_sinks [$net getName] [list $pin $arrival $iterm]
         }
     }
+    eco_log [format "round %d: latest clk sink %s at %.3f ns" $round $latest_pin $latest]
     set delayed_nets 0
     set delay_buffers 0
     dict for {net_name sinks} $leaf_sinks {
@@ -191,16 +228,16 @@ proc delay_early_sinks {round} {
         }
         set count [llength $sinks]
         set location [list [expr {double($x_sum) / $count / $::dbu}] [expr {double($y_sum) / $count / $::dbu}]]
-        set buffers [expr {int(ceil($lacking / $::env(ECO_SKEW_STEP)))}]
+        set buffers [expr {min(int(ceil($lacking / $::env(ECO_SKEW_STEP))), $::env(ECO_SKEW_MAX_STAGES))}]
         for {set i 0} {$i < $buffers} {incr i} {
             insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
-                -buffer_name eco_clock_delay -net_name eco_clock_delay
+                -buffer_name eco${round}_delay_buffer -net_name eco${round}_delay_net
         }
         eco_log [format "round %d: delayed %d sinks of %s by %d buffers, %.3f ns short" $round $count $net_name $buffers $lacking]
         incr delayed_nets
         incr delay_buffers $buffers
     }
-    eco_log [format "round %d: latest clk sink at %.3f ns, %d buffers on %d leaf nets" $round $latest $delay_buffers $delayed_nets]
+    eco_log [format "round %d: %d buffers on %d leaf nets" $round $delay_buffers $delayed_nets]
 }
 
 # Legalize only what the repair added or changed
@@ -228,72 +265,54 @@ proc legalize_changes {round cells_before} {
     eco_log "round $round: legalized $changed new or changed cells"
 }
 
-# One round of repair
-proc repair_round {round} {
-    extract_corners $round
-    eco_report "round $round, before"
-
-    # Note each cell's master and place
-    set cells_before [dict create]
+# Note each cell's master and place
+proc note_cells {} {
+    set cells [dict create]
     foreach inst [$::block getInsts] {
-        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    return $cells
+}
 
-    # Repair slew and capacitance on the routed wires, then the clock tree
-    # The margins keep room for the wires that the new cells' nets will get.
+# Repair slew and capacitance
+# The margins keep room for the wires that the new cells' nets will get.
+proc repair_electrical {round} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
-    buffer_weak_drivers $round
-    split_clock_nets $round
-    delay_early_sinks $round
-    eco_report "round $round, after electrical and clock repair"
+    eco_report "round $round, after electrical repair"
+}
 
-    # Repair setup, then hold
+# Repair setup, then hold
+proc repair_slack {round} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
     eco_report "round $round, after setup repair"
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     eco_report "round $round, after hold repair"
     report_check_types -max_slew -max_capacitance -violators
-
-    legalize_changes $round $cells_before
 }
 
-# Route the edited block
-proc route_round {round} {
-    # Route every net globally, the trunks without their rule, as the routing stage does
-    foreach net [clock_trunk_nets $::block {clk reg_clk}] {
-        $net setNonDefaultRule NULL
-    }
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::work_dir/${::stem}_${round}_congestion.rpt
-
-    # Put the trunk rule on the nets that now drive only tree cells
-    # As in the routing stage, the rule goes on after global routing, which would drop it (GRT-0273).
-    set trunk_rule [$::block findNonDefaultRule clock_trunk]
-    foreach net [clock_trunk_nets $::block {clk reg_clk}] {
-        if {[$net getNonDefaultRule] ne $trunk_rule} {
-            $net setNonDefaultRule $trunk_rule
-            eco_log "round $round: trunk rule on [$net getName]"
-        }
-    }
-
-    detailed_route -output_drc $::work_dir/${::stem}_${round}_drc.rpt -verbose 1
-    write_db $::work_dir/${::stem}_${round}_routed.odb
-
-    # Report antennas without repair
-    # The repair routes its diodes' nets globally inside the session, and with the block's own
-    # overflow over the SRAM columns that route stops (GRT-0232). The violations stay listed.
-    check_antennas -report_file $::work_dir/${::stem}_${round}_antennas.rpt
-    eco_log "round $round: routed, antennas reported in [file tail $::work_dir/${::stem}_${round}_antennas.rpt]"
+# Renew the global routes of what changed since the incremental start
+proc renew_routes {round step} {
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::work_dir/${::stem}_${round}_${step}_congestion.rpt
+    estimate_parasitics -global_routing
+    eco_log "round $round: global routes renewed after $step repair"
 }
 
-# Repair, then route the block again
+# Round 1 on the routed wires
+remove_fillers
+extract_corners 1
+eco_report "round 1, before"
+set cells_before [note_cells]
+repair_electrical 1
+buffer_weak_drivers 1
+repair_slack 1
+legalize_changes 1 $cells_before
+
+# Route every net globally again, the trunks without their rule
 # The detailed router cannot take the wires of the routed database back as they are. It joins the
 # extended end points that it writes at SRAM and port pins to the next path of the net and stops
 # (DRT-1010), and with those nets and the edited ones removed it met about 350,000 violations in its
-# first pass. The ECO therefore routes the whole block again, globally and in detail. A global route
-# of the edited nets alone left the antenna repair without the other nets' routes, and the router
-# then found the guides congested (DRT-0352).
-remove_fillers
-repair_round 1
+# first pass. The ECO therefore routes the whole block again, as the routing stage does.
 set removed 0
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -303,7 +322,69 @@ foreach net [$block getNets] {
     }
 }
 eco_log "round 1: removed the wires of $removed nets"
-route_round 1
+foreach net [clock_trunk_nets $block {clk reg_clk}] {
+    $net setNonDefaultRule NULL
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work_dir/${stem}_1_congestion.rpt
+eco_log "round 1: routed globally"
+
+# Round 2 on the new global routes
+# The new routes take other detours than the old wires, and round 1 never saw them. Repair now
+# works on the global routes that the detailed router will follow.
+estimate_parasitics -global_routing
+eco_report "round 2, before"
+# The resizer's commands renew the routes of the nets that they change. The buffers put in by hand
+# and the cells that legalization moves get theirs between the incremental calls. The clock tree
+# is mended in this round only, where every net gets parasitics from its route. With the split on
+# extracted wires, the latest sink moved from 2.65 to 2.79 ns, because the split nets kept their
+# old parasitics, and 472 delay buffers followed.
+set cells_before [note_cells]
+repair_electrical 2
+global_route -start_incremental
+buffer_weak_drivers 2
+split_clock_nets 2
+legalize_changes 2 $cells_before
+renew_routes 2 electrical
+set cells_before [note_cells]
+global_route -start_incremental
+delay_early_sinks 2
+legalize_changes 2 $cells_before
+renew_routes 2 clock
+eco_report "round 2, after clock repair"
+set cells_before [note_cells]
+repair_slack 2
+global_route -start_incremental
+legalize_changes 2 $cells_before
+renew_routes 2 timing
+eco_report "round 2, after"
+write_db $work_dir/${stem}_2_grt.odb
+
+# Put the trunk rule on the nets that now drive only tree cells
+# As in the routing stage, the rule goes on after global routing, which would drop it (GRT-0273).
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net [clock_trunk_nets $block {clk reg_clk}] {
+    if {[$net getNonDefaultRule] ne $trunk_rule} {
+        $net setNonDefaultRule $trunk_rule
+        eco_log "trunk rule on [$net getName]"
+    }
+}
+
+# Route in detail
+detailed_route -output_drc $work_dir/${stem}_drc.rpt -verbose 1
+write_db $work_dir/${stem}_routed.odb
+eco_log "routed in detail"
+
+# Repair antennas
+# The repair routes its diodes' nets globally, and without -allow_congestion that route stops on
+# the block's overflow over the SRAM columns (GRT-0232).
+set antenna_round 0
+while {[check_antennas -report_file $work_dir/${stem}_antennas_$antenna_round.rpt] && \
+        $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr antenna_round
+    repair_antennas -allow_congestion
+    detailed_route -output_drc $work_dir/${stem}_drc_$antenna_round.rpt -verbose 1
+    eco_log "antenna round $antenna_round routed"
+}
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
