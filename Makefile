@@ -136,8 +136,8 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS) $(STAMPS)/cts,$(RESULTS)/5_route.odb,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on the routed database
-# One round extracts the routed wires, repairs slew, capacitance, clock slew and skew, setup and
-# hold, and routes the block again from its global routes, in a flow variant of its own.
+# A first round repairs on the extracted routed wires, a second on the block's new global routes,
+# and the block is then routed again in detail, in a flow variant of its own.
 include flow/eco.mk
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
 ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/cts_trunks.tcl flow/grt_layers.tcl flow/fastroute.tcl $(SDC_INPUTS)

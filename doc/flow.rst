@@ -273,18 +273,19 @@ wires with the kit's rules, scaled to the corners as sign-off scales them (capac
 at slow and 0.88 at fast), and repairs on those parasitics. Its figures before the first repair
 equal sign-off's on the same layout (-2.042 ns setup, 359 slew and 4 capacitance violations).
 
-The ECO makes these edits, in this order:
+The ECO repairs in two rounds. The first works on the extracted wires of the routed database,
+the second on the new global routes, and each makes these edits, in this order:
 
 #. ``repair_design`` with 10% slew and capacitance margins.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
    limit, because the resizer does not rebuffer some long routed nets (RSZ-0075).
 #. A ``sg13g2_buf_16`` at the centre of the sinks of every clock net whose worst sink slew at the
-   slow corner exceeds ``ECO_CLOCK_SLEW`` (0.2 ns). Sign-off holds clock pins to 150 ps at the
-   typical corner.
+   slow corner exceeds ``ECO_CLOCK_SLEW`` (0.16 ns). Sign-off holds clock pins to 150 ps at the
+   typical corner, which is about 183 ps at the slow corner on this tree.
 #. ``sg13g2_buf_16`` delay stages in front of the sinks of every leaf net whose earliest register
    or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
    stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks.
-#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.05 ns margin.
+#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin.
 #. ``detailed_placement`` with every unchanged cell locked, so that only new and resized cells
    move.
 
@@ -295,24 +296,28 @@ exception between the clocks (``unset_path_exceptions``), which gives the same c
 clocks share their edge at time 0. The held buses then get hold buffers, which cost nothing in the
 functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
-The ECO then routes the whole block again, globally and in detail, with the same settings as the
-routing stage. The detailed router cannot take back the wires of a database read from disk: it
-joins the extended end points that it writes at SRAM and port pins to the next path of the net and
-stops (DRT-1010), and with those 2,366 nets removed as well it met about 350,000 violations in its
-first pass. As in the routing stage, the trunk rule is taken off for global routing and put back on
-every trunk, new ones included, before detailed routing.
+Between the rounds the ECO removes every signal wire and routes the whole block again globally,
+with the routing stage's settings. The detailed router cannot take back the wires of a database
+read from disk: it joins the extended end points that it writes at SRAM and port pins to the next
+path of the net and stops (DRT-1010), and with those 2,366 nets removed as well it met about
+350,000 violations in its first pass. The new global routes take other detours than the old
+wires, so the second round repairs on the parasitics of the global routes
+(``estimate_parasitics -global_routing``), which the detailed router then follows. The resizer
+renews the global routes of the nets that it changes, and the buffers put in by hand and the cells
+that legalization moves are routed between ``global_route -start_incremental`` and
+``-end_incremental``.
 
-Antennas are reported and not repaired. The antenna repair routes its diodes' nets globally in the
-same session, and with the block's overflow over the SRAM columns that route stops (GRT-0232); with
-a global route of the edited nets alone, the router stopped on congested guides instead
-(DRT-0352). The ECO's routed layout has 111 nets over the antenna ratio, which stand in the pending
-list. A second round on the ECO's own wires, for what the first leaves, is not possible for the same
-reasons.
+As in the routing stage, the trunk rule is taken off for global routing and put back on every
+trunk, new ones included, before detailed routing. After detailed routing the ECO repairs antennas
+for up to ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route. The repair
+routes its diodes' nets globally in the same session and needs ``-allow_congestion``, since
+without it that route stops on the block's overflow over the SRAM columns (GRT-0232).
 
-The ECO names its buffers and their nets from one counter, so that a net can share its name with
-a buffer. ``make final`` therefore first renames every such net (``eco_names.tcl``), because a
-parasitics reader takes a shared name's internal nodes for pins of the buffer, and Yosys stops
-reading the netlist. The run record *Timing ECO* gives the figures.
+The ECO names its buffers and their nets with different prefixes and the round's number. The first
+ECO named both from one counter, so that a net could share its name with a buffer, and ``make
+final`` still renames every such net (``eco_names.tcl``), because a parasitics reader takes a
+shared name's internal nodes for pins of the buffer, and Yosys stops reading the netlist. The run
+record *Timing ECO* gives the figures.
 
 Results
 -------
@@ -326,5 +331,5 @@ its own tie, and about 9,300 are buffers that bring nets within the fanout limit
 tree's figures are in the record *First clock tree*.
 
 The routed layout after the timing ECO, judged by a whole sign-off run, is described in the run
-record *Timing ECO*: setup -1.494 ns at the slow corner over 433 endpoints, 262 pins over the data
-slew limit, 111 nets over the antenna ratio, and DRC, LVS, IR drop and the logic checks clean.
+record *Timing ECO*: setup -0.513 ns at the slow corner over 203 endpoints, 96 pins over the data
+slew limit, 1 net over the antenna ratio, and DRC, LVS, IR drop and the logic checks clean.

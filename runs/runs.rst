@@ -119,6 +119,16 @@ count after its extra iterations.
      - 911,600
      - 59,732
      - *Timing ECO*
+   * - timing ECO, second round on the new global routes
+     - GDS, whole sign-off run: SIGNOFF OPEN
+     - -0.513 extracted
+     - -30.45 extracted
+     - +0.202 slow, -0.006 fast, both modes, extracted
+     - 1,231
+     - 0 router violations, 0 DRC markers (extra rules not run), 1 antenna net
+     - 935,621
+     - 60,728
+     - *Timing ECO*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -72,10 +72,10 @@ script's last steps do. A second round for what the first leaves would need
 the router to read back its wires, which it cannot do from disk, so there is
 none.
 
-Result
-------
+First result
+------------
 
-The ECO that ``make eco`` now runs made these edits before routing the block
+The first version of ``make eco`` made these edits before routing the block
 again: ``repair_design`` resized 110 cells and put in 56 buffers, 35 drivers
 still over their limit got a ``sg13g2_buf_8`` beside them, 13 clock nets were
 split at their sinks' centre, 37 leaf nets got one delay stage each, setup
@@ -146,7 +146,8 @@ first layout. A repair on the routed wires is only sound if the untouched nets
 keep their wires, which needs the router to read back a database from disk.
 The repair after global routing, which the routing stage skips, is the other
 way: its incremental global route, which ran over 20 minutes without ending in
-the routing stage, ended here in about 8 minutes on the edited nets.
+the routing stage, ended here in about 8 minutes on the edited nets. The
+second version below takes that way.
 
 The ECO's routed database was written before the antenna repair that stopped,
 and the fill cells and supply connections were added in a session of their
@@ -160,3 +161,127 @@ Not run: ``make signoff`` from a clean checkout (the stages ran one by one in
 the existing build, and sign-off and the project's checks were run on the
 result with the commands that ``make signoff`` uses), and the kit's extra DRC
 rules, which the configuration leaves out.
+
+Repair on the new global routes
+-------------------------------
+
+The second version keeps the first round on the extracted wires, routes the
+whole block again globally, and then repairs a second time on the parasitics
+of the new global routes (``estimate_parasitics -global_routing``), which the
+detailed router follows. The resizer renews the routes of the nets it changes;
+the buffers put in by hand and the cells that legalization moves are routed
+between ``global_route -start_incremental`` and ``-end_incremental``. Each
+incremental route took under half a minute.
+
+Two trials were stopped in the second round. The clock split of the first
+version, a buffer in front of all the sinks of a slow clock net, adds a stage,
+and the skew repair then chased the latest sink::
+
+    ECO 7_eco    9.8 min: round 2: delayed 3 sinks of clknet_leaf_415_clk_regs by 4 buffers, 0.379 ns short
+
+It had put buffers on 296 leaf nets, up to 0.59 ns short, when it was stopped.
+The split now copies the net's driving buffer, fed from the driver's own input,
+and gives the farther half of the sinks to the copy, so that no sink gains a
+stage. With that split made on the extracted wires in round 1, the latest sink
+moved from 2.65 to 2.79 ns, because the split nets kept their old parasitics,
+and 472 delay buffers followed on 392 leaf nets. The clock is now mended in the
+second round only, and at most two delay stages go on a leaf net.
+
+The run that completed (commit "Repair the ECO's second round on the new
+global routes")::
+
+    ECO 7_eco    3.2 min: round 1, after hold repair: slow setup WNS -0.147 TNS -0.24, hold WNS 0.230 TNS 0.00 ns
+    ECO 7_eco    5.9 min: round 2, before: slow setup WNS -1.287 TNS -51.31, hold WNS -0.059 TNS -0.06 ns
+    ECO 7_eco    5.9 min: round 2, before: 110 slew and 0 capacitance violations
+    ECO 7_eco    7.4 min: round 2: latest clk sink u_temps.entry[311]$_DFF_P_/CLK at 2.768 ns
+    ECO 7_eco   10.0 min: round 2: 347 buffers on 288 leaf nets
+    ECO 7_eco   12.9 min: round 2, after: slow setup WNS 0.056 TNS 0.00, hold WNS 0.250 TNS 0.00 ns
+    ECO 7_eco   12.9 min: round 2, after: fast setup WNS 2.191 TNS 0.00, hold WNS 0.080 TNS 0.00 ns
+    ECO 7_eco   66.4 min: routed in detail
+
+Round 1 resized 110 cells, put in 56 buffers, 35 strong buffers beside weak
+drivers and 568 hold buffers. Round 2 split 23 clock nets, put 347 delay
+stages on 288 leaf nets, 84 repair buffers and 141 hold buffers. The global
+route left 1,231 overflow (Metal5 1,161). The detailed route reached 0
+violations in 53 minutes on 8 threads, and the antenna repair, now run with
+``-allow_congestion``, took the nets over the ratio from 104 to 4, 2 and 1 in
+its three rounds (163, 12 and 2 diodes). The ECO took 106 minutes.
+
+A whole ``signoff run --record`` on the result (``runs/signoff.csv``) gave
+SIGNOFF OPEN, with 25 checks passed and antenna, slack, clocks and electrical
+open::
+
+    OPEN  antenna      0 of 1 items passed, 165 s
+            fail nets: 1 nets break an antenna rule: net28938 on Metal2 at u_out_ram_a_hi.u_sram/A_ADDR[1] (ratio 222.05, at most 200.00)
+    OPEN  electrical   9 of 19 items passed, 182 s
+            fail slew/func/slow_1p08V_125C: 96 pins over; worst u_temps.entry[179]$_DFF_P_/SCD 2.432 ns (at most 0.9)
+    OPEN  slack        33 of 36 items passed, 186 s
+            fail setup/func/slow_1p08V_125C: -0.51268 ns (at least 0), u_input_buffer.attribute[12]$_DFF_P_/Q to u_operand.scalar_operand[5]$_DFF_P_/D; 203 of 11450 endpoints miss, by 30.45 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.006121 ns (at least 0), u_temps.entry[401]$_DFF_P_/Q to u_temps.read_data_1[17]$_DFF_P_/SCD; 1 of 11399 endpoints miss
+    OPEN  clocks       14 of 16 items passed, 315 s
+            fail slew/func/typ_1p20V_25C: 422.81 ps (at most 150), u_temps.entry[914]$_DFF_P_/CLK; 14 of 5138 pins over
+    PASS  lvs          11 of 11 items passed, 926 s
+    PASS  drc          3 of 3 items passed, 974 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first version
+     - second version
+   * - setup WNS, func slow
+     - -1.494 ns, 433 endpoints, TNS -141.3 ns
+     - -0.513 ns, 203 endpoints, TNS -30.45 ns
+   * - hold WNS, slow / fast, both modes
+     - +0.086 / -0.078 ns
+     - +0.202 / -0.006 ns (1 endpoint)
+   * - pins over the data slew limit, slow
+     - 262, worst 2.59 ns
+     - 96, worst 2.43 ns
+   * - drivers over their capacitance limit, slow
+     - 5
+     - 2 (a hold delay cell at 374 fF, an SRAM output at 71.7 fF)
+   * - clock pins over 150 ps, typical
+     - 25, worst 259 ps
+     - 14, worst 423 ps
+   * - worst clock slew, slow / fast (own check)
+     - 0.315 / 0.229 ns
+     - 0.504 / 0.359 ns (2 pins over 0.5 ns at slow)
+   * - insertion delay, skew (own check, slow)
+     - 2.825, 0.653 ns
+     - 2.814, 0.539 ns
+   * - trunk nets clean (own report)
+     - 666 of 701
+     - 957 of 1,005
+   * - nets over the antenna ratio
+     - 111
+     - 1
+   * - placed cells, cell area
+     - 59,732, 911,600 um2
+     - 60,728, 935,621 um2 (64%)
+   * - power, transform workload
+     - 55.3 mW
+     - 57.8 mW (clock 30.8 mW)
+   * - IR drop, worst rail
+     - 0.23% (2.8 mV)
+     - 0.29% (3.5 mV)
+
+Setup now fails on the nets that cross an SRAM column. The worst path runs
+from the attribute capture flops in a west channel to the operand stage in the
+middle band. On the first version's layout, 142 nets were routed longer than
+300 um and 2.5 times their half-perimeter, all of them between the channels and
+the middle band at the height of the SRAM columns. The placer puts logic on
+both sides of a column, and a wire between them must leave the channel at its
+north end and come back, since the column blocks Metal1 to Metal4 and Metal5
+is full over it. Repair can only shorten such paths by buffering; the cure is
+in placement, which the next layout will address.
+
+The two slowest clock pins, in the temporaries, hang on a leaf net whose
+driver stands about 270 um from them. The split gave the farther half of its
+sinks to a copy and left the nearer half on the far driver, which the global
+route judged at 0.17 ns of slew and the routed wires at 0.50 ns. The worst
+data slew is at a hold delay cell (``sg13g2_dlygate4sd3_1``) that the hold
+repair put in front of a long scan and data net, after the last slew repair.
+
+Not run: ``make signoff`` on this commit from a clean checkout; the flow's
+stages before the ECO are those of the first version and were not rebuilt.
