@@ -196,6 +196,7 @@ signoff: final handoff
 	GRID_DB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_DIR)/power_sources.toml \
 		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 	diff -q $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/vshader_final.v

@@ -119,6 +119,16 @@ count after its extra iterations.
      - 911,600
      - 59,732
      - *Timing ECO*
+   * - ``make signoff`` from a clean checkout, first ECO version
+     - GDS, whole sign-off run: SIGNOFF OPEN
+     - -1.494 extracted
+     - -141.3 extracted
+     - +0.086 slow, -0.078 fast, both modes, extracted
+     - 1,220
+     - 0 router violations, 0 DRC markers (extra rules not run), 111 antenna nets
+     - 911,600
+     - 59,732
+     - *Sign-off from a clean checkout*
    * - timing ECO, second round on the new global routes
      - GDS, whole sign-off run: SIGNOFF OPEN
      - -0.513 extracted

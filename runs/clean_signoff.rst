@@ -1,0 +1,67 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff NUM_CORES=7`` ran once on a fresh clone of the commit "Route
+the block again in the timing ECO and record its whole sign-off run" (the
+first version of the timing ECO), with an empty build folder. Another flow run
+of 8 threads shared the 15 cores for most of the time.
+
+Every stage ran from nothing, and the run took 3 hours 27 minutes::
+
+    yosys: running
+    synth: running
+    floorplan: running
+    place: running
+    dplace: running
+    cts: running
+    route: running
+    eco: running
+    final: running
+    SIGNOFF OPEN vshader (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+    make: *** [Makefile:198: signoff] Error 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis
+     - 1 min
+   * - floorplan
+     - 1 min
+   * - placement, global and detailed
+     - 13 min
+   * - clock tree and its repair
+     - 4 min
+   * - global route
+     - 9 min
+   * - detailed route with antenna repair
+     - 96 min
+   * - timing ECO
+     - 57 min
+   * - final steps and hand-off views
+     - 8 min
+   * - sign-off command
+     - 19 min
+
+The rebuilt layout gave the same figures as the stage-by-stage build that
+``runs/signoff.csv`` held for that commit: setup -1.4941 ns over 433
+endpoints (TNS -141.3 ns), hold -0.0784 ns at the fast corner on 5 endpoints,
+262 pins over the data slew limit (worst 2.591 ns), 5 drivers over their
+capacitance limit, 111 nets over the antenna ratio, 25 clock pins over 150 ps
+at typical (worst 258.93 ps), and DRC and LVS clean. The build is therefore
+repeatable from the committed files.
+
+The make target then stopped, although the verdict was SIGNOFF OPEN, on
+which the command exits with 0::
+
+    tee: build/signoff/vshader.log: No such file or directory
+
+The target copied the command's output into a log beside its output folder,
+which does not exist yet in a clean build, and the failing ``tee`` failed the
+pipe. The target now makes the folder first. The project's own checks
+therefore did not run in this run. They ran on the same commit's stage-by-stage
+layout, whose figures are in the record *Timing ECO*.
+
+Not run from a clean checkout: the second version of the ECO, whose layout
+the README's table describes.

@@ -53,10 +53,13 @@ below come from that whole run (`signoff run --record`, recorded in
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 60,728 after the ECO; planned size corrected in the specification | whole sign-off run |
 
-`make signoff` has not yet been run from a clean checkout on this version of
-the ECO: the ECO and the final steps were made in an existing build whose
-earlier stages are unchanged, and sign-off and the project's checks were run on
-the result with the commands that `make signoff` uses.
+`make signoff` has been run once from a clean checkout, on the first version of
+the ECO (record *Sign-off from a clean checkout* in runs/): every stage was
+rebuilt in 3 hours 27 minutes and gave the same figures as the stage-by-stage
+build. The second version, which the table describes, was made stage by stage
+in an existing build whose earlier stages are unchanged, and sign-off and the
+project's checks were run on the result with the commands that `make signoff`
+uses.
 
 ## Using the repository
 
