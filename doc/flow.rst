@@ -274,20 +274,31 @@ at slow and 0.88 at fast), and repairs on those parasitics. Its figures before t
 equal sign-off's on the same layout (-2.042 ns setup, 359 slew and 4 capacitance violations).
 
 The ECO repairs in two rounds. The first works on the extracted wires of the routed database,
-the second on the new global routes, and each makes these edits, in this order:
+the second on the new global routes. Both make these edits, in this order:
 
-#. ``repair_design`` with 10% slew and capacitance margins.
+#. ``repair_design`` with slew and capacitance margins of 10% in the first round and
+   ``ECO_ROUTE_MARGIN`` (20%) in the second, where the detailed routes and antenna diodes still
+   add to the global routes.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
    limit, because the resizer does not rebuffer some long routed nets (RSZ-0075).
-#. A ``sg13g2_buf_16`` at the centre of the sinks of every clock net whose worst sink slew at the
-   slow corner exceeds ``ECO_CLOCK_SLEW`` (0.16 ns). Sign-off holds clock pins to 150 ps at the
-   typical corner, which is about 183 ps at the slow corner on this tree.
-#. ``sg13g2_buf_16`` delay stages in front of the sinks of every leaf net whose earliest register
-   or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
-   stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks.
 #. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin.
 #. ``detailed_placement`` with every unchanged cell locked, so that only new and resized cells
    move.
+
+The second round also mends the clock tree, ahead of the timing repair, and repairs slew and
+capacitance once more after it, because the hold repair can put a weak delay cell in front of a
+long net. The clock edits are made on global routes only: after a split made on extracted wires,
+the split nets kept their old parasitics, and the sinks' arrivals moved by up to 0.14 ns.
+
+#. Every clock net driven by a tree buffer whose worst sink slew at the slow corner exceeds
+   ``ECO_CLOCK_SLEW`` (0.16 ns) gets a copy of that buffer, fed from the buffer's own input and
+   placed at the centre of the farther half of the sinks, which move to the copy. No sink gains a
+   stage. Sign-off holds clock pins to 150 ps at the typical corner, which is about 183 ps at the
+   slow corner on this tree.
+#. ``sg13g2_buf_16`` delay stages go in front of the sinks of every leaf net whose earliest
+   register or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest
+   one, one stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most
+   ``ECO_SKEW_MAX_STAGES`` (2).
 
 Hold between ``reg_clk`` and ``clk`` is timed in the ECO, although the functional constraints drop
 it. In scan shift both clock pins take the tester's edges, so the register port's held buses and
@@ -331,5 +342,5 @@ its own tie, and about 9,300 are buffers that bring nets within the fanout limit
 tree's figures are in the record *First clock tree*.
 
 The routed layout after the timing ECO, judged by a whole sign-off run, is described in the run
-record *Timing ECO*: setup -0.513 ns at the slow corner over 203 endpoints, 96 pins over the data
-slew limit, 1 net over the antenna ratio, and DRC, LVS, IR drop and the logic checks clean.
+record *Timing ECO*: setup -0.416 ns at the slow corner over 181 endpoints, hold met, 67 pins over
+the data slew limit, no antenna violation, and DRC, LVS, IR drop and the logic checks clean.

@@ -22,10 +22,16 @@ ECO_SKEW_MAX_STAGES = 2
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.08
 
+# Slew and capacitance margin on global routes
+# The second round's repair judges the global routes. On the first layout of this ECO, nets that it
+# had left within 10% of the 0.9 ns limit came out of detailed routing and antenna repair at up to
+# 1.2 ns, so it keeps 20% in hand.
+ECO_ROUTE_MARGIN = 20
+
 # Antenna repair
 # Each round puts in diodes and routes the block in detail again.
 ECO_ANTENNA_ROUNDS = 3
 
 ECO_SETTINGS = ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
 	ECO_SKEW_STEP=$(ECO_SKEW_STEP) ECO_SKEW_MAX_STAGES=$(ECO_SKEW_MAX_STAGES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)

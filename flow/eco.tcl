@@ -275,9 +275,10 @@ proc note_cells {} {
 }
 
 # Repair slew and capacitance
-# The margins keep room for the wires that the new cells' nets will get.
-proc repair_electrical {round} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The margins keep room for the wires that the new cells' nets will get, and in the second round
+# also for what the detailed routes and antenna diodes add to the global routes.
+proc repair_electrical {round margin} {
+    repair_design -slew_margin $margin -cap_margin $margin -verbose
     eco_report "round $round, after electrical repair"
 }
 
@@ -303,7 +304,7 @@ remove_fillers
 extract_corners 1
 eco_report "round 1, before"
 set cells_before [note_cells]
-repair_electrical 1
+repair_electrical 1 10
 buffer_weak_drivers 1
 repair_slack 1
 legalize_changes 1 $cells_before
@@ -339,7 +340,7 @@ eco_report "round 2, before"
 # extracted wires, the latest sink moved from 2.65 to 2.79 ns, because the split nets kept their
 # old parasitics, and 472 delay buffers followed.
 set cells_before [note_cells]
-repair_electrical 2
+repair_electrical 2 $::env(ECO_ROUTE_MARGIN)
 global_route -start_incremental
 buffer_weak_drivers 2
 split_clock_nets 2
@@ -351,9 +352,13 @@ delay_early_sinks 2
 legalize_changes 2 $cells_before
 renew_routes 2 clock
 eco_report "round 2, after clock repair"
+# Hold repair can put a weak delay cell in front of a long net, so slew and capacitance are
+# repaired once more after it.
 set cells_before [note_cells]
 repair_slack 2
+repair_electrical 2 $::env(ECO_ROUTE_MARGIN)
 global_route -start_incremental
+buffer_weak_drivers 2
 legalize_changes 2 $cells_before
 renew_routes 2 timing
 eco_report "round 2, after"

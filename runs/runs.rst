@@ -129,7 +129,7 @@ count after its extra iterations.
      - 911,600
      - 59,732
      - *Sign-off from a clean checkout*
-   * - timing ECO, second round on the new global routes
+   * - timing ECO, second round on the new global routes, first run
      - GDS, whole sign-off run: SIGNOFF OPEN
      - -0.513 extracted
      - -30.45 extracted
@@ -138,6 +138,16 @@ count after its extra iterations.
      - 0 router violations, 0 DRC markers (extra rules not run), 1 antenna net
      - 935,621
      - 60,728
+     - *Timing ECO*
+   * - timing ECO, second round with slew repair after hold
+     - GDS, whole sign-off run: SIGNOFF OPEN
+     - -0.416 extracted
+     - -23.72 extracted
+     - +0.211 slow, +0.043 fast, both modes, extracted
+     - 1,231
+     - 0 router violations, 0 DRC markers (extra rules not run), 0 antenna nets
+     - 941,619
+     - 60,971
      - *Timing ECO*
 
 The derived-core run is the same netlist as the one before it, placed in the

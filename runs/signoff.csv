@@ -2,16 +2,16 @@ name,figure,value
 vshader,bench_vertex_cycles,8
 vshader,bench_window_end_ns,125336
 vshader,bench_window_start_ns,109976
-vshader,cell_area_um2,935621
+vshader,cell_area_um2,941619
 vshader,core_area_um2,2.65558e+06
 vshader,die_area_um2,2.72813e+06
 vshader,excepted_endpoints,168
 vshader,exceptions,12
-vshader,hold_slack_ns,-0.006121
+vshader,hold_slack_ns,0.043027
 vshader,max_delays_ns,7.5
 vshader,period_ns,7.5
-vshader,power_mw,57.8422
-vshader,setup_slack_ns,-0.512678
+vshader,power_mw,59.4457
+vshader,setup_slack_ns,-0.416025
 vshader,synth_cells,87504
 vshader,timed_endpoints,24696
-vshader,wire_length_um,4.36779e+06
+vshader,wire_length_um,4.37232e+06

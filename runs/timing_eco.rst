@@ -187,8 +187,8 @@ moved from 2.65 to 2.79 ns, because the split nets kept their old parasitics,
 and 472 delay buffers followed on 392 leaf nets. The clock is now mended in the
 second round only, and at most two delay stages go on a leaf net.
 
-The run that completed (commit "Repair the ECO's second round on the new
-global routes")::
+The first run that completed (commit "Repair the ECO's second round on the
+new global routes")::
 
     ECO 7_eco    3.2 min: round 1, after hold repair: slow setup WNS -0.147 TNS -0.24, hold WNS 0.230 TNS 0.00 ns
     ECO 7_eco    5.9 min: round 2, before: slow setup WNS -1.287 TNS -51.31, hold WNS -0.059 TNS -0.06 ns
@@ -205,66 +205,100 @@ stages on 288 leaf nets, 84 repair buffers and 141 hold buffers. The global
 route left 1,231 overflow (Metal5 1,161). The detailed route reached 0
 violations in 53 minutes on 8 threads, and the antenna repair, now run with
 ``-allow_congestion``, took the nets over the ratio from 104 to 4, 2 and 1 in
-its three rounds (163, 12 and 2 diodes). The ECO took 106 minutes.
+its three rounds (163, 12 and 2 diodes).
 
-A whole ``signoff run --record`` on the result (``runs/signoff.csv``) gave
-SIGNOFF OPEN, with 25 checks passed and antenna, slack, clocks and electrical
-open::
+Its whole sign-off run gave setup -0.513 ns over 203 endpoints, hold -0.006 ns
+at the fast corner on one scan data pin, 96 pins over the data slew limit and
+one antenna net. The worst slew, 2.43 ns, was at a hold delay cell
+(``sg13g2_dlygate4sd3_1``) that the hold repair had put in front of a long
+scan and data net, after the last slew repair, and most other slew misses were
+within 1.2 ns, on nets that the second round had left within its 10% margin.
+The second round now repairs slew and capacitance once more after the hold
+repair, and keeps a 20% margin (``ECO_ROUTE_MARGIN``) on the global routes.
 
-    OPEN  antenna      0 of 1 items passed, 165 s
-            fail nets: 1 nets break an antenna rule: net28938 on Metal2 at u_out_ram_a_hi.u_sram/A_ADDR[1] (ratio 222.05, at most 200.00)
-    OPEN  electrical   9 of 19 items passed, 182 s
-            fail slew/func/slow_1p08V_125C: 96 pins over; worst u_temps.entry[179]$_DFF_P_/SCD 2.432 ns (at most 0.9)
-    OPEN  slack        33 of 36 items passed, 186 s
-            fail setup/func/slow_1p08V_125C: -0.51268 ns (at least 0), u_input_buffer.attribute[12]$_DFF_P_/Q to u_operand.scalar_operand[5]$_DFF_P_/D; 203 of 11450 endpoints miss, by 30.45 ns in all
-            fail hold/func/fast_1p32V_m40C: -0.006121 ns (at least 0), u_temps.entry[401]$_DFF_P_/Q to u_temps.read_data_1[17]$_DFF_P_/SCD; 1 of 11399 endpoints miss
-    OPEN  clocks       14 of 16 items passed, 315 s
-            fail slew/func/typ_1p20V_25C: 422.81 ps (at most 150), u_temps.entry[914]$_DFF_P_/CLK; 14 of 5138 pins over
-    PASS  lvs          11 of 11 items passed, 926 s
-    PASS  drc          3 of 3 items passed, 974 s
+The run with those changes::
+
+    ECO 7_eco    6.6 min: round 2: latest clk sink u_out_ram_b_hi.u_sram/A_CLK at 2.774 ns
+    ECO 7_eco    9.6 min: round 2: 430 buffers on 362 leaf nets
+    ECO 7_eco   12.9 min: round 2, after electrical repair: 1 slew and 0 capacitance violations
+    ECO 7_eco   13.3 min: round 2, after: slow setup WNS -0.275 TNS -3.67, hold WNS 0.229 TNS 0.00 ns
+    ECO 7_eco   13.3 min: round 2, after: fast setup WNS 2.198 TNS 0.00, hold WNS 0.080 TNS 0.00 ns
+    ECO 7_eco   68.4 min: routed in detail
+    ECO 7_eco  107.0 min: wrote 7_eco.odb
+
+Round 2 put in 89 repair buffers, 188 hold buffers and 430 delay stages. The
+antenna repair took the nets over the ratio from 111 to 7, 2 and 0 (205, 15
+and 2 diodes). The first whole sign-off run on the result ended in SIGNOFF
+FAIL, because the antenna row of the pending list no longer matched a failure
+("nothing fails under the pending row vshader:antenna: remove the row"). With
+the row removed, a whole ``signoff run --record`` (``runs/signoff.csv``) gave
+SIGNOFF OPEN, with 26 checks passed and slack, clocks and electrical open::
+
+    OPEN  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 67 pins over; worst u_output_buffer.capture_data[31]$_DFF_P_/SCD 1.091 ns (at most 0.9)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_code_ram.u_sram/A_DOUT[61] 67.38 fF (at most 64)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.41602 ns (at least 0), u_input_buffer.attribute[12]$_DFF_P_/Q to u_operand.scalar_operand[5]$_DFF_P_/D; 181 of 11450 endpoints miss, by 23.72 ns in all
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 286.7 ps (at most 150), u_temps.entry[914]$_DFF_P_/CLK; 9 of 5138 pins over
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first version
+     - second version, first run
      - second version
    * - setup WNS, func slow
      - -1.494 ns, 433 endpoints, TNS -141.3 ns
      - -0.513 ns, 203 endpoints, TNS -30.45 ns
+     - -0.416 ns, 181 endpoints, TNS -23.72 ns
    * - hold WNS, slow / fast, both modes
      - +0.086 / -0.078 ns
      - +0.202 / -0.006 ns (1 endpoint)
+     - +0.211 / +0.043 ns
    * - pins over the data slew limit, slow
      - 262, worst 2.59 ns
      - 96, worst 2.43 ns
-   * - drivers over their capacitance limit, slow
+     - 67, worst 1.09 ns
+   * - pins over their capacitance limit, slow
      - 5
-     - 2 (a hold delay cell at 374 fF, an SRAM output at 71.7 fF)
+     - 2
+     - 1 (an SRAM output at 67.4 fF)
    * - clock pins over 150 ps, typical
      - 25, worst 259 ps
      - 14, worst 423 ps
+     - 9, worst 287 ps
    * - worst clock slew, slow / fast (own check)
      - 0.315 / 0.229 ns
-     - 0.504 / 0.359 ns (2 pins over 0.5 ns at slow)
+     - 0.504 / 0.359 ns
+     - 0.477 / 0.327 ns
    * - insertion delay, skew (own check, slow)
      - 2.825, 0.653 ns
      - 2.814, 0.539 ns
+     - 2.785, 0.511 ns
    * - trunk nets clean (own report)
      - 666 of 701
      - 957 of 1,005
+     - 1,033 of 1,089
    * - nets over the antenna ratio
      - 111
      - 1
+     - 0
    * - placed cells, cell area
      - 59,732, 911,600 um2
-     - 60,728, 935,621 um2 (64%)
+     - 60,728, 935,621 um2
+     - 60,971, 941,619 um2 (64%)
    * - power, transform workload
      - 55.3 mW
-     - 57.8 mW (clock 30.8 mW)
-   * - IR drop, worst rail
-     - 0.23% (2.8 mV)
-     - 0.29% (3.5 mV)
+     - 57.8 mW
+     - 59.4 mW (clock 32.4 mW)
+   * - IR drop, VDD / VSS
+     - 0.21% / 0.23%
+     - 0.23% / 0.29%
+     - 0.22% / 0.26% (2.6 / 3.2 mV)
 
 Setup now fails on the nets that cross an SRAM column. The worst path runs
 from the attribute capture flops in a west channel to the operand stage in the
@@ -274,14 +308,12 @@ the middle band at the height of the SRAM columns. The placer puts logic on
 both sides of a column, and a wire between them must leave the channel at its
 north end and come back, since the column blocks Metal1 to Metal4 and Metal5
 is full over it. Repair can only shorten such paths by buffering; the cure is
-in placement, which the next layout will address.
+in placement, which has not been changed yet.
 
-The two slowest clock pins, in the temporaries, hang on a leaf net whose
-driver stands about 270 um from them. The split gave the farther half of its
-sinks to a copy and left the nearer half on the far driver, which the global
-route judged at 0.17 ns of slew and the routed wires at 0.50 ns. The worst
-data slew is at a hold delay cell (``sg13g2_dlygate4sd3_1``) that the hold
-repair put in front of a long scan and data net, after the last slew repair.
+The slowest clock pins, in the temporaries, hang on a leaf net whose driver
+stands about 270 um from them. The split gave the farther half of its sinks to
+a copy and left the nearer half on the far driver, which the global route
+judged at 0.17 ns of slew and the routed wires at up to 0.5 ns.
 
-Not run: ``make signoff`` on this commit from a clean checkout; the flow's
+Not run: ``make signoff`` on this version from a clean checkout; the flow's
 stages before the ECO are those of the first version and were not rebuilt.

@@ -18,8 +18,8 @@ the datapath in the middle.
 
 The design is not signed off. It has been taken at full size to a routed
 layout, a timing ECO on that layout and a GDS, and a whole `signoff run` on
-the result ended in SIGNOFF OPEN: 25 checks pass, DRC and LVS among them, and
-slack, electrical, clocks and antenna are open. The ECO (see *Timing ECO* in
+the result ended in SIGNOFF OPEN: 26 checks pass, DRC, LVS and antenna among
+them, and slack, electrical and clocks are open. The ECO (see *Timing ECO* in
 runs/) repairs on the routed wires, routes the block again, and repairs once
 more on the new global routes before the detailed route. Setup still fails on
 nets that detour round the SRAM columns, which placement has to cure. Every
@@ -29,17 +29,17 @@ below come from that whole run (`signoff run --record`, recorded in
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.513 ns in `func`, 203 of 11,450 endpoints, TNS -30.45 ns; `shift` +16.40 ns | timing ECO, whole sign-off run |
-| hold, slow and fast | no negative slack | +0.202 ns slow, +0.116 ns typical, -0.006 ns fast (1 scan data pin), in both modes | timing ECO, whole sign-off run |
-| data transition | 0.9 ns | 96 pins over at slow, worst 2.43 ns; 2 drivers over their capacitance limit | timing ECO, whole sign-off run |
-| clock transition | 0.5 ns at every clock pin | worst 0.504 ns slow (2 pins over), 0.359 ns fast, in both modes; sign-off's 150 ps at typical missed on 14 of 5,138 pins (worst 423 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.814 ns and 0.539 ns | `make check-clock-latency` with the sign-off's slow parasitics |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 957 of 1,005 trunk nets clean, 48 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
-| detailed routing | no violation | 0 router violations; 1 net over the antenna ratio (222 against 200); global routing left 1,231 overflow | timing ECO, whole sign-off run |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.416 ns in `func`, 181 of 11,450 endpoints, TNS -23.72 ns; `shift` +16.39 ns | timing ECO, whole sign-off run |
+| hold, slow and fast | no negative slack | +0.211 ns slow, +0.169 ns typical, +0.043 ns fast, in both modes | timing ECO, whole sign-off run |
+| data transition | 0.9 ns | 67 pins over at slow, worst 1.09 ns; one SRAM output over its capacitance limit (67.4 fF against 64 fF) | timing ECO, whole sign-off run |
+| clock transition | 0.5 ns at every clock pin | worst 0.477 ns slow, 0.327 ns fast, in both modes; sign-off's 150 ps at typical missed on 9 of 5,138 pins (worst 287 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.785 ns and 0.511 ns | `make check-clock-latency` with the sign-off's slow parasitics |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 1,033 of 1,089 trunk nets clean, 56 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing left 1,231 overflow | timing ECO, whole sign-off run |
 | DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run |
 | LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | whole sign-off run |
-| static IR drop | within 2% per rail | 0.29% (3.5 mV) on the worse rail, fed at the TopMetal2 crossings every 150 um | whole sign-off run |
-| power, transform workload | reported | 57.8 mW (clock 30.8 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
+| static IR drop | within 2% per rail | VDD 0.22% (2.6 mV), VSS 0.26% (3.2 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
+| power, transform workload | reported | 59.4 mW (clock 32.4 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
 | TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS |
 | scan shift, every chain | passes | 17 of 17 checks on the final netlist, chains of 642 and 643 flops | `make check-scan` on the final layout |
 | four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
@@ -51,7 +51,7 @@ below come from that whole run (`signoff run --record`, recorded in
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the survivor shown equivalent by a proof run outside the repository, see doc/verification.rst) | whole sign-off run |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 60,728 after the ECO; planned size corrected in the specification | whole sign-off run |
+| placed instances | about 32,000 planned, at most 64,000 | 60,971 after the ECO; planned size corrected in the specification | whole sign-off run |
 
 `make signoff` has been run once from a clean checkout, on the first version of
 the ECO (record *Sign-off from a clean checkout* in runs/): every stage was
