@@ -122,6 +122,7 @@ include model/model.mk
 include tests/scalar/scalar.mk
 include tests/checks.mk
 include tests/clock/clock.mk
+include tests/release/release.mk
 
 .PHONY: ci
 ci:

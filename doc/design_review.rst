@@ -149,8 +149,10 @@ Later cases
      - Each buffer counts its vertices. An input batch returns to the
        writer when all its vertices have ended, and an output buffer goes to
        the streamer when all its vertices have completed write-back.
-     - run ``regs`` (constant accesses during the workload) and the RTL
-       single-port assertions
+     - run ``partial`` (a constant access swept over every vertex of a
+       full batch, in both input and both output buffers) and the RTL
+       single-port assertions, which ``make check-early-release`` shows
+       firing on a copy of the RTL that releases the buffers early
    * - 14
      - ``rst_n`` falls just before an edge while the core writes a
        register word to an SRAM. The flops behind the enable and the

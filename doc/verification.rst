@@ -181,7 +181,10 @@ Runs
        over many small draws with ``vtx_ready`` high 35% of the time, so
        that both input buffers pass through every ownership state, and a
        batch can return to the writer in the cycle in which it is taken.
-     - specification, Buffers; review finding 4
+       Then 40 trials replay four draws of ``batches`` (16, 1, 17 and 5
+       vertices) against one constant access each, described under
+       *Batch end trials* below.
+     - specification, Buffers; review findings 4 and 13
    * - ``reset_core``
      - ``random_2``
      - ``rst_n`` alone at 4 ``clk`` cycles. First it is swept over a write
@@ -228,6 +231,76 @@ Runs
 
 Enter the runs in the bench's ``plusargs`` list as ``+test=NAME``, one
 entry each.
+
+Batch end trials
+----------------
+
+A constant access takes the turn of one slot, so the vertex before the last
+one of a batch can end after the last one. A buffer that counts its vertices
+waits for both, and a buffer released on its last vertex would still be read
+or written by the late one. The ``partial`` run forces this case at the end of
+both an input batch and an output buffer.
+
+Each trial waits for a ``reg_clk`` edge that comes less than a third of a
+``clk`` period after a ``clk`` edge. The two clocks repeat their phases every
+three ``reg_clk`` cycles, so the constant access raised 10 ``reg_clk`` cycles
+later lands on the same ``clk`` cycle after that edge in every trial. The
+stream starts one ``clk`` cycle later in each pair of trials, so over 20 pairs
+the access meets every vertex of the 16-vertex batch in turn. The
+one-instruction program of ``batches`` retires one vertex a cycle, and an
+access on the turn of vertex 14 lets vertex 15, the last of its input batch
+and of its output buffer, end first. The 1-vertex draw behind the full batch
+fills the other input buffer, so the writer holds the next beat and writes the
+batch's buffer as soon as it is returned. The four draws fill five batches and
+seven output buffers, so the second trial of each pair uses the other input
+and output buffers. The accesses alternate between a read, which is checked,
+and a write of the value already held.
+
+The bench itself can't see the order in which vertices end, so
+``make check-early-release`` shows that the trials reach the case. It applies
+``tests/cases/early_release.patch`` to a copy of ``rtl/``. In that copy an
+input batch returns to the writer when the vertex in its last entry retires,
+and an output buffer goes to the streamer in the cycle after the vertex in its
+last entry completes write-back. The target builds the bench on the copy, runs
+``partial`` with ``+verilator+error+limit+1000`` so that the run goes on past
+each failed assertion, and fails unless ``no_write_during_read`` and
+``one_access_a`` or ``one_access_b`` fire during the trials and the run ends
+with ``BENCH FAIL``. It takes about 25 s, most of it the build, and runs in
+CI. The table gives the counts of one run of the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion, on the early release copy
+     - failures before the trials
+     - failures in the trials
+   * - ``no_write_during_read``
+     - 0
+     - 16
+   * - ``read_owned_buffer``
+     - 0
+     - 16
+   * - ``one_access_a``
+     - 0
+     - 12
+   * - ``one_access_b``
+     - 0
+     - 12
+   * - ``write_to_shader_buffer``
+     - 0
+     - 24
+
+With the one-instruction program a slot that loses one turn stays a turn
+behind the other until the batch ends. Every trial that delays the slot
+holding vertex 14 therefore fires, which is the case for an access on the
+turn of vertex 0, 2 and so on up to 14, in both buffers. On the unpatched RTL
+the same run passes, and ``make check-early-release RELEASE_PATCH=`` (no
+patch) fails with ``FAIL: the batch end trials did not fire both single-port
+assertions``. The other eleven runs were also run once on the early release
+copy with seed 1.
+``regs`` passed, so its constant accesses never met the end of a buffer.
+``reset_reg`` and ``reset_both`` failed on the same assertions, through their
+background constant traffic, and the other eight passed.
 
 Port checks
 -----------
@@ -331,10 +404,13 @@ must complete with the right data.
 What is not checked
 -------------------
 
-The bench sees only the ports. It does not check that no input SRAM is
-written and read in one cycle, nor that an output SRAM takes one access per
-cycle (review findings 1 and 2), because these are RTL assertions beside the
-SRAMs. Scan shift, ``test_mode`` and the scan chains are outside the bench.
+The bench sees only the ports. The rules that no input SRAM is written and
+read in one cycle and that an output SRAM takes one access per cycle (review
+findings 1, 2 and 13) are RTL assertions beside the SRAMs, not bench checks.
+They fail a run when they fire in the bench, but the bench can't tell
+whether a run reached them, so ``make check-early-release`` shows it for
+review finding 13. Scan shift, ``test_mode`` and the scan chains are outside
+the bench.
 Throughput is measured in the ``workload`` run only, and signoff judges the
 figure against its goal. The X and Z checks can fire only in a four-state
 simulator. Constant rows that a case neither names nor fills are not
@@ -350,16 +426,38 @@ caught by the twelve runs. The one left, in the sequencer's scalar write
 (``scalar_done && tag_valid[0]`` with the tag's valid bit stuck at 1), is
 equivalent: a scalar result always finishes with its tag in the first entry,
 because every start follows its issue by a fixed two cycles and the 18-cycle
-spacing keeps the results in order. A SymbiYosys proof of
-``scalar_done |-> tag_valid[0]`` over the sequencer, operand stage and scalar
-unit, with any instruction stream, register traffic and core reset, passed
-with ``abc pdr``. That proof was run once on a copy of the RTL and is not
-part of the repository.
+spacing keeps the results in order. The sign-off check still counts it as a
+survivor.
+
+``make prove-scalar-tag`` proves the equivalence with SymbiYosys. The harness
+``tests/release/scalar_tag.sv`` joins the sequencer, the operand stage and the
+scalar unit and leaves every other input free in every cycle: instruction
+words, register-port accesses, batch and entry states, and the core reset
+after the first cycle, which starts in reset. It asserts that ``scalar_write``
+equals ``scalar_done`` in every cycle, which is ``scalar_done |->
+tag_valid[0]``. The RTL's own assertions are removed from the harness, because
+some of them hold only under the register port's rules. The proof runs on
+``abc pdr`` with z3 for traces, never on Yices, and a cover task on ``smtbmc
+z3`` must reach a written scalar result after a core reset in mid-run, so that
+the free inputs are seen to reach the property. Each task stops after 600 s,
+and the target fails unless both pass, so an undecided proof fails. ``make
+prove-scalar-tag-bad`` runs the proof on a copy of the sequencer that pushes
+no tag for ``RSQ`` and requires it to fail. Neither target is in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make prove-scalar-tag``
+     - proof passed in 2 s, cover reached at step 25 in about 25 s
+   * - ``make prove-scalar-tag-bad``
+     - proof failed, with a trace that violates ``result_tagged``
 
 Own checks
 ----------
 
-Three checks of the project's own stand beside the bench, and each has a
+Five checks of the project's own stand beside the bench, and each has a
 target that shows it failing on a bad input.
 
 .. list-table::
@@ -390,6 +488,16 @@ target that shows it failing on a bad input.
        side by side for over 50 um.
      - ``make check-tm2-bad``, on two drawn straps 3 um apart, with a pair
        6 um apart that must pass
+   * - ``make check-early-release``
+     - The ``partial`` run on a copy of the RTL that releases buffers early
+       must fire ``no_write_during_read`` and ``one_access_a`` or
+       ``one_access_b`` during the batch end trials.
+     - ``make check-early-release RELEASE_PATCH=``, on the unpatched RTL
+   * - ``make prove-scalar-tag``
+     - Proof that every scalar result finds its tag at the head of the
+       sequencer's queue, with a cover that the inputs reach it.
+     - ``make prove-scalar-tag-bad``, on a sequencer that pushes no tag for
+       ``RSQ``
 
 On the placed design of the runs table's last run, ``check-scan`` measured
 chain 0 at 643 flops and chains 1 to 7 at 642, and passed both patterns

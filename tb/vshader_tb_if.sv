@@ -62,6 +62,7 @@ interface vshader_tb_if;
   bit source_extra = 0;
   int source_gaps = 0;
   int source_position = 0;
+  int source_stop = 0;
 
   // Vertex sink controls
   bit sink_expecting = 0;

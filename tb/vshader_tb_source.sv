@@ -31,7 +31,7 @@ module vshader_tb_source
     // Present the next beat, and keep a beat that was not taken
     if (bus.attr_valid && !bus.attr_ready && bus.source_active) begin
       bus.attr_valid <= 1'b1;
-    end else if (bus.source_active && bus.source_position < in_beats) begin
+    end else if (bus.source_active && bus.source_position < bus.source_stop) begin
       if ($urandom_range(99) < bus.source_gaps) begin
         bus.attr_valid <= 1'b0;
       end else begin

@@ -9,6 +9,8 @@ package vshader_tb_tests_pkg;
     localparam real REG_HALF_NS = 10.0;
     localparam int SHOWN_LIMIT = 8;
     localparam int LONG_STALL = 1000;
+    localparam int SWEEP_STARTS = 20;
+    localparam int SWEEP_ACCESS_EDGES = 10;
 
     virtual vshader_tb_if vif;
     register_host host;
@@ -41,6 +43,7 @@ package vshader_tb_tests_pkg;
 
     function automatic void start_source(int gaps);
       vif.source_position = 0;
+      vif.source_stop = in_beats;
       vif.source_gaps = gaps;
       vif.source_extra = 1'b0;
       vif.source_active = 1'b1;
@@ -305,6 +308,118 @@ package vshader_tb_tests_pkg;
       wait_drained("after reset");
       run_case("partial", 10, 90, 200);
       run_case("batches", 0, 35, 200);
+      sweep_batch_end();
+    endtask
+
+    // Constant accesses swept over the end of a batch
+    // A constant access costs one slot its turn, so the vertex before the last one of a buffer can end after
+    // the last one. Each pair of trials starts the replayed draws one clk cycle later against the same access
+    // cycle, and the draws fill an odd number of buffers, so the second trial of a pair uses the other buffers.
+    task automatic sweep_batch_end();
+      int draw_start [$];
+      int first;
+      int stop;
+      int out_first;
+      int out_stop;
+      int word;
+      int delay;
+      logic [31:0] data;
+      bit completed;
+
+      // Find a draw of one full batch and take it with the three draws after it
+      draw_start.push_back(0);
+      for (int i = 0; i < in_beats; i++) begin
+        if (in_data[i][128]) draw_start.push_back(i + 1);
+      end
+      first = -1;
+      for (int d = 0; d + 4 < draw_start.size(); d++) begin
+        if (draw_start[d + 1] - draw_start[d] == 16 * in_count) begin
+          first = draw_start[d];
+          stop = draw_start[d + 4];
+          break;
+        end
+      end
+      if (first < 0) begin
+        error($sformatf("case %s has no draw of 16 vertices followed by three more draws", case_name));
+        return;
+      end
+      out_first = first / in_count * out_count;
+      out_stop = stop / in_count * out_count;
+      note($sformatf("constant access swept over the end of a batch: beats %0d to %0d of case %s, %0d trials",
+                     first, stop - 1, case_name, 2 * SWEEP_STARTS));
+
+      vif.sink_ready = 100;
+      vif.sink_mismatches = 0;
+      vif.sink_expecting = 1'b1;
+      vif.source_gaps = 0;
+      vif.hold_watch = 1'b0;
+      write_word(CTRL, 32'h0);
+
+      for (int trial = 0; trial < 2 * SWEEP_STARTS; trial++) begin
+        delay = trial / 2;
+        if (trial % 10 == 0) note($sformatf("batch end trials %0d to %0d", trial, trial + 9));
+
+        // Wait for a reg_clk edge at a fixed phase of clk
+        // The clocks repeat their phases every three reg_clk cycles, so the access then lands on the same clk
+        // cycle after this edge in every trial.
+        do begin
+          @(posedge vif.reg_clk);
+        end while ($realtime - vif.clk_edge >= vif.period_ns / 3.0);
+
+        fork
+          begin
+            repeat (delay + 1) @(posedge vif.clk);
+            #(vif.period_ns / 4.0);
+            vif.source_position = first;
+            vif.source_stop = stop;
+            vif.sink_position = out_first;
+            vif.source_active = 1'b1;
+          end
+          begin
+            repeat (SWEEP_ACCESS_EDGES) @(posedge vif.reg_clk);
+            word = known_constant();
+            if (trial % 2 == 0) begin
+              host.access(1'b0, CONST_BASE + 12'(word), 32'h0, data, completed);
+              if (data != constant_words[word]) begin
+                error($sformatf("batch end trial %0d: constant word %0d read 0x%08h, expected 0x%08h", trial, word,
+                                data, constant_words[word]));
+              end
+            end else begin
+              host.access(1'b1, CONST_BASE + 12'(word), constant_words[word], data, completed);
+            end
+          end
+        join
+
+        // Let every beat of the trial leave before the next one
+        wait_beats(out_stop, $sformatf("batch end trial %0d", trial));
+        vif.source_active = 1'b0;
+        repeat (20) @(posedge vif.clk);
+      end
+
+      vif.sink_expecting = 1'b0;
+      write_word(CTRL, 32'h1);
+      vif.hold_watch = 1'b1;
+      wait_drained("after the batch end trials");
+      if (vif.sink_mismatches > SHOWN_LIMIT) error($sformatf("batch end trials: %0d mismatching beats in all",
+                                                             vif.sink_mismatches));
+      note($sformatf("batch end trials done, %0d mismatches", vif.sink_mismatches));
+    endtask
+
+    // Wait until the sink has taken the beats before a position
+    task automatic wait_beats(input int position, input string what);
+      int waited;
+
+      waited = 0;
+      while (vif.sink_position < position) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > 2000) begin
+          error($sformatf("%s: %0d of the vertex beats up to %0d still missing", what, position - vif.sink_position,
+                          position));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
     endtask
 
     // Stalls on both streams
