@@ -123,6 +123,7 @@ include tests/scalar/scalar.mk
 include tests/checks.mk
 include tests/clock/clock.mk
 include tests/release/release.mk
+include tests/reset/reset.mk
 
 .PHONY: ci
 ci:

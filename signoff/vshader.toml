@@ -60,12 +60,6 @@ what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch between the core flops and the register-domain tail of scan chain 7"
 
-
-# SRAM read data
-[[timing.macro_pin]]
-name = ["u_code_ram.u_sram/A_DOUT*", "u_const_ram.u_sram/A_DOUT*", "u_in_ram_*.u_sram/A_DOUT*", "u_out_ram_*.u_sram/A_DOUT*"]
-reason = "the kit's SRAM Liberty gives the output capacitance limit as 6.4e-14 in files whose unit is the picofarad, a limit of 0.064 fF that no wire meets; the flow reads copies with the datasheet's 64 fF (Makefile, SRAM views), and the capture flop sits at the pin"
-
 # Design rule decks
 # The kit's extra rules are left out, as a release of a block of over 10,000 cells leaves them out.
 # On the first routed layout they had run 42 minutes without ending.
