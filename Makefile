@@ -124,6 +124,7 @@ include tests/checks.mk
 include tests/clock/clock.mk
 include tests/release/release.mk
 include tests/reset/reset.mk
+include doc/integration.mk
 
 .PHONY: ci
 ci:
@@ -161,23 +162,10 @@ final: eco
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 # Hand-off views
-# Each timing view is written in a session of its own, because with both corners loaded the fast
-# view gets the slow corner's clock-to-output times.
-HANDOFF_DIR ?= build/handoff
+include flow/handoff.mk
 
 handoff: final
-	@mkdir -p $(HANDOFF_DIR)
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	cp $(ECO_RESULTS)/vshader_slow.lib $(HANDOFF_DIR)/vshader_slow.lib
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	cp $(ECO_RESULTS)/vshader_fast.lib $(HANDOFF_DIR)/vshader_fast.lib
-	cp $(ECO_RESULTS)/vshader.lef $(HANDOFF_DIR)/vshader.lef
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/vshader.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF_DIR)/vshader.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/vshader.spef
-	cp constraints/vshader_func.sdc constraints/vshader_shift.sdc constraints/grade_change.tcl $(HANDOFF_DIR)/
-	cp doc/grade_change.rst $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-views
 
 # Supply feed points for the IR-drop analysis, from the floorplan's grid
 power-sources: floorplan

@@ -1,0 +1,82 @@
+Timing model
+============
+
+The hand-off timing models of ``vshader`` (``func`` at slow, typical and fast, ``shift`` at slow
+and fast) were written by ``make handoff-views`` from the final layout of the second timing ECO
+version, the layout of the whole sign-off run in ``runs/signoff.csv``. Each was compared once with
+the netlist by ``make handoff-check-model``. On both sides every port delay is set to 0 at its
+clock port, where the model's arcs start and end, and the rest of the mode's hand-off constraints
+apply. The netlist side reads the hand-off netlist and parasitics of the corner, and the model
+side reads the model alone inside a wrapper of the block's ports, without the derates. For every
+port the worst setup and hold slack of the paths through it is compared. The tolerance is 25 ps.
+
+The first model, as ``write_timing_model`` wrote it, missed every port path by more than 25 ps.
+OpenSTA's model generator leaves out ``set_timing_derate``, and the model was written from a
+session with the grade change's derates loaded::
+
+    vtx_data[46], netlist:  4.2501 ^ vtx_data[46] (out)      clock to output, derated
+    vtx_data[46], model:    3.8591 ^ u_model/vtx_data[46]    rising_edge arc at the same load
+
+``scripts/handoff_liberty.tcl`` now times each arc's worst path on the netlist twice, with the
+derates and without them, and moves the arc's values by the slack that the derates take, for each
+edge of the port. Constraints grow by that slack, and so do clock-to-output delays. The worst
+shift was 0.41 ns at slow (``func``) and 0.43 ns (``shift``).
+
+.. list-table:: ``func`` at slow, port paths within 25 ps of the netlist
+   :header-rows: 1
+
+   * - path
+     - ports
+     - model as written
+     - derated model
+     - worst difference, derated
+   * - input setup
+     - 187
+     - 0
+     - 163
+     - +1,957 ps at ``rst_n``
+   * - input hold
+     - 185
+     - 0
+     - 171
+     - +104 ps at ``attr_last``
+   * - output setup
+     - 172
+     - 0
+     - 167
+     - -1,070 ps at ``scan_out[7]``
+   * - output hold
+     - 171
+     - 0
+     - 0
+     - +636 ps at ``scan_out[4]``
+
+A positive difference means that the model gives more slack than the netlist. The other views
+follow the same pattern with smaller figures, since their delays are shorter::
+
+    view         path          ports  inside        worst  port
+    func_typical input setup     187     175     +1277 ps  rst_n
+    func_typical output hold     171       0      +272 ps  scan_out[4]
+    func_fast    input hold      185     183       +35 ps  attr_last
+    func_fast    output hold     171       0      +210 ps  scan_out[4]
+    shift_slow   input setup     185     163      -111 ps  attr_last
+    shift_slow   output hold     172       0      +660 ps  scan_out[7]
+    shift_fast   output setup    172     172       -12 ps  scan_out[2]
+
+The comparison still fails in every view, for three reasons that the model's format cannot
+carry:
+
+- An output arc has one delay table for both early and late paths. The table holds the late
+  delays, so the model's hold slack at every output is optimistic by 0.2 ns (fast) to 0.66 ns
+  (slow).
+- The reset ports are bounded by ``set_max_delay 7.5 -ignore_clock_latency`` and have no hold
+  check. The model turns them into plain setup arcs against ``clk``, up to 1.96 ns optimistic.
+- ``scan_out[7]`` is driven by the ``reg_clk`` tail of chain 7 and crosses to ``clk`` under the
+  functional mode's 7.5 ns bound, which the model leaves out. It is 1.07 ns pessimistic there.
+
+The remaining input differences of up to 0.11 ns were not traced. A likely cause is a port whose
+worst path with the derates is another path than without them, since the shift is measured on the
+worst path only. Use the models for setup at the data ports. Time hold
+at the outputs, the reset ports and ``scan_out`` with the hand-off netlist, parasitics and SDC,
+which give sign-off's figures (see the run record *Hand-off constraints*). A model with separate
+early and late views was not made.
