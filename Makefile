@@ -124,6 +124,7 @@ include tests/checks.mk
 include tests/clock/clock.mk
 include tests/release/release.mk
 include tests/reset/reset.mk
+include tests/drt_readback/drt_readback.mk
 include doc/integration.mk
 
 .PHONY: ci
