@@ -31,7 +31,9 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/mak
 	flow/fastroute.tcl flow/scan_replace.tcl flow/lookup.tcl flow/macro_place.tcl flow/rows.tcl \
 	flow/pdn.tcl flow/pdn_finish.tcl flow/sram_layout.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
-	flow/supply_connect.tcl flow/sram_cells.tcl flow/sram_release.tcl flow/sram_layout.tcl
+	flow/supply_connect.tcl flow/sram_cells.tcl flow/sram_release.tcl flow/sram_layout.tcl \
+	flow/place_regions.tcl flow/gap_blockages.tcl flow/zones.tcl flow/signal_zones.tcl \
+	flow/place_repair.tcl flow/detail_place_finish.tcl
 
 # Run a stage only when the content of its inputs, its upstream stage included, has changed
 # $(1) stage, $(2) input files, $(3) product, $(4) commands
@@ -47,30 +49,15 @@ define stage
 	fi
 endef
 
-.PHONY: grade views synth floorplan place dplace core-size check-floorplan check-floorplan-bad
+.PHONY: grade synth floorplan place dplace core-size check-floorplan check-floorplan-bad
 
 # Grade change
 grade:
 	$(TCLSH) scripts/derive_grade.tcl $(KIT_DIR) constraints/grade_change.tcl doc/grade_change.rst
 
-# SRAM views for the flow
-# The kit's SRAM Liberty gives the output limit as "6.4e-14", a value in farads in a file whose
-# unit is the picofarad, which stops the resizer (RSZ-0169). The flow reads copies with 0.064 pF.
-SRAM_LIBS = $(wildcard $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_*.lib \
-	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_*.lib)
-SRAM_VIEWS = $(addprefix $(FLOW_DIR)/views/,$(notdir $(SRAM_LIBS)))
-
-views: $(SRAM_VIEWS)
-
-$(FLOW_DIR)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
-	@mkdir -p $(@D)
-	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
-	grep -q 'max_capacitance : 0.064' $@.tmp
-	mv $@.tmp $@
-
 # Synthesis
 # The SDC goes in place of synthesis' own copy, so that a change to it reruns only the netlist read.
-synth: views
+synth:
 	$(call stage,yosys,$(SYNTH_INPUTS),$(RESULTS)/1_2_yosys.v,$(ORFS) do-yosys-canonicalize do-yosys)
 	$(call stage,synth,$(SDC_INPUTS) $(RESULTS)/1_2_yosys.v,$(RESULTS)/1_synth.odb,cp constraints/vshader_func.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth)
 
@@ -132,7 +119,8 @@ ci:
 	scripts/run_ci.sh
 
 # Routing, antenna repair and fill cells
-ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl \
+	flow/grt_repair.tcl flow/zones.tcl flow/signal_zones.tcl flow/supply_connect.tcl
 
 .PHONY: route final handoff power-sources signoff
 
@@ -140,11 +128,12 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS) $(STAMPS)/cts,$(RESULTS)/5_route.odb,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on the routed database
-# A first round repairs on the extracted routed wires, a second on the block's new global routes,
-# and the block is then routed again in detail, in a flow variant of its own.
+# The ECO repairs on the extracted routed wires, routes the edited nets again and the rest from
+# their kept wires, in a flow variant of its own.
 include flow/eco.mk
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
-ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/cts_trunks.tcl flow/grt_layers.tcl flow/fastroute.tcl $(SDC_INPUTS)
+ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/cts_trunks.tcl flow/grt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
+	flow/drt_readback.tcl flow/zones.tcl flow/signal_zones.tcl $(SDC_INPUTS)
 
 .PHONY: eco
 eco: route
@@ -175,7 +164,8 @@ power-sources: floorplan
 
 # Full sign-off from a clean checkout
 # The flow runs to GDS, the command judges the result, and the project's own checks run on the
-# final layout. Any failing step stops the run.
+# final layout. Every own check runs even after one fails, and the target fails at the end unless
+# the command's verdict is SIGNOFF PASS and every own check passed.
 SIGNOFF_OUT ?= build/signoff/vshader
 # SIGNOFF_ARGS = --record renews runs/signoff.csv with the run's figures.
 SIGNOFF_ARGS ?=
@@ -183,24 +173,33 @@ SIGNOFF_ARGS ?=
 CLOCK_SPEF_DIR = $(FLOW_DIR)/clock/spef
 FINAL_DB = $(ECO_RESULTS)/6_final.odb
 
-signoff: final handoff
+signoff: final
 	GRID_DB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_DIR)/power_sources.toml \
 		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 	diff -q $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
-	grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).log
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/vshader_final.v
-	$(MAKE) --no-print-directory check-xprop
 	mkdir -p $(CLOCK_SPEF_DIR)
 	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(CLOCK_SPEF_DIR)/slow.spef
 	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(CLOCK_SPEF_DIR)/fast.spef
-	$(MAKE) --no-print-directory check-clock-slew CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef
-	$(MAKE) --no-print-directory check-clock-latency CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef
-	$(MAKE) --no-print-directory report-trunks TRUNK_DB=$(FINAL_DB)
-	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
-	@echo "signoff: the flow, the command and the own checks ran to the end"
+	@failed=""; \
+	for check in \
+		"check-scan SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/vshader_final.v" \
+		"check-xprop" \
+		"check-clock-slew CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef" \
+		"check-clock-latency CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef" \
+		"check-reset-timing RESET_DB=$(FINAL_DB)" \
+		"report-trunks TRUNK_DB=$(FINAL_DB)" \
+		"check-tm2 GDS=$(ECO_RESULTS)/6_final.gds" \
+		"check-floorplan CHECK_DB=$(FINAL_DB)" \
+		"check-zones ZONES_DB=$(FINAL_DB)"; do \
+		echo "signoff: make $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	verdict=$$(grep -Eo '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
+	echo "signoff: the command ended $${verdict:-without a verdict}"; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; fi; \
+	test "$$verdict" = "SIGNOFF PASS" && test -z "$$failed"
 
 # Layout picture for the README
 IMAGE_DB ?= $(RESULTS)/3_place.odb
@@ -215,7 +214,7 @@ image:
 # SRAM read and write paths at placement
 .PHONY: sram-paths
 sram-paths: dplace
-	PLACED_DB=$(RESULTS)/3_place.odb PLACED_SDC=$(RESULTS)/3_place.sdc SRAM_VIEWS=$(FLOW_DIR)/views \
+	PLACED_DB=$(RESULTS)/3_place.odb PLACED_SDC=$(RESULTS)/3_place.sdc SRAM_VIEWS=$(KIT_DIR)/libs.ref/sg13g2_sram/lib \
 		$(OPENROAD) -no_init -no_splash -exit scripts/sram_paths.tcl
 
 # RTL lint

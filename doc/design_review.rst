@@ -3,7 +3,10 @@ Vertex shader design review
 
 The plan of the block was reviewed before any design work, from the
 requirements and the plan alone, and a second set of cases came later from a
-reading of the plan. Each row below is a case that breaks the plan as first
+reading of the plan. Rows 18 to 24 come from a review of the zoned placement
+(the regions, gap blockages, zone buffers, clock copies and scan order of
+*Placement* in the flow document), made from the requirements and a
+description of that floorplan alone. Each row below is a case that breaks the plan as first
 written, its severity, the fix that the specification now carries, and the
 testbench run or flow step that covers it. The runs are those of *Vertex
 shader verification*.
@@ -196,3 +199,68 @@ Later cases
        placed so that the core's TopMetal1 straps land on their supply pins.
      - global routing of the full design without overflow, and the
        floorplan check of orientations, channels, rows and SRAM supply vias
+   * - 18
+     - Buffers that a repair adds after the regions are gone land where
+       legalization puts them. A hold buffer halfway between the ``lo`` band
+       and the bottom of the ``hi`` channel falls in the west gap, which the
+       halos cover, and is legalized 147 um into the ``lo`` channel, so its
+       net joins two zones and detours 1,463 um instead of 752 um.
+     - serious
+     - The zone step follows every repair, after placement, after the clock
+       tree, after global routing and in the timing ECO, and always on legal
+       places. ``make check-zones`` counts the nets that join two zones on
+       the final layout and fails on any.
+     - ``make check-zones`` in ``make signoff``, and global routing overflow
+   * - 19
+     - The zone buffers are ``sg13g2_buf_4`` and nothing sizes them. One that
+       takes 32 select pins down a 784 um channel drives about 0.35 pF
+       against the 0.9 ns transition limit.
+     - moderate
+     - ``repair_design`` runs after every zone step, and its own buffers pass
+       through the zone step again. The repair after global routing and the
+       ECO follow.
+     - sign-off's electrical check
+   * - 20
+     - A channel narrower than the 75.6 um strap pitch can be left without a
+       TopMetal1 strap of one supply, and its rows then have no VDD.
+     - moderate
+     - None needed at the current places: each channel holds a VSS and a VDD
+       strap (``lo`` input channel 174.9 and 179.3 um, ``hi`` 552.9 and
+       557.3 um, output channels 1,460.1 and 1,464.5 um and 1,838.1 and
+       1,842.5 um). The zoned placement moves no SRAM.
+     - sign-off's power grid check (no unconnected instance) and IR drop
+   * - 21
+     - The targets listed with the floorplan leave out the fast corner's 3%
+       late clock cell derate and the clock uncertainties, so hold repair to
+       that list would leave paths into the channels short.
+     - moderate
+     - None needed: the derate and the uncertainties are in the constraints
+       that every repair and sign-off read (``grade_change.tcl`` and the
+       SDC). The list in the description was short.
+     - hold at the fast corner in sign-off
+   * - 22
+     - A clock driver whose loads all lie in other zones is left with no load
+       after the copies, and still loads its parent's net, and nothing checks
+       slew, skew and insertion delay again after the copies.
+     - moderate
+     - A driver keeps the zone with the most loads when it stands above the
+       columns and moves to it when no load is left in its own zone.
+       ``repair_clock_nets`` buffers the copies' long wires, and the split
+       runs again for those buffers. The trunk rule goes on every trunk net,
+       new ones included, before global routing.
+     - the clock slew, latency and trunk checks on the final layout
+   * - 23
+     - Scan chains stitched in x order mix register-port and core flops, and
+       every hop from one clock's tree to the other's is short on hold.
+     - none
+     - None needed: the ``reg_clk`` flops form the tail of the last chain
+       behind a lockup latch, and only the core flops are ordered by zone.
+       The description left this out.
+     - ``make check-scan`` and hold in ``shift`` at sign-off
+   * - 24
+     - Flops above the columns taken in x order make the chains run up and
+       down the band between neighbours.
+     - minor
+     - None needed: above the columns each chain runs in bins of 20 um of x,
+       up one bin and down the next. The description left this out.
+     - ``make check-scan``

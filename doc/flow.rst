@@ -31,6 +31,7 @@ Target                        What it does
 ``make eco``                  Timing ECO on the routed database (see *Timing ECO*)
 ``make final``                Final database, netlist, parasitics and GDS of the ECO's result
 ``make handoff``              Hand-off views into ``build/handoff``
+``make pin-table``            Pin table of the final database into ``doc/pins.rst``
 ``make signoff``              The flow, ``signoff`` and the project's checks on the final layout
 ============================  ==================================================================
 
@@ -85,10 +86,10 @@ again (``REMOVE_ABC_BUFFERS``), so the area that sizes the core leaves them out.
 Han-Carlson trees, and Yosys's generic ABC pass is left out (``SYNTH_ARGS = -noabc``), because it
 turned the trees back into ripple chains. The run record *Adder mapping* gives the figures.
 
-Note that the flow reads run-time copies of the SRAM Liberty files, written by make under
-``build/flow/views``. The kit gives each SRAM output's capacitance limit as ``6.4e-14``, a value in
-farads in a file whose unit is the picofarad, and the resizer stops on it (RSZ-0169). The copies
-give 0.064 pF, which is the 64 fF that the value means.
+Note that the flow reads the SRAM Liberty files from the kit's own library folder
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``), not from the ORFS platform. The platform's
+copies give each SRAM output's capacitance limit as ``6.4e-14``, a value in farads in a file whose
+unit is the picofarad, and the resizer stops on it (RSZ-0169). The kit's files give 0.064 pF.
 
 Constraints
 -----------
@@ -165,8 +166,7 @@ SRAMs                                      Place                       Orientati
 R90 puts the pins on the east edge and MXR90 on the west edge, both with bit 0 at the bottom, so
 the A and B copies of a bit face each other across the pair's channel. Each channel is 80 um wide
 and opens north into the datapath, so the capture flops and the buffer select in the channel reach
-the operand stage in a straight line, and no net has to run around an SRAM. Nets between the
-``lo`` and ``hi`` channels cross the SRAMs on Metal5, which the SRAMs leave free. A channel, or
+the operand stage in a straight line, and no net has to run around an SRAM. A channel, or
 the 80 um gap between two pairs, widens by up to one strap pitch where that puts a TopMetal1 strap
 over each SRAM's supply pins (see the power grid below). The halo is 40 um on a macro's outer edges
 and 5 um on its pin edge, and the rows are cut under it, so each channel keeps rows about 70 um
@@ -206,17 +206,55 @@ along the column, and a VDD and a VSS strap side by side then leave Metal5 no tr
 column. ``pdn_finish.tcl`` keeps the stacks on every third bar of each supply pin, and on its first
 and last, so signals cross the columns on Metal5 between them. Nothing of the block is on TopMetal2.
 
+Placement
+---------
+
+Below the columns' top the SRAM columns cut the core into zones: each channel, each gap between
+two pairs, and the open middle between the input and output groups. Above it the core is one open
+area. Physically about 1,500 of the 1,868 Metal5 tracks across a column are free of grid shapes,
+but the global router counts only 3 to 6 of the 17 tracks of a 7.2 um gcell as free over an upright
+SRAM, and none on the gcell column where the SRAM's ``VDD!`` pins give way to ``VDDARRAY!``. A net
+whose pins lie in two zones below the columns' top therefore either overflows there or detours
+through the mouths, and so does a trunk under the trunk rule. On the previous placement 1,331
+signal nets and 142 clock nets were of that kind. The placement keeps every net inside one zone
+below the columns' top, in four steps.
+
+#. ``place_regions.tcl`` makes each channel an exclusive region for global placement, holding the
+   cells on nets that join only that channel's SRAMs and the flops next to them (read capture and
+   write staging), 524 cells in each input channel and 204 in each output channel. The cells that
+   these drive or hear, and the cells on nets that join the SRAMs of two channels (a buffer's
+   address and controls, which span its ``lo`` and ``hi`` SRAMs), go in a band region above their
+   column group, 40 um above the columns' top (the halo), sized for 35% fill. Nets of more than
+   16 sinks tie no cell to a channel.
+#. ``sram_release.tcl``, after global placement, blocks both gaps (``gap_blockages.tcl``),
+   legalizes with the regions still in force, so that cells that global placement left over a
+   column do not land in a channel, removes the regions and stitches the scan chains.
+#. ``place_repair.tcl`` repairs setup after the electrical repair. Global placement runs without
+   timing weights, because its timing mode stopped on a net from the east band into an output
+   channel (RSZ-2008), and the routability mode runs with a step bound of 1.02, because at 1.05 it
+   diverged after its cell inflation (GPL-0307).
+#. ``detail_place_finish.tcl`` runs ``signal_zones.tcl`` on the legal placement: each signal net
+   with loads in a zone other than its driver's gets an ``sg13g2_buf_4`` in that zone's mouth,
+   30 um above the columns' top, which takes those loads. (At 3 um, legalization spread some of
+   a mouth's buffers down into the zone below.) A driver above the columns keeps its
+   largest zone. The mouth buffers are then sized by ``repair_design``, whose own new buffers pass
+   through the same step, and legalized. The same step follows every later repair (after the clock
+   tree and after global routing), because the resizer places its buffers on the straight line
+   from driver to load, and legalization moves a buffer that lands on a column to either side.
+
 Scan
 ----
 
 Every flop is replaced by its scan twin right after the floorplan, before the power grid, because
-``scan_replace`` crashes once the grid is built. After the first global placement,
-``scan_stitch.tcl`` stitches eight chains by place, balanced to within one flop. Each chain runs
-down the west half of its own vertical strip of the core and back up the east half, so that it
-starts and ends at the north edge. The ``reg_clk`` flops form the tail of the last chain behind a
-lockup latch (``sg13g2_dllrq_1``, reset tied inactive), which passes the bit on the low phase of
-``clk``. No chain ends on a flop that captures straight from another clock or from a reset port,
-as the first stage of a synchronizer does.
+``scan_replace`` crashes once the grid is built. After global placement, ``scan_stitch.tcl``
+stitches eight chains by place, balanced to within one flop. Each chain takes a vertical strip of
+the core. Inside its strip it visits each zone below the columns as a loop, down the zone's west
+half and back up its east half, and passes from zone to zone through the flops above the columns,
+in bins of 20 um of x, up one bin and down the next, so that no scan net joins two zones. The
+``reg_clk`` flops form the tail of the last chain behind a lockup latch (``sg13g2_dllrq_1``, reset
+tied inactive), which passes the bit on the low phase of ``clk``. No chain ends on a flop that
+captures straight from another clock or from a reset port, as the first stage of a synchronizer
+does.
 
 Checks
 ------
@@ -235,70 +273,70 @@ Clock tree
 
 ``make cts`` builds the tree on the detailed placement. ``CTS_ARGS`` clusters the leaves by 8
 sinks, the kit's fanout limit, places buffers every 100 um and puts ``sg13g2_buf_16`` at the root.
-``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin, reads the SDC again and repairs
-setup and hold. It also defines the grade's trunk rule (0.40 um width and 0.42 um spacing on
-Metal4 and Metal5). Global routing runs with every clock net on Metal4 and Metal5 but without the
-rule, and ``grt_trunks.tcl`` then puts the rule on every net above the leaf buffers, which
-``cts_trunks.tcl`` finds by tracing from the clock pins, so that the detailed router widens and
-spaces the trunks inside their global routes. With the rule in force during global routing, every
-gcell in which a trunk crosses an SRAM column on Metal5 overflowed by 200 tracks, and the router
-dropped the rule from one or two nets a round (GRT-0273) without converging.
+``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin and runs ``cts_zones.tcl``: every
+clock net whose loads lie in a zone below the columns other than its driver's is split, with a
+copy of its driver (buffer or clock gate) fed from the driver's input taking that zone's loads. A
+copy that drives sinks stands at their centre. A copy that drives tree cells in a channel stands
+in the channel's mouth above the columns, so that the trunk runs down the channel on Metal4 instead
+of across a column on Metal5. A copy has the driver's cell and input, so no sink gains a stage. A
+driver above the columns keeps its largest zone. ``repair_clock_nets`` then buffers the long wires
+that the copies in the mouths drive, and the split runs once more for those buffers. After that
+the hook reads the SDC again, repairs slew, capacitance, setup and hold, takes the repair buffers'
+nets through the mouths (see *Placement*), and legalizes. It also defines the grade's trunk rule
+(0.40 um width and 0.42 um spacing on Metal4 and Metal5), which ``grt_trunks.tcl`` puts on every
+net above the leaf buffers before global routing. ``cts_trunks.tcl`` finds those nets by tracing
+from the clock pins.
 
 Routing
 -------
 
-``make route`` runs global routing, antenna repair, detailed routing and fill cells. Global
-routing uses capacities of its own (``grt_layers.tcl``), less cut than those that placement judges
-congestion by, and it ends with overflow over the SRAM columns, where the router counts only 3 to 6
-free Metal5 tracks in a gcell row that holds 17. The flow goes on to detailed routing with that
-overflow, which sees the layers as they are. ``grt_layers.tcl`` wraps ``global_route`` so that the
-stage's later incremental routes and the antenna repair accept the overflow too, since the flow
-passes ``-allow_congestion`` to its first route only.
+``make route`` runs global routing, the project's repair after it, detailed routing with antenna
+repair, and fill cells. Global routing uses capacities of its own (``grt_layers.tcl``), less cut
+than those that placement judges congestion by, signals on Metal2 to Metal5 and clock nets on
+Metal4 and Metal5, and ``grt_trunks.tcl`` puts the grade's trunk rule on the trunk nets before the
+first route, so the router reserves their width and spacing. ``grt_layers.tcl`` also wraps
+``global_route`` so that the stage's incremental routes accept overflow, since the flow passes
+``-allow_congestion`` to its first route only.
 
-The flow's repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its
-incremental route ran for over 20 minutes on this overflow without ending. ``post_cts.tcl``
-repairs slew, capacitance and fanout before setup and hold instead, on placement parasitics.
-Antennas are repaired after detailed routing only: after global routing the repair put in 226
-diodes for 203 violations, and the incremental route that followed had not ended after 8 minutes.
-The fill cells are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells.
+The flow's own repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its
+buffers can land in a zone other than their net's. ``grt_repair.tcl`` (the hook after global
+routing) repairs slew and capacitance, then setup and hold, on the global routes, each step inside
+``global_route -start_incremental`` and ``-end_incremental`` and followed by legalization and the
+zone buffers (see *Placement*), and then repairs antennas on the global routes. The detailed
+router then runs its own antenna rounds. The fill cells are ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` only, without the platform's decap cells, which break Metal1 spacing (M1.b) next
+to routed wires.
 
 Timing ECO
 ----------
 
 ``make eco`` runs ``flow/eco.tcl`` on the routed database, in the flow variant ``eco``, with the
-settings of ``flow/eco.mk``. The flow's own repairs see placement estimates only, and on the first
-routed layout the extracted wires gave a setup WNS of -2.04 ns and 359 pins over the data slew
-limit, mostly weak gates whose routes detour round an SRAM column. The ECO extracts the routed
-wires with the kit's rules, scaled to the corners as sign-off scales them (capacitance times 1.12
-at slow and 0.88 at fast), and repairs on those parasitics. Its figures before the first repair
-equal sign-off's on the same layout (-2.042 ns setup, 359 slew and 4 capacitance violations).
+settings of ``flow/eco.mk``. The flow's repairs see placement estimates and global routes only. The
+ECO extracts the routed wires with the kit's rules, scaled to the corners as sign-off scales them
+(capacitance times 1.12 at slow and 0.88 at fast), and repairs on those parasitics.
 
-The ECO repairs in two rounds. The first works on the extracted wires of the routed database,
-the second on the new global routes. Both make these edits, in this order:
+``extract_parasitics`` rewrites every routed wire in the session as one ordered path and drops the
+router's patches, and the detailed router then stops on the rewritten wires (DRT-1010). The ECO
+therefore extracts through ``extract_parasitics_keeping_wires`` (``flow/drt_readback.tcl``), which
+parks every wire in its net's global wire during the extraction and puts it back afterwards. The
+run record *Detailed routing after extraction* gives the cause and ``make drt-readback`` shows it
+on a small case.
 
-#. ``repair_design`` with slew and capacitance margins of 10% in the first round and
-   ``ECO_ROUTE_MARGIN`` (20%) in the second, where the detailed routes and antenna diodes still
-   add to the global routes.
+The ECO then makes these edits, in this order:
+
+#. ``repair_design`` with slew and capacitance margins of ``ECO_ROUTE_MARGIN`` (20%), because the
+   new nets are judged by estimate before they are routed.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
    limit, because the resizer does not rebuffer some long routed nets (RSZ-0075).
-#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin.
-#. ``detailed_placement`` with every unchanged cell locked, so that only new and resized cells
-   move.
-
-The second round also mends the clock tree, ahead of the timing repair, and repairs slew and
-capacitance once more after it, because the hold repair can put a weak delay cell in front of a
-long net. The clock edits are made on global routes only: after a split made on extracted wires,
-the split nets kept their old parasitics, and the sinks' arrivals moved by up to 0.14 ns.
-
-#. Every clock net driven by a tree buffer whose worst sink slew at the slow corner exceeds
-   ``ECO_CLOCK_SLEW`` (0.16 ns) gets a copy of that buffer, fed from the buffer's own input and
-   placed at the centre of the farther half of the sinks, which move to the copy. No sink gains a
-   stage. Sign-off holds clock pins to 150 ps at the typical corner, which is about 183 ps at the
-   slow corner on this tree.
-#. ``sg13g2_buf_16`` delay stages go in front of the sinks of every leaf net whose earliest
-   register or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest
-   one, one stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most
-   ``ECO_SKEW_MAX_STAGES`` (2).
+#. ``sg13g2_buf_16`` delay stages in front of the sinks of every leaf net whose earliest register
+   or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
+   stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most ``ECO_SKEW_MAX_STAGES``
+   (2).
+#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin, and
+   ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
+   long net.
+#. ``detailed_placement`` with every unchanged cell locked, so that only new and changed cells
+   move, then the zone buffers for the new nets and another such legalization.
 
 Hold between ``reg_clk`` and ``clk`` is timed in the ECO, although the functional constraints drop
 it. In scan shift both clock pins take the tester's edges, so the register port's held buses and
@@ -307,28 +345,79 @@ exception between the clocks (``unset_path_exceptions``), which gives the same c
 clocks share their edge at time 0. The held buses then get hold buffers, which cost nothing in the
 functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
-Between the rounds the ECO removes every signal wire and routes the whole block again globally,
-with the routing stage's settings. The detailed router cannot take back the wires of a database
-read from disk: it joins the extended end points that it writes at SRAM and port pins to the next
-path of the net and stops (DRT-1010), and with those 2,366 nets removed as well it met about
-350,000 violations in its first pass. The new global routes take other detours than the old
-wires, so the second round repairs on the parasitics of the global routes
-(``estimate_parasitics -global_routing``), which the detailed router then follows. The resizer
-renews the global routes of the nets that it changes, and the buffers put in by hand and the cells
-that legalization moves are routed between ``global_route -start_incremental`` and
-``-end_incremental``.
+The wires of every net that touches a new, resized or moved cell are removed. A global route with
+the trunk rule in force gives those nets their guides, and the detailed router routes them and
+takes every other net from its kept wires. After that the ECO repairs antennas for up to
+``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill
+cells.
 
-As in the routing stage, the trunk rule is taken off for global routing and put back on every
-trunk, new ones included, before detailed routing. After detailed routing the ECO repairs antennas
-for up to ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route. The repair
-routes its diodes' nets globally in the same session and needs ``-allow_congestion``, since
-without it that route stops on the block's overflow over the SRAM columns (GRT-0232).
+The ECO names its buffers and their nets with different prefixes. An earlier ECO named both from
+one counter, so that a net could share its name with a buffer, and ``make final`` still renames
+every such net (``eco_names.tcl``), because a parasitics reader takes a shared name's internal
+nodes for pins of the buffer, and Yosys stops reading the netlist. The run record *Timing ECO*
+gives the figures of the earlier versions.
 
-The ECO names its buffers and their nets with different prefixes and the round's number. The first
-ECO named both from one counter, so that a net could share its name with a buffer, and ``make
-final`` still renames every such net (``eco_names.tcl``), because a parasitics reader takes a
-shared name's internal nodes for pins of the buffer, and Yosys stops reading the netlist. The run
-record *Timing ECO* gives the figures.
+Hand-off
+--------
+
+``make handoff`` builds the views that chip integration receives, all from the final database
+that sign-off judges, into ``build/handoff`` (``HANDOFF_DIR``). ``make handoff-views`` builds the
+same views without the ``final`` prerequisite, so you can renew them without touching the flow.
+Scratch files go to ``build/handoff_work`` (``HANDOFF_WORK``). The recipes are in
+``flow/handoff.mk``, and every tool run uses 4 threads (``HANDOFF_THREADS``).
+
+==============================  ==================================================================
+File                            Content
+==============================  ==================================================================
+``vshader.gds``                 The layout, the flow's ``6_final.gds``
+``vshader.lef``                 Abstract: pins, supply straps, obstructions
+``vshader.v``                   Final netlist with the scan chains and the antenna diodes
+``vshader_CORNER.spef``         Routed parasitics at slow, typical and fast
+``vshader_MODE_CORNER.sdc``     Stand-alone constraints of ``func`` and ``shift`` at each corner
+``vshader_MODE_CORNER.lib``     Timing model: ``func`` at slow, typical and fast, ``shift`` at
+                                slow and fast
+``vshader_scan.rst``            The eight chains, the lockup latch and the test controls by mode
+``vshader_scan_order.txt``      Every chain's flops in shift order
+``grade_change.tcl``, ``.rst``  The derived grade change, derived again and compared
+``vshader_trunks.txt``          Trunk report of the final layout
+==============================  ==================================================================
+
+The parasitics are extracted the way the timing ECO extracts them: the kit's rules, which are
+nominal, give the typical file, and ``adjust_rc`` scales the capacitance by 1.12 for slow and 0.88
+for fast. The script first sets the cut resistances back to the kit's technology LEF, because the
+database holds the platform's 2 ohm estimate for every via.
+
+The constraints are generated by ``scripts/handoff_sdc.tcl``, which reads the project SDC with the
+layout and one corner's parasitics, as sign-off reads it, and writes each constraint out with its
+values. Each port delay names, as ``-reference_pin``, the register clock pin that the sign-off
+helper picks as nearest to the mean clock arrival at that corner, so there is one file for each
+mode and corner. The comments of the project SDC that stand above a constraint are kept, so every
+exception keeps its reason. ``make handoff-check-sdc`` reads each file into OpenSTA with the
+hand-off netlist and parasitics alone, and requires the worst setup and hold slack to equal
+sign-off's within 1 ps. Set ``HANDOFF_SIGNOFF`` to the output folder of sign-off's run of the same
+layout.
+
+Each timing model is written in a session of its own with one corner loaded, because with several
+corners loaded the fast view gets the slow delays and hides hold misses. ``write_timing_model``
+leaves out ``set_timing_derate``, so ``scripts/handoff_liberty.tcl`` moves every arc by the slack
+that the grade change's derates take from its worst path on the netlist. Note that an output arc
+has one delay table for both early and late paths, and the table holds the late delays, so the
+model's hold slack at the outputs is optimistic. Time hold at the outputs on the netlist.
+``make handoff-check-model`` compares the models with the netlist on every port path, and the run
+record *Timing model* gives the figures.
+
+The netlist is written from the final database with every cell but the fillers. Note that it
+keeps the 501 antenna diodes, which the flow's ``6_final.v`` leaves out, because the parasitics
+hold the diodes' pins and the diodes load their nets. Without them the worst setup slack of scan
+shift at the slow corner came out 4.5 ps better than sign-off's.
+
+The abstract is OpenROAD's, with one obstruction for each layer that the block uses (Metal1 to
+Metal5 and TopMetal1) cut back around every pin by the layer's spacing. TopMetal2 stays free for
+the chip. The script checks that every signal pin lies on the edge that the floorplan gives it and
+on a signal layer, and that the supplies are the TopMetal1 straps. The scan chains are traced on
+the netlist from each ``scan_in`` port through the scan inputs to ``scan_out``, and the trace fails
+unless all eight chains end on their own port and hold every scan flop. ``make handoff-bad`` shows
+that the pin check, the constraint comparison and the scan trace fail on bad inputs.
 
 Results
 -------

@@ -8,10 +8,10 @@ export DESIGN_NICKNAME = vshader
 export PLATFORM = ihp-sg13g2
 
 # SRAM views
-# The flow reads run-time copies of the SRAM Liberty files, which the project Makefile writes under
-# WORK_HOME, because the kit's give the output capacitance limit in farads.
+# Timing comes from the kit's own SRAM library folder. The flow platform's copies give the read-data
+# capacitance limit as "6.4e-14" in a file whose unit is the picofarad, which stops the resizer.
 export SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-export SRAM_VIEW_DIR = $(WORK_HOME)/views
+export SRAM_VIEW_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_typ_1p20V_25C.lib)

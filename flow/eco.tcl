@@ -24,6 +24,7 @@ source constraints/grade_change.tcl
 source flow/cts_trunks.tcl
 source $::env(FASTROUTE_TCL)
 source flow/grt_layers.tcl
+source flow/drt_readback.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 eco_log "read [file tail $::env(ECO_INPUT_DB)] with the functional constraints"
@@ -38,15 +39,13 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Extract the routed wires at each corner
 # The kit's extraction rules are nominal. The slow corner takes their capacitance times 1.12 and the
-# fast corner times 0.88, as sign-off does.
+# fast corner times 0.88, as sign-off does. adjust_rc scales the extracted values afresh on each
+# call, so each corner gives its own factor.
 define_process_corner -ext_model_index 0 nominal
 proc extract_corners {round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set scale_now 1.0
+    extract_parasitics_keeping_wires -ext_model_file $::env(RCX_RULES)
     foreach {corner scale} {slow 1.12 fast 0.88} {
-        set factor [expr {$scale / $scale_now}]
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        set scale_now $scale
+        adjust_rc -cc_factor $scale -gndc_factor $scale
         set spef $::work_dir/${::stem}_${round}_$corner.spef
         write_spef $spef
         read_spef -corner $corner $spef
@@ -111,70 +110,6 @@ proc buffer_weak_drivers {round} {
         incr count
     }
     eco_log "round $round: buffered $count drivers left over their slew or capacitance limit"
-}
-
-# Split clock nets whose far pins see a slow edge
-# A sink behind a long tree wire sees an edge far slower than the tree's buffers give. A copy of the
-# net's driving buffer, fed from the driver's own input and placed at the centre of the farther
-# half of the sinks, takes that half. The sinks keep their number of stages, so skew is not changed
-# by more than the wire. Nets driven by a clock gate are left as they are.
-proc split_clock_nets {round} {
-    set split 0
-    foreach net [sta::find_all_clk_nets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set worst 0.0
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-        }
-        if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2} {
-            continue
-        }
-
-        # Take the farther half of the sinks
-        set sinks [lsort -integer -index 3 $sinks]
-        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-        set x_sum 0
-        set y_sum 0
-        foreach sink $far {
-            incr x_sum [lindex $sink 1]
-            incr y_sum [lindex $sink 2]
-        }
-
-        # Copy the driver and move the far sinks to the copy
-        set original [$driver getInst]
-        set name eco${round}_split_[$original getName]
-        set copy [odb::dbInst_create $::block [$original getMaster] ${name}_buffer]
-        foreach input [$original getITerms] {
-            if {[$input isInputSignal]} {
-                [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-            }
-        }
-        set copy_net [odb::dbNet_create $::block ${name}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-        foreach sink $far {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-        $copy setPlacementStatus PLACED
-        eco_log [format "round %d: split clock net %s, %d of %d sinks to a copy of %s, worst slew %.3f ns" \
-            $round [$net getName] [llength $far] [llength $sinks] [$original getName] $worst]
-        incr split
-    }
-    eco_log "round $round: split $split clock nets"
 }
 
 # Delay the earliest clock sinks
@@ -291,97 +226,59 @@ proc repair_slack {round} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
-# Renew the global routes of what changed since the incremental start
-proc renew_routes {round step} {
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::work_dir/${::stem}_${round}_${step}_congestion.rpt
-    estimate_parasitics -global_routing
-    eco_log "round $round: global routes renewed after $step repair"
-}
-
-# Round 1 on the routed wires
+# Repair on the extracted routed wires
+# The extraction keeps the routed wires (flow/drt_readback.tcl), so the detailed router can go on
+# from them afterwards and only the edited nets are routed again.
 remove_fillers
 extract_corners 1
-eco_report "round 1, before"
+eco_report "before"
 set cells_before [note_cells]
-repair_electrical 1 10
+repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 buffer_weak_drivers 1
+delay_early_sinks 1
 repair_slack 1
+repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 legalize_changes 1 $cells_before
 
-# Route every net globally again, the trunks without their rule
-# The detailed router cannot take the wires of the routed database back as they are. It joins the
-# extended end points that it writes at SRAM and port pins to the next path of the net and stops
-# (DRT-1010), and with those nets and the edited ones removed it met about 350,000 violations in its
-# first pass. The ECO therefore routes the whole block again, as the routing stage does.
-set removed 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+# Take the new buffers' nets into each zone through its mouth
+source $::env(HOOK_DIR)/signal_zones.tcl
+legalize_changes 1 $cells_before
+
+# Remove the wires of every net that an edit touched
+# A net of a new, resized or moved cell no longer meets its pins where its wire ends.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
     }
 }
-eco_log "round 1: removed the wires of $removed nets"
-foreach net [clock_trunk_nets $block {clk reg_clk}] {
-    $net setNonDefaultRule NULL
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work_dir/${stem}_1_congestion.rpt
-eco_log "round 1: routed globally"
+eco_log "removed the wires of [dict size $touched] edited nets"
 
-# Round 2 on the new global routes
-# The new routes take other detours than the old wires, and round 1 never saw them. Repair now
-# works on the global routes that the detailed router will follow.
+# Route globally for the edited nets' guides, with the trunk rule in force
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work_dir/${stem}_congestion.rpt
 estimate_parasitics -global_routing
-eco_report "round 2, before"
-# The resizer's commands renew the routes of the nets that they change. The buffers put in by hand
-# and the cells that legalization moves get theirs between the incremental calls. The clock tree
-# is mended in this round only, where every net gets parasitics from its route. With the split on
-# extracted wires, the latest sink moved from 2.65 to 2.79 ns, because the split nets kept their
-# old parasitics, and 472 delay buffers followed.
-set cells_before [note_cells]
-repair_electrical 2 $::env(ECO_ROUTE_MARGIN)
-global_route -start_incremental
-buffer_weak_drivers 2
-split_clock_nets 2
-legalize_changes 2 $cells_before
-renew_routes 2 electrical
-set cells_before [note_cells]
-global_route -start_incremental
-delay_early_sinks 2
-legalize_changes 2 $cells_before
-renew_routes 2 clock
-eco_report "round 2, after clock repair"
-# Hold repair can put a weak delay cell in front of a long net, so slew and capacitance are
-# repaired once more after it.
-set cells_before [note_cells]
-repair_slack 2
-repair_electrical 2 $::env(ECO_ROUTE_MARGIN)
-global_route -start_incremental
-buffer_weak_drivers 2
-legalize_changes 2 $cells_before
-renew_routes 2 timing
-eco_report "round 2, after"
-write_db $work_dir/${stem}_2_grt.odb
+eco_report "after, on global routes for the edited nets"
+write_db $work_dir/${stem}_grt.odb
 
-# Put the trunk rule on the nets that now drive only tree cells
-# As in the routing stage, the rule goes on after global routing, which would drop it (GRT-0273).
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net [clock_trunk_nets $block {clk reg_clk}] {
-    if {[$net getNonDefaultRule] ne $trunk_rule} {
-        $net setNonDefaultRule $trunk_rule
-        eco_log "trunk rule on [$net getName]"
-    }
-}
-
-# Route in detail
+# Route in detail from the kept wires
 detailed_route -output_drc $work_dir/${stem}_drc.rpt -verbose 1
 write_db $work_dir/${stem}_routed.odb
 eco_log "routed in detail"
 
 # Repair antennas
-# The repair routes its diodes' nets globally, and without -allow_congestion that route stops on
-# the block's overflow over the SRAM columns (GRT-0232).
 set antenna_round 0
 while {[check_antennas -report_file $work_dir/${stem}_antennas_$antenna_round.rpt] && \
         $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {

@@ -1,8 +1,7 @@
-# Clock trunk rule for detailed routing
+# Clock trunk rule
 
 # Put the grade's wire rule on every clock net above the leaf buffers
-# Global routing ran without it (see flow/post_cts.tcl), so the detailed router widens and spaces
-# the trunks inside their global routes.
+# The rule goes on before global routing, so the router reserves the trunks' width and spacing.
 source $::env(HOOK_DIR)/cts_trunks.tcl
 set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule clock_trunk]

@@ -15,6 +15,14 @@ foreach port {clk reg_clk} {
         -buffer_name ${port}_root_buffer -net_name ${port}_root
 }
 
+# Keep every clock net inside one zone below the columns
+# A copy in a channel's mouth drives its loads down the channel, so long clock wires are buffered
+# again afterwards.
+source $::env(HOOK_DIR)/cts_zones.tcl
+estimate_parasitics -placement
+repair_clock_nets
+source $::env(HOOK_DIR)/cts_zones.tcl
+
 # Read the constraints again
 # With the tree built, the port budgets count from the mean register clock arrival, which only a
 # fresh read of the SDC can pick up. The flow drops SDC_FILE after synthesis, hence VSHADER_SDC.
@@ -31,13 +39,20 @@ repair_timing_helper
 
 # Legalize the repair buffers
 detailed_placement
+
+# Take the new repair buffers' nets into each zone through its mouth, size the mouth buffers, and
+# legalize again
+source $::env(HOOK_DIR)/signal_zones.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+source $::env(HOOK_DIR)/signal_zones.tcl
+detailed_placement
 check_placement -verbose
 
 # Define the grade's wire rule for the trunks
-# The rule is defined here and put on the trunk nets after global routing, by
-# flow/grt_trunks.tcl. Carried through global routing, it overflowed every gcell where a trunk
-# crosses an SRAM column on Metal5 (the router charges 200 tracks for a rule that does not fit), and
-# the router then spent round after round dropping it from one net at a time (GRT-0273).
+# flow/grt_trunks.tcl puts it on the trunk nets before global routing. Below the columns no clock
+# net leaves its zone (flow/cts_zones.tcl), so no trunk needs to cross a column.
 source $::env(PROJECT_DIR)/constraints/grade_change.tcl
 set trunk_widths {}
 set trunk_spacings {}

@@ -22,8 +22,10 @@ set flop_count [expr {[llength $core_flops] + [llength $port_flops]}]
 puts "scan_stitch: [llength $core_flops] clk flops, [llength $port_flops] reg_clk flops"
 
 # Order the core flops by place
-# Cut the core into one vertical strip a chain, and run each chain down the west half of its strip
-# and back up the east half, so that it starts and ends at the north edge with the scan ports.
+# Cut the core into one vertical strip a chain. Beside the SRAM columns, a strip holds separate
+# zones (a channel, a gap, the middle) that meet only above the columns, so the chain visits each
+# zone as a loop, down its west half and back up its east half, and passes from zone to zone
+# through the flops above the columns in order of x. No scan net then crosses a column.
 proc center_x {inst} {
     set box [$inst getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -38,6 +40,66 @@ proc serpentine {insts} {
     set down [lsort -decreasing -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} [lrange $by_x 0 [expr {$half - 1}]]]
     set up [lsort -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} [lrange $by_x $half end]]
     return [concat $down $up]
+}
+
+# Find the column edges and the columns' top
+set ::column_edges {}
+set ::column_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 MXR90}} {
+        set box [$inst getBBox]
+        lappend ::column_edges [$box xMin] [$box xMax]
+        set ::column_top [expr {max($::column_top, [$box yMax])}]
+    }
+}
+set ::column_edges [lsort -integer $::column_edges]
+
+# Return a flop's zone: the gap between column edges that holds it, or -1 above the columns
+proc zone {inst} {
+    if {[center_y $inst] >= $::column_top} {
+        return -1
+    }
+    set x [center_x $inst]
+    set index 0
+    foreach edge $::column_edges {
+        if {$x < $edge} {
+            break
+        }
+        incr index
+    }
+    return $index
+}
+
+# Order one chain's flops by zone
+# Above the columns the flops run in bins of 20 um of x, up one bin and down the next.
+proc zone_order {insts} {
+    set bin_width [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set zones [dict create]
+    set bins [dict create]
+    foreach inst $insts {
+        set zone [zone $inst]
+        if {$zone < 0} {
+            dict lappend bins [expr {[center_x $inst] / $bin_width}] $inst
+        } else {
+            dict lappend zones $zone $inst
+        }
+    }
+    set items {}
+    dict for {bin members} $bins {
+        set direction [expr {$bin % 2 ? "-decreasing" : "-increasing"}]
+        set sorted [lsort $direction -command {apply {{a b} {expr {[center_y $a] - [center_y $b]}}}} $members]
+        lappend items [list [expr {($bin * 2 + 1) * $bin_width / 2}] $sorted]
+    }
+    dict for {zone members} $zones {
+        set left [tcl::mathfunc::min {*}[lmap inst $members {center_x $inst}]]
+        set right [tcl::mathfunc::max {*}[lmap inst $members {center_x $inst}]]
+        lappend items [list [expr {($left + $right) / 2}] [serpentine $members]]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 $items] {
+        lappend order {*}[lindex $item 1]
+    }
+    return $order
 }
 
 # Balance the chains
@@ -55,7 +117,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set members [lrange $core_sorted $start [expr {$start + $length - 1}]]
     incr start $length
-    lappend chains [serpentine $members]
+    lappend chains [zone_order $members]
 }
 set last [expr {$chain_count - 1}]
 lset chains $last [concat [lindex $chains $last] [serpentine $port_flops]]

@@ -39,7 +39,9 @@ stopped in its first pass::
 It reported 65 nets, each with a wire that ends on an extended point at an
 SRAM or port pin (``POINT_EXT`` in the wire's encoding). Read back, the router
 joins that point to the first point of the net's next path, which gives the
-oblique step. The wires themselves have no such step. The second attempt also
+oblique step. The wires themselves have no such step. (The record *Detailed
+routing after extraction* later found the cause: the ECO's extraction, not the
+read from disk, rewrites the wires in the session.) The second attempt also
 removed the wires of the 2,366 nets with extended points. The router then
 counted 180,451 violations at 30% of its first pass and 352,866 at 60%, and was
 stopped.

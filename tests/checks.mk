@@ -12,7 +12,7 @@ SRAM_DIR = $(KIT_DIR)/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS = $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-tm2 check-tm2-bad
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-tm2 check-tm2-bad check-zones check-zones-bad
 
 # Scan shift simulation of the placed netlist
 SCAN_DB ?= $(RESULTS)/3_place.odb
@@ -102,3 +102,18 @@ check-tm2-bad:
 		| tee $(CHECKS_DIR)/tm2/straps_3um.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q 'tm2: FAIL: 1 TopMetal2 wide-line spacing violations' $(CHECKS_DIR)/tm2/straps_3um.log
 	@echo "check-tm2-bad: the check failed as expected"
+
+# Zone check of a placed or routed database
+ZONES_DB ?= $(RESULTS)/3_place.odb
+
+check-zones:
+	CHECK_DB=$(ZONES_DB) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_zones.tcl
+
+# Show that the zone check fails on a flop moved out of its channel
+check-zones-bad:
+	@mkdir -p $(CHECKS_DIR)/zones
+	CHECK_DB=$(ZONES_DB) CHECK_CASE=tests/cases/zone_break.tcl \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_zones.tcl \
+		| tee $(CHECKS_DIR)/zones/zone_break.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q 'check_zones: FAIL signal net' $(CHECKS_DIR)/zones/zone_break.log
+	@echo "check-zones-bad: the check failed as expected"

@@ -1,0 +1,82 @@
+# Signal net zones
+
+# Repair buffers go along the straight line from a driver to its loads, and legalization then puts
+# a buffer that lands on a column beside it, often in another zone (flow/zones.tcl). For each signal
+# net whose loads lie in a zone below the columns other than its driver's, a buffer placed in that
+# zone's mouth above the columns takes those loads, so that the net leaves and enters each zone
+# through its mouth. A driver above the columns keeps the zone with the most loads.
+source $::env(HOOK_DIR)/zones.tcl
+set block $::block
+set dbu [$block getDbUnitsPerMicron]
+set mouth_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+
+# Put the buffers 30 um above the columns' top, so that legalization, which spreads a mouth's
+# buffers over its rows, does not push one down into the zone below
+set mouth_height [expr {30 * $dbu}]
+if {![info exists ::mouth_buffers]} {
+    set ::mouth_buffers 0
+}
+
+# Collect the loads of each net by zone
+set inserted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_zone [pin_zone $driver]
+    set by_zone [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set zone [pin_zone $iterm]
+        if {$zone >= 0 && $zone != $driver_zone} {
+            dict lappend by_zone $zone $iterm
+        }
+    }
+    if {[dict size $by_zone] == 0} {
+        continue
+    }
+
+    # Keep the largest zone on a driver above the columns
+    if {$driver_zone < 0} {
+        set home ""
+        dict for {zone loads} $by_zone {
+            if {$home eq "" || [llength $loads] > [llength [dict get $by_zone $home]]} {
+                set home $zone
+            }
+        }
+        dict unset by_zone $home
+    }
+
+    # Drive each other zone from a buffer in its mouth, above its loads
+    dict for {zone loads} $by_zone {
+        set x_sum 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set x_sum [expr {$x_sum + $x}]
+        }
+        lassign [zone_span $zone] left right
+        set x [expr {min(max($x_sum / [llength $loads], $left), $right)}]
+        while {[$block findInst mouth_$::mouth_buffers] ne "NULL"} {
+            incr ::mouth_buffers
+        }
+        set name mouth_$::mouth_buffers
+        set buffer [odb::dbInst_create $block $mouth_buffer $name]
+        [$buffer findITerm A] connect $net
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm X] connect $buffer_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        $buffer setLocation [expr {round($x)}] [expr {$::column_top + $mouth_height}]
+        $buffer setPlacementStatus PLACED
+        incr inserted
+    }
+}
+puts "signal_zones: $inserted mouth buffers inserted"

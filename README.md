@@ -49,7 +49,7 @@ below come from that whole run (`signoff run --record`, recorded in
 | throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` |
 | bench runs | all pass | 12 of 12 | whole sign-off run |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the survivor shown equivalent by a proof run outside the repository, see doc/verification.rst) | whole sign-off run |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 60,971 after the ECO; planned size corrected in the specification | whole sign-off run |
 
@@ -92,10 +92,13 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make sram-paths` | worst read and write slack of every SRAM at placement |
 | `make cts` | the clock tree and the repair after it |
 | `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, and the final database, netlist, parasitics and GDS |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC into `build/handoff` |
+| `make handoff` | the hand-off views into `build/handoff`: GDS, abstract, timing models by mode and corner, scan netlist and chain description, SPEF and stand-alone SDC by corner, the grade change and the trunk report; `make handoff-check-sdc` and `make handoff-check-model` compare the constraints and the models with sign-off and the netlist |
+| `make pin-table` | the pin table of the integration notes, `doc/pins.rst`, from the final database |
 | `make signoff` | the whole flow from a clean checkout, `signoff`, and the project's checks on the final layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
+| `make check-reset-timing` | recovery and removal at every asynchronous clear pin, both modes, every corner |
+| `make check-early-release`, `make prove-scalar-tag` | the single-port assertions firing on an early buffer release, and the proof of the surviving control mutant (outside CI) |
 | `make image` | redraws `runs/layout.png` from the placed database |
 
 ## Documents
@@ -107,6 +110,7 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 - `doc/verification.rst`: the testbench's runs and what each covers.
 - `doc/flow.rst`: the physical flow and its settings.
 - `doc/grade_change.rst`: the derived set-up against the kit's values.
+- `doc/integration.rst`: integration notes for the SoC team, with the pin table.
 - `runs/`: the runs table and a record of each run that decided something.
 
 ## Layout of the repository
