@@ -17,10 +17,19 @@ if {![info exists ::mouth_buffers]} {
     set ::mouth_buffers 0
 }
 
+# Leave the clock network to flow/cts_zones.tcl
+# Before the tree is built, the clock nets are still signal nets, and a buffer on one would make the
+# tree builder balance a tree of its own behind it.
+source $::env(HOOK_DIR)/cts_trunks.tcl
+set clock_nets [dict create]
+foreach net [clock_network_nets $block {clk reg_clk}] {
+    dict set clock_nets [$net getName] 1
+}
+
 # Collect the loads of each net by zone
 set inserted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
         continue
     }
     set driver [$net getFirstOutput]
