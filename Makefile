@@ -119,8 +119,7 @@ ci:
 	scripts/run_ci.sh
 
 # Routing, antenna repair and fill cells
-ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl \
-	flow/grt_repair.tcl flow/zones.tcl flow/signal_zones.tcl flow/supply_connect.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
 
 .PHONY: route final handoff power-sources signoff
 

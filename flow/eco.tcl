@@ -267,10 +267,16 @@ dict for {name net} $touched {
 }
 eco_log "removed the wires of [dict size $touched] edited nets"
 
-# Route globally for the edited nets' guides, with the trunk rule in force
+# Route globally for the edited nets' guides
+# As in the routing stage, the trunk rule is off for global routing and goes back on every trunk,
+# new ones included, for the detailed route.
+foreach net [clock_trunk_nets $block {clk reg_clk}] {
+    $net setNonDefaultRule NULL
+}
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work_dir/${stem}_congestion.rpt
 estimate_parasitics -global_routing
 eco_report "after, on global routes for the edited nets"
+source $::env(HOOK_DIR)/grt_trunks.tcl
 write_db $work_dir/${stem}_grt.odb
 
 # Route in detail from the kept wires

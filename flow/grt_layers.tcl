@@ -15,9 +15,6 @@ source $::env(PROJECT_DIR)/constraints/grade_change.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock [lindex $grade_trunk_layers 0]-[lindex $grade_trunk_layers end]
 
-# Trunk rule in force during global routing
-source $::env(HOOK_DIR)/grt_trunks.tcl
-
 # Let every global route of the stage leave overflow
 # The flow passes GLOBAL_ROUTE_ARGS, and with it -allow_congestion, to its first global route only.
 # Its later incremental routes, and the antenna repair after them, would stop on the overflow over

@@ -1,7 +1,10 @@
 # Clock trunk rule
 
 # Put the grade's wire rule on every clock net above the leaf buffers
-# The rule goes on before global routing, so the router reserves the trunks' width and spacing.
+# The rule goes on after global routing, and the detailed router widens and spaces the trunks inside
+# their global routes. In force during global routing, with every net kept inside its zone, the
+# router still left overflow at the mouths and over the columns' tops, and dropped the rule from one
+# trunk at a time (GRT-0273) without converging (record *Zoned placement*).
 source $::env(HOOK_DIR)/cts_trunks.tcl
 set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule clock_trunk]

@@ -9,6 +9,12 @@ export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pin_place.tcl
 # repaired after placement and after the clock tree instead.
 export GPL_TIMING_DRIVEN = 0
 
+# Global placement without the routability mode
+# Its congestion model sees the SRAM columns as closed on Metal5 and inflates the cells around the
+# mouths. Without it, detailed placement read -0.29 ns after repair against -0.30 ns with it, and the
+# clock tree ended alike.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Smaller placement steps
 # With the regions, the routability mode's cell inflation threw the placement off its course at the
 # stock step bound of 1.05 (GPL-0307, divergence).
