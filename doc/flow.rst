@@ -231,15 +231,15 @@ below the columns' top, in four steps.
    column do not land in a channel, removes the regions and stitches the scan chains.
 #. ``place_repair.tcl`` repairs setup after the electrical repair. Global placement runs without
    timing weights, because its timing mode stopped on a net from the east band into an output
-   channel (RSZ-2008), and the routability mode runs with a step bound of 1.02, because at 1.05 it
-   diverged after its cell inflation (GPL-0307).
+   channel (RSZ-2008), and without the routability mode, which gave the same slack after repair.
+   Its step bound is 1.02, because at 1.05 it once diverged (GPL-0307).
 #. ``detail_place_finish.tcl`` runs ``signal_zones.tcl`` on the legal placement: each signal net
    with loads in a zone other than its driver's gets an ``sg13g2_buf_4`` in that zone's mouth,
    30 um above the columns' top, which takes those loads. (At 3 um, legalization spread some of
    a mouth's buffers down into the zone below.) A driver above the columns keeps its
    largest zone. The mouth buffers are then sized by ``repair_design``, whose own new buffers pass
    through the same step, and legalized. The same step follows every later repair (after the clock
-   tree and after global routing), because the resizer places its buffers on the straight line
+   tree and in the timing ECO), because the resizer places its buffers on the straight line
    from driver to load, and legalization moves a buffer that lands on a column to either side.
 
 Scan
@@ -284,28 +284,31 @@ that the copies in the mouths drive, and the split runs once more for those buff
 the hook reads the SDC again, repairs slew, capacitance, setup and hold, takes the repair buffers'
 nets through the mouths (see *Placement*), and legalizes. It also defines the grade's trunk rule
 (0.40 um width and 0.42 um spacing on Metal4 and Metal5), which ``grt_trunks.tcl`` puts on every
-net above the leaf buffers before global routing. ``cts_trunks.tcl`` finds those nets by tracing
+net above the leaf buffers after global routing (see *Routing*). ``cts_trunks.tcl`` finds those nets by tracing
 from the clock pins.
 
 Routing
 -------
 
-``make route`` runs global routing, the project's repair after it, detailed routing with antenna
-repair, and fill cells. Global routing uses capacities of its own (``grt_layers.tcl``), less cut
-than those that placement judges congestion by, signals on Metal2 to Metal5 and clock nets on
-Metal4 and Metal5, and ``grt_trunks.tcl`` puts the grade's trunk rule on the trunk nets before the
-first route, so the router reserves their width and spacing. ``grt_layers.tcl`` also wraps
-``global_route`` so that the stage's incremental routes accept overflow, since the flow passes
-``-allow_congestion`` to its first route only.
+``make route`` runs global routing, detailed routing with antenna repair, and fill cells. Global
+routing uses capacities of its own (``grt_layers.tcl``), less cut than those that placement judges
+congestion by, with signals on Metal2 to Metal5 and clock nets on Metal4 and Metal5.
+``grt_layers.tcl`` also wraps ``global_route`` so that the stage's later routes accept overflow,
+since the flow passes ``-allow_congestion`` to its first route only.
 
-The flow's own repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its
-buffers can land in a zone other than their net's. ``grt_repair.tcl`` (the hook after global
-routing) repairs slew and capacitance, then setup and hold, on the global routes, each step inside
-``global_route -start_incremental`` and ``-end_incremental`` and followed by legalization and the
-zone buffers (see *Placement*), and then repairs antennas on the global routes. The detailed
-router then runs its own antenna rounds. The fill cells are ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` only, without the platform's decap cells, which break Metal1 spacing (M1.b) next
-to routed wires.
+Global routing still ends with overflow. With every net inside its zone below the columns the
+router keeps about 600 after 30 iterations, at the channel mouths and where nets from a channel to
+the band beside it cross a column's top (record *Zoned placement*). The flow goes on to detailed
+routing with it, which sees the layers as they are. With the trunk rule in force during global
+routing, the router dropped the rule from one trunk at a time (GRT-0273) and did not converge, so
+``grt_trunks.tcl`` puts the rule on every trunk after global routing, and the detailed router
+widens and spaces the trunks inside their global routes.
+
+The flow's repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its
+incremental route ran for over 20 minutes on an earlier layout's overflow without ending. The
+timing ECO repairs on the extracted routed wires instead. Antennas are repaired after detailed
+routing only. The fill cells are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the
+platform's decap cells, which break Metal1 spacing (M1.b) next to routed wires.
 
 Timing ECO
 ----------
@@ -345,8 +348,8 @@ exception between the clocks (``unset_path_exceptions``), which gives the same c
 clocks share their edge at time 0. The held buses then get hold buffers, which cost nothing in the
 functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
-The wires of every net that touches a new, resized or moved cell are removed. A global route with
-the trunk rule in force gives those nets their guides, and the detailed router routes them and
+The wires of every net that touches a new, resized or moved cell are removed. A global route, with
+the trunk rule off as in the routing stage, gives those nets their guides, and the detailed router routes them and
 takes every other net from its kept wires. After that the ECO repairs antennas for up to
 ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill
 cells.

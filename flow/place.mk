@@ -16,8 +16,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Smaller placement steps
-# With the regions, the routability mode's cell inflation threw the placement off its course at the
-# stock step bound of 1.05 (GPL-0307, divergence).
+# With the regions, the placement once ran off its course at the stock step bound of 1.05 (GPL-0307,
+# divergence, in the routability mode).
 export MAX_PLACE_STEP_COEF = 1.02
 
 # Keep each SRAM channel's logic in its channel and the logic it feeds above the columns

@@ -82,4 +82,58 @@ Several runs stopped on the way, each on a tool's own check:
 Results
 -------
 
-The figures are filled in from the runs below.
+The run below is the committed flow (global placement without the timing
+and routability modes, the zone steps after placement and after the clock
+tree). Slack is at the slow corner in ``func``, on placement estimates.
+
+==================================  =====================  ======================
+Step                                Zoned placement        Second ECO's flow
+==================================  =====================  ======================
+Cells in the input / output         524 / 204 each         not held
+channels' regions
+Band cells west / east              1,418 / 1,698          not held
+Placement repair, WNS / TNS         -0.29 / -42.7 ns       (timing-driven placement)
+Zone buffers after placement        235 + 15               none
+Detailed placement, WNS / TNS       -0.93 / -248.8 ns      -0.38 / -2.96 ns
+Clock copies after the tree         60                     none
+Zone buffers after the tree         16 + 2                 none
+After the tree, propagated clocks   -0.96 / -27.3 ns       -0.09 / -1.27 ns
+Insertion delay, slow, estimated    2.22 to 3.50 ns        about 2.2 to 2.8 ns
+Nets joining two zones              0 (``check-zones``)    1,331 signal, 142 clock
+==================================  =====================  ======================
+
+The zone buffers cost setup: on the first run they turned a -0.28 ns repair
+into -4.80 ns, because they were judged before legalization, and on this run
+-0.29 ns into -0.93 ns. The clock copies put the channel sinks at the end of
+long trunks that run down the channels from the mouths, 0.7 to 0.9 ns later
+than a sink at the same depth in the middle (``u_input_buffer.ram_write_data[1]``
+at 3.50 ns, through a copy at the ``lo`` mouth that drives 0.199 pF). The
+estimate takes every clock wire at 2.49 ohm and 0.145 fF a micron (the
+platform's correlation), about eight times the resistance of a Metal4 trunk at
+the trunk rule's width, so the routed figures should be lower. They are not
+yet measured.
+
+Global routing on that clock tree's database, 30 iterations, in a diagnostic
+session of its own:
+
+==============================================  ===============================
+Variant                                         Result
+==============================================  ===============================
+Trunk rule in force                             GRT-0273 on one trunk after
+                                                another, stopped
+Trunk rule off                                  589 (Metal3 146, Metal4 218,
+                                                Metal5 220)
+Metal5 over the columns cut to nothing,         3,263 (Metal3 1,036,
+rule off, Metal2 cut 0.25                       Metal5 1,835)
+==============================================  ===============================
+
+The overflow that remains sits at the channel mouths (vertical, x 150 to 200
+and 500 to 600 um at y 750 to 800) and over the output columns and the gap
+between them (horizontal, x 1,300 to 1,700 um at every height): a net from
+deep in a channel to a band cell beside the channel is routed across the
+column and up through the gap instead of up through its own mouth. Cutting
+Metal5 over the columns forces every such net through the mouths, which then
+overflow five times as much. Zero overflow with the trunk rule in force was
+not reached. The next steps are band cells kept above their own channel's
+mouth, so that no net has a reason to leave a channel sideways, and a clock
+tree built from the mouths down, which the channels' extra latency calls for.
