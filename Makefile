@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/mak
 PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
 	flow/supply_connect.tcl flow/sram_cells.tcl flow/sram_release.tcl flow/sram_layout.tcl \
 	flow/place_regions.tcl flow/gap_blockages.tcl flow/zones.tcl flow/signal_zones.tcl \
-	flow/place_repair.tcl flow/detail_place_finish.tcl
+	flow/place_repair.tcl flow/detail_place_finish.tcl flow/zone_buffers.tcl
 
 # Run a stage only when the content of its inputs, its upstream stage included, has changed
 # $(1) stage, $(2) input files, $(3) product, $(4) commands

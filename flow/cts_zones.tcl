@@ -83,16 +83,7 @@ for {set pass 1} {$pass <= 16} {incr pass} {
             continue
         }
         set driver_zone [pin_zone $driver]
-        set by_zone [dict create]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set zone [pin_zone $iterm]
-            if {$zone >= 0 && $zone != $driver_zone} {
-                dict lappend by_zone $zone $iterm
-            }
-        }
+        set by_zone [zone_loads $net $driver_zone]
 
         # Keep the largest zone on a driver above the columns, or on a driver left with no load of
         # its own zone, which then moves to that zone
@@ -103,12 +94,7 @@ for {set pass 1} {$pass <= 16} {incr pass} {
             }
         }
         if {($driver_zone < 0 || $kept == 0) && [dict size $by_zone] > 0} {
-            set home ""
-            dict for {zone loads} $by_zone {
-                if {$home eq "" || [llength $loads] > [llength [dict get $by_zone $home]]} {
-                    set home $zone
-                }
-            }
+            set home [largest_zone $by_zone]
             if {$driver_zone >= 0} {
                 lassign [zone_place [dict get $by_zone $home] $home] x y
                 place_in_zone [$driver getInst] $x $y $home

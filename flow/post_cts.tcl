@@ -40,18 +40,12 @@ repair_timing_helper
 # Legalize the repair buffers
 detailed_placement
 
-# Take the new repair buffers' nets into each zone through its mouth, size the mouth buffers, and
-# legalize again
-source $::env(HOOK_DIR)/signal_zones.tcl
-estimate_parasitics -placement
-repair_design
-detailed_placement
-source $::env(HOOK_DIR)/signal_zones.tcl
-detailed_placement
+# Take the new repair buffers' nets into each zone through its mouth
+source $::env(HOOK_DIR)/zone_buffers.tcl
 check_placement -verbose
 
 # Define the grade's wire rule for the trunks
-# flow/grt_trunks.tcl puts it on the trunk nets before global routing. Below the columns no clock
+# flow/grt_trunks.tcl puts it on the trunk nets after global routing. Below the columns no clock
 # net leaves its zone (flow/cts_zones.tcl), so no trunk needs to cross a column.
 source $::env(PROJECT_DIR)/constraints/grade_change.tcl
 set trunk_widths {}

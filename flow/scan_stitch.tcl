@@ -42,32 +42,10 @@ proc serpentine {insts} {
     return [concat $down $up]
 }
 
-# Find the column edges and the columns' top
-set ::column_edges {}
-set ::column_top 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 MXR90}} {
-        set box [$inst getBBox]
-        lappend ::column_edges [$box xMin] [$box xMax]
-        set ::column_top [expr {max($::column_top, [$box yMax])}]
-    }
-}
-set ::column_edges [lsort -integer $::column_edges]
-
-# Return a flop's zone: the gap between column edges that holds it, or -1 above the columns
+# Return a flop's zone below the columns (flow/zones.tcl), or -1 above them
+source $::env(HOOK_DIR)/zones.tcl
 proc zone {inst} {
-    if {[center_y $inst] >= $::column_top} {
-        return -1
-    }
-    set x [center_x $inst]
-    set index 0
-    foreach edge $::column_edges {
-        if {$x < $edge} {
-            break
-        }
-        incr index
-    }
-    return $index
+    return [point_zone [center_x $inst] [center_y $inst]]
 }
 
 # Order one chain's flops by zone

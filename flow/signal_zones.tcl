@@ -37,29 +37,14 @@ foreach net [$block getNets] {
         continue
     }
     set driver_zone [pin_zone $driver]
-    set by_zone [dict create]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set zone [pin_zone $iterm]
-        if {$zone >= 0 && $zone != $driver_zone} {
-            dict lappend by_zone $zone $iterm
-        }
-    }
+    set by_zone [zone_loads $net $driver_zone]
     if {[dict size $by_zone] == 0} {
         continue
     }
 
     # Keep the largest zone on a driver above the columns
     if {$driver_zone < 0} {
-        set home ""
-        dict for {zone loads} $by_zone {
-            if {$home eq "" || [llength $loads] > [llength [dict get $by_zone $home]]} {
-                set home $zone
-            }
-        }
-        dict unset by_zone $home
+        dict unset by_zone [largest_zone $by_zone]
     }
 
     # Drive each other zone from a buffer in its mouth, above its loads

@@ -17,11 +17,10 @@ foreach inst [$::block getInsts] {
 }
 set ::column_edges [lsort -integer $::column_edges]
 
-# Return the zone of a pin, or -1 above the columns
-# Zones count the spans between column edges, so odd zones lie inside a column. An SRAM pin lies
-# just inside its column and belongs to the span beside the nearer edge.
-proc pin_zone {iterm} {
-    lassign [$iterm getAvgXY] found x y
+# Return the zone of a point, or -1 above the columns
+# Zones count the spans between column edges, so odd zones lie inside a column. A point inside a
+# column, such as an SRAM pin, belongs to the span beside the nearer edge.
+proc point_zone {x y} {
     if {$y >= $::column_top} {
         return -1
     }
@@ -38,6 +37,38 @@ proc pin_zone {iterm} {
         incr zone [expr {$x - $left < $right - $x ? -1 : 1}]
     }
     return $zone
+}
+
+# Return the zone of a pin
+proc pin_zone {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [point_zone $x $y]
+}
+
+# Return a net's loads below the columns outside its driver's zone, by zone
+proc zone_loads {net driver_zone} {
+    set by_zone [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set zone [pin_zone $iterm]
+        if {$zone >= 0 && $zone != $driver_zone} {
+            dict lappend by_zone $zone $iterm
+        }
+    }
+    return $by_zone
+}
+
+# Return the zone with the most loads
+proc largest_zone {by_zone} {
+    set home ""
+    dict for {zone loads} $by_zone {
+        if {$home eq "" || [llength $loads] > [llength [dict get $by_zone $home]]} {
+            set home $zone
+        }
+    }
+    return $home
 }
 
 # Return a zone's span, the core's edges closing the outer zones

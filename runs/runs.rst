@@ -149,6 +149,26 @@ count after its extra iterations.
      - 941,619
      - 60,971
      - *Timing ECO*
+   * - zoned placement, clock tree
+     - clock tree, propagated clocks on placement estimates
+     - -0.96
+     - -27.3
+     - not read
+     - not run
+     - not run
+     - 911,237
+     - 59,194
+     - *Zoned placement*
+   * - zoned placement, global routing (rule off, 10 iterations)
+     - global routing
+     - -2.04 on global routes
+     - -706.9 on global routes
+     - not read
+     - 519
+     - not run
+     - 911,237
+     - 59,194
+     - *Zoned placement*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

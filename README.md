@@ -7,25 +7,32 @@ vertex program on four 32-bit s15.16 lanes with two vertices in flight, and send
 the results on a 128-bit stream to primitive assembly. A 50 MHz register port
 loads the code and the constants. The block is one flat level with ten SRAMs.
 
-![Placed vshader, 1,996 x 1,331 um core](runs/layout.png)
+![Routed vshader, 1,996 x 1,331 um core](runs/layout.png)
 
-The picture shows the placed design: the code and constant SRAMs lie flat on the
-north edge, and the eight buffer SRAMs stand upright in four columns at the west
-(input) and east (output) edges, each pair facing a channel that opens north into
-the datapath in the middle.
+The picture shows the routed layout that the status table describes, with its
+Metal5 wires in yellow: the code and constant SRAMs lie flat on the north edge,
+and the eight buffer SRAMs stand upright in four columns at the west (input) and
+east (output) edges, each pair facing a channel that opens north into the
+datapath in the middle. Many wires there still cross the columns.
 
 ## Status
 
-The design is not signed off. It has been taken at full size to a routed
-layout, a timing ECO on that layout and a GDS, and a whole `signoff run` on
-the result ended in SIGNOFF OPEN: 26 checks pass, DRC, LVS and antenna among
-them, and slack, electrical and clocks are open. The ECO (see *Timing ECO* in
-runs/) repairs on the routed wires, routes the block again, and repairs once
-more on the new global routes before the detailed route. Setup still fails on
-nets that detour round the SRAM columns, which placement has to cure. Every
-miss stands in `signoff/pending`. Unless a row says otherwise, the figures
-below come from that whole run (`signoff run --record`, recorded in
-`runs/signoff.csv`) and from the project's own checks on the same layout.
+The design is not signed off. The best routed layout is that of the second
+timing ECO, made by the flow of commit 280fe3f: a whole `signoff run --record`
+on it ended in SIGNOFF OPEN, with 26 checks passing (DRC, LVS and antenna among
+them) and slack, electrical and clocks open. Every miss stands in
+`signoff/pending`. Unless a row says otherwise, the figures below come from
+that run (recorded in `runs/signoff.csv`) and from the project's own checks on
+the same layout. The hand-off views of `make handoff` were built from it.
+
+Since then the flow has changed (record *Zoned placement* in runs/): each SRAM
+channel's logic is held in its channel and the logic it feeds in a band above
+the columns, no net joins two zones below the columns' top, and the timing ECO
+keeps the routed wires of the nets it does not edit. With the committed flow,
+global routing ends at 519 overflow instead of 1,231, but the channels' clock
+sinks arrive up to 1.28 ns later than the earliest, so setup and skew are worse
+on placement estimates. That flow has not yet been taken through a whole
+sign-off run, so the table does not describe it.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -43,6 +50,9 @@ below come from that whole run (`signoff run --record`, recorded in
 | TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS |
 | scan shift, every chain | passes | 17 of 17 checks on the final netlist, chains of 642 and 643 flops | `make check-scan` on the final layout |
 | four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
+| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.965 ns recovery (slow) and +0.238 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
+| hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` (record *Hand-off constraints*) |
+| hand-off timing models | port arcs within 25 ps of the netlist | setup arcs within 25 ps on 163 of 187 inputs and 167 of 172 outputs at `func` slow; output hold, the reset ports and `scan_out[7]` not modelled, to be timed on the netlist | `make handoff-check-model` (record *Timing model*) |
 | floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan` |
 | bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run |
 | logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run |
@@ -59,7 +69,8 @@ rebuilt in 3 hours 27 minutes and gave the same figures as the stage-by-stage
 build. The second version, which the table describes, was made stage by stage
 in an existing build whose earlier stages are unchanged, and sign-off and the
 project's checks were run on the result with the commands that `make signoff`
-uses.
+uses. `make signoff` of the current flow from a clean checkout has not been
+run, and no release has been made.
 
 ## Using the repository
 
