@@ -22,8 +22,10 @@ Target                        What it does
 ``make synth``                Synthesizes ``rtl/*.sv`` and reads the functional SDC
 ``make core-size``            Derives the core outline from the synthesis area report
 ``make floorplan``            Floorplan, scan replacement, SRAM placement, rows, power grid
-``make place``                Scan stitching, pin placement and global placement (CI stops here)
-``make dplace``               Repair of slew, capacitance and fanout, then detailed placement
+``make place``                Pin placement, global placement in regions, scan stitching (CI stops
+                              here)
+``make dplace``               Repair of slew, capacitance, fanout and setup, detailed placement,
+                              zone buffers
 ``make check-floorplan``      Holds the placed design to the floorplan and scan targets
 ``make check-floorplan-bad``  Shows that the check fails on a turned SRAM and a misplaced pin
 ``make cts``                  Clock tree, then repair with the SDC read again
@@ -33,6 +35,7 @@ Target                        What it does
 ``make handoff``              Hand-off views into ``build/handoff``
 ``make pin-table``            Pin table of the final database into ``doc/pins.rst``
 ``make signoff``              The flow, ``signoff`` and the project's checks on the final layout
+``make check-zones``          Counts the nets that join two zones below the SRAM columns
 ============================  ==================================================================
 
 The build goes to ``build/flow`` (``FLOW_DIR``), and every run uses 8 threads (``NUM_CORES``).
@@ -45,37 +48,47 @@ Settings and hooks
 SDC and the routing layers. It includes one file of settings for each stage, and ORFS sources each
 stage's hooks at the point shown below.
 
-======================  ====================================================  =============================================================
-File                    Read by                                               Job
-======================  ====================================================  =============================================================
-``synth.mk``            synthesis                                             SystemVerilog through slang, area mapping, Han-Carlson adders
-``floorplan.mk``        floorplan                                             Fixed core, the hooks below, removal of the mapper's buffers
-``core_size.mk``        floorplan                                             Core and die outline, written by ``make core-size``
-``make_tracks.tcl``     ``MAKE_TRACKS``                                       Tracks on the cells' grid, 0.48 um across and 0.42 um up
-``fastroute.tcl``       ``FASTROUTE_TCL``                                     Capacity cut for placement: 65% on Metal2, 50% on Metal3, 15% above
-``scan_replace.tcl``    ``POST_FLOORPLAN_TCL``                                Every flop replaced by its scan twin
-``macro_place.tcl``     ``MACRO_PLACEMENT_TCL``                               SRAMs placed by query, with their halos
-``rows.tcl``            ``TAPCELL_TCL``                                       Rows cut under the SRAMs and their halos
-``pdn.tcl``             ``PDN_TCL``                                           Core grid and SRAM grids
-``pdn_finish.tcl``      ``POST_PDN_TCL``                                      Upright SRAMs' halos restored, their via stacks thinned
-``sram_layout.tcl``     ``macro_place.tcl``, ``pdn.tcl``, the floorplan check  SRAM places, channels, halos and the grid's strap positions
-``place.mk``            placement                                             Density and the placement hooks
-``scan_stitch.tcl``     ``POST_GLOBAL_PLACE_SKIP_IO_TCL``                     Eight chains stitched by place
-``pin_place.tcl``       ``PRE_IO_PLACEMENT_TCL``                              Pin regions by edge, beside the SRAM columns
-``sram_cells.tcl``      ``PRE_GLOBAL_PLACE_TCL``                              Cells on the upright SRAMs' pins held beside them
-``sram_release.tcl``    ``POST_GLOBAL_PLACE_TCL``                             Those cells freed, added buffers tied to VDD and VSS
-``supply_connect.tcl``  ``POST_DETAIL_PLACE_TCL``                              Added buffers tied to VDD and VSS
-``cts.mk``              clock tree                                            Tree settings and the repair hook
-``post_cts.tcl``        ``POST_CTS_TCL``                                      Fresh SDC read, then setup and hold repair
-``route.mk``            global and detailed routing                           Iterations, fill cells, antenna repair, the routing hooks
-``grt_layers.tcl``      ``PRE_GLOBAL_ROUTE_TCL``                              Capacity cut for routing: 40%, 30%, 5%, 0; clocks on Metal4, Metal5
-``grt_trunks.tcl``      ``POST_GLOBAL_ROUTE_TCL``                             Trunk rule on the nets above the leaf buffers
-``cts_trunks.tcl``      ``post_cts.tcl``, ``scripts/report_trunks.tcl``          Clock nets above the leaf buffers, traced from the clock pins
-``lookup.tcl``          the hooks above                                       SRAMs by wrapper, clock roots, synchronizer stages
-``eco.mk``              ``make eco``                                          Clock slew and skew targets, repair margins of the ECO
-``eco.tcl``             ``make eco``                                          Timing ECO on the routed database
-``eco_names.tcl``       ``make final``                                        Nets that share a buffer's name renamed before the final steps
-======================  ====================================================  =============================================================
+===========================  =====================================================  ===================================================================
+File                         Read by                                                Job
+===========================  =====================================================  ===================================================================
+``synth.mk``                 synthesis                                              SystemVerilog through slang, area mapping, Han-Carlson adders
+``floorplan.mk``             floorplan                                              Fixed core, the hooks below, removal of the mapper's buffers
+``core_size.mk``             floorplan                                              Core and die outline, written by ``make core-size``
+``make_tracks.tcl``          ``MAKE_TRACKS``                                        Tracks on the cells' grid, 0.48 um across and 0.42 um up
+``fastroute.tcl``            ``FASTROUTE_TCL``                                      Capacity cut for placement: 65% on Metal2, 50% on Metal3, 15% above
+``scan_replace.tcl``         ``POST_FLOORPLAN_TCL``                                 Every flop replaced by its scan twin
+``macro_place.tcl``          ``MACRO_PLACEMENT_TCL``                                SRAMs placed by query, with their halos
+``rows.tcl``                 ``TAPCELL_TCL``                                        Rows cut under the SRAMs and their halos
+``pdn.tcl``                  ``PDN_TCL``                                            Core grid and SRAM grids
+``pdn_finish.tcl``           ``POST_PDN_TCL``                                       Upright SRAMs' halos restored, their via stacks thinned
+``sram_layout.tcl``          ``macro_place.tcl``, ``pdn.tcl``, the floorplan check  SRAM places, channels, halos and the grid's strap positions
+``place.mk``                 placement                                              Density, placement modes and the placement hooks
+``pin_place.tcl``            ``PRE_IO_PLACEMENT_TCL``                               Pin regions by edge, beside the SRAM columns
+``place_regions.tcl``        ``PRE_GLOBAL_PLACE_SKIP_IO_TCL``                       Channel and band regions for global placement
+``sram_cells.tcl``           ``PRE_GLOBAL_PLACE_TCL``                               Cells on the upright SRAMs' pins held beside them
+``sram_release.tcl``         ``POST_GLOBAL_PLACE_TCL``                              Cells freed, gaps blocked, legalized in the regions, scan chains
+``gap_blockages.tcl``        ``sram_release.tcl``                                   Placement blockages in the gaps between pairs
+``scan_stitch.tcl``          ``sram_release.tcl``                                   Eight chains stitched by place, zone by zone
+``place_repair.tcl``         ``POST_RESIZE_TCL``                                    Setup repair after placement
+``detail_place_finish.tcl``  ``POST_DETAIL_PLACE_TCL``                              Zone buffers, added cells tied to VDD and VSS
+``zones.tcl``                the zone scripts, the zone check                       Zones below the columns, by point, pin and net
+``signal_zones.tcl``         ``zone_buffers.tcl``, ``eco.tcl``                      A buffer in a zone's mouth for a net's loads in that zone
+``zone_buffers.tcl``         ``detail_place_finish.tcl``, ``post_cts.tcl``          Zone buffers, their sizing and legalization
+``supply_connect.tcl``       ``detail_place_finish.tcl``, ``sram_release.tcl``      Added cells tied to VDD and VSS
+``cts.mk``                   clock tree                                             Tree settings and the repair hook
+``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, clock zones, fresh SDC read, repair, zone buffers
+``cts_zones.tcl``            ``post_cts.tcl``                                       Clock nets split so that none joins two zones
+``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
+``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``                               Capacity cut for routing: 40%, 30%, 5%, 0; clocks on Metal4, Metal5
+``grt_trunks.tcl``           ``POST_GLOBAL_ROUTE_TCL``, ``eco.tcl``                 Trunk rule on the nets above the leaf buffers
+``cts_trunks.tcl``           ``post_cts.tcl``, ``scripts/report_trunks.tcl``        Clock nets above the leaf buffers, traced from the clock pins
+``lookup.tcl``               the hooks above                                        SRAMs by wrapper, clock roots, synchronizer stages
+``eco.mk``                   ``make eco``                                           Skew targets and repair margins of the ECO
+``eco.tcl``                  ``make eco``                                           Timing ECO on the routed database
+``drt_readback.tcl``         ``eco.tcl``                                            Extraction that keeps the routed wires
+``eco_names.tcl``            ``make final``                                         Nets that share a buffer's name renamed before the final steps
+``handoff.mk``               ``make handoff``                                       Hand-off views and their checks
+===========================  =====================================================  ===================================================================
 
 Signals route on Metal2 to Metal5. Metal1 carries the cells' pins and rails, so the flow keeps
 signal wires off it to leave the pins reachable.

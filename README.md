@@ -109,6 +109,7 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make check-reset-timing` | recovery and removal at every asynchronous clear pin, both modes, every corner |
+| `make check-zones` | the nets that join two zones below the SRAM columns, which the global router cannot carry |
 | `make check-early-release`, `make prove-scalar-tag` | the single-port assertions firing on an early buffer release, and the proof of the surviving control mutant (outside CI) |
 | `make image` | redraws `runs/layout.png` from the placed database |
 
