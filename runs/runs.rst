@@ -169,6 +169,16 @@ count after its extra iterations.
      - 911,237
      - 59,194
      - *Zoned placement*
+   * - zoned placement, detailed routing (not finished)
+     - detailed routing, iteration 6 of the router
+     - not read
+     - not read
+     - not read
+     - 519
+     - 1,924 router violations after iteration 5
+     - 911,237
+     - 59,194
+     - *Zoned placement*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -133,7 +133,50 @@ between them (horizontal, x 1,300 to 1,700 um at every height): a net from
 deep in a channel to a band cell beside the channel is routed across the
 column and up through the gap instead of up through its own mouth. Cutting
 Metal5 over the columns forces every such net through the mouths, which then
-overflow five times as much. Zero overflow with the trunk rule in force was
-not reached. The next steps are band cells kept above their own channel's
-mouth, so that no net has a reason to leave a channel sideways, and a clock
-tree built from the mouths down, which the channels' extra latency calls for.
+overflow five times as much.
+
+One variant kept each channel's own band cells in a box above its mouth
+(150 to 190 um wide, about 100 um tall) and only the cells that serve two
+channels in a thin band above those boxes, from a copy of the repository. It
+did worse and was not kept:
+
+==============================================  ===============  ===============
+Figure                                          Side bands       Mouth boxes
+==============================================  ===============  ===============
+Placement repair, WNS / TNS                     -0.29 / -42.7    -0.29 / -21.0
+Detailed placement with zone buffers            -0.93 / -248.8   -2.44 / -311.4
+After the tree, WNS / TNS                       -0.96 / -27.3    -0.87 / -285.1
+Global routing overflow, 10 iterations,         495              594
+rule off (diagnostic session)
+==============================================  ===============  ===============
+
+Zero overflow with the trunk rule in force was not reached. Keeping the band
+cells above their own channel's mouth did not stop nets from leaving a channel
+sideways through the gaps, so the next step there is to find which nets do and
+why. The channels' extra clock latency calls for a tree built from the mouths
+down and balanced against the middle.
+
+Detailed routing
+----------------
+
+The routing stage ran on the zoned layout with the trunk rule put on after
+global routing (519 overflow after 10 iterations, WNS -2.04 ns and TNS
+-706.9 ns on global routes, 8 threads). The detailed router's first
+iterations, against the previous layout's routing stage:
+
+=========  ==================  ==============================
+Iteration  Zoned placement     Previous layout (upright SRAMs)
+=========  ==================  ==============================
+0          43,000 (24.8 min)   30,227
+1          21,252 (20.4 min)   10,675
+2          19,440 (22.0 min)   9,701
+3          5,008 (17.7 min)    378
+4          2,700 (12.3 min)    not read
+5          1,924 (11.0 min)    not read
+=========  ==================  ==============================
+
+The previous layout reached 0 violations in 12 iterations and 71 minutes. The
+zoned layout's route was still running in its sixth iteration when this
+record was written, so its end, the ECO that keeps the routed wires, and a
+sign-off run on the result were not reached.
+
