@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/mak
 PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk flow/lookup.tcl flow/scan_stitch.tcl flow/pin_place.tcl \
 	flow/supply_connect.tcl flow/sram_cells.tcl flow/sram_release.tcl flow/sram_layout.tcl \
 	flow/place_regions.tcl flow/gap_blockages.tcl flow/zones.tcl flow/signal_zones.tcl \
-	flow/place_repair.tcl flow/detail_place_finish.tcl flow/zone_buffers.tcl
+	flow/place_repair.tcl flow/detail_place_finish.tcl flow/zone_buffers.tcl flow/rebuffer_chains.tcl
 
 # Run a stage only when the content of its inputs, its upstream stage included, has changed
 # $(1) stage, $(2) input files, $(3) product, $(4) commands
@@ -119,7 +119,7 @@ ci:
 	scripts/run_ci.sh
 
 # Routing, antenna repair and fill cells
-ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/drt_layers.tcl flow/grt_finish.tcl flow/rebuffer_chains.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
 
 .PHONY: route final handoff power-sources signoff
 
@@ -131,7 +131,7 @@ route: cts
 # their kept wires, in a flow variant of its own.
 include flow/eco.mk
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
-ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/cts_trunks.tcl flow/grt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
+ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/cts_trunks.tcl flow/grt_layers.tcl flow/drt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
 	flow/drt_readback.tcl flow/zones.tcl flow/signal_zones.tcl $(SDC_INPUTS)
 
 .PHONY: eco

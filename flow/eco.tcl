@@ -268,11 +268,9 @@ dict for {name net} $touched {
 eco_log "removed the wires of [dict size $touched] edited nets"
 
 # Route globally for the edited nets' guides
-# As in the routing stage, the trunk rule is off for global routing and goes back on every trunk,
-# new ones included, for the detailed route.
-foreach net [clock_trunk_nets $block {clk reg_clk}] {
-    $net setNonDefaultRule NULL
-}
+# As in the routing stage, the trunk rule is in force, new trunks included, and goes back on any trunk
+# that the router dropped it from.
+source $::env(HOOK_DIR)/grt_trunks.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work_dir/${stem}_congestion.rpt
 estimate_parasitics -global_routing
 eco_report "after, on global routes for the edited nets"
@@ -280,6 +278,7 @@ source $::env(HOOK_DIR)/grt_trunks.tcl
 write_db $work_dir/${stem}_grt.odb
 
 # Route in detail from the kept wires
+source $::env(HOOK_DIR)/drt_layers.tcl
 detailed_route -output_drc $work_dir/${stem}_drc.rpt -verbose 1
 write_db $work_dir/${stem}_routed.odb
 eco_log "routed in detail"

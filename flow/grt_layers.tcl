@@ -2,18 +2,23 @@
 
 # Derate capacity by layer, less than for placement
 # Placement judges congestion with the cuts of fastroute.tcl. For routing, Metal2 and Metal3 keep
-# more of their tracks and Metal5 all of them, because the router counts only a third of Metal5's
-# tracks over the upright SRAMs. With the placement cuts the router kept 3,347 overflow after 10
-# iterations, with these 1,195.
+# more of their tracks and Metal5 all of them. With the placement cuts the router kept 3,347
+# overflow after 10 iterations on an earlier layout, with these 1,195.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
 
-# Signals on Metal2 to Metal5, clock nets on the grade's trunk layers
+# Route globally up to TopMetal1 and give TopMetal1 no capacity
+# With Metal5 as its top layer the router counts only 3 to 6 of the 17 Metal5 tracks in a gcell over
+# an SRAM, and none over the Metal4 gap between an SRAM's VDD! and VDDARRAY! bars, although the SRAMs
+# have no Metal5 shape. With TopMetal1 in the range it counts them (801,514 Metal5 resources against
+# 664,180). TopMetal1 stays the grid's, and flow/drt_layers.tcl sets Metal5 as the top layer again
+# before detailed routing.
 source $::env(PROJECT_DIR)/constraints/grade_change.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 \
     -clock [lindex $grade_trunk_layers 0]-[lindex $grade_trunk_layers end]
+set_global_routing_layer_adjustment TopMetal1 1.0
 
 # Let every global route of the stage leave overflow
 # The flow passes GLOBAL_ROUTE_ARGS, and with it -allow_congestion, to its first global route only.
@@ -28,3 +33,6 @@ if {[info commands ::global_route_flow] eq ""} {
         return [::global_route_flow {*}$args]
     }
 }
+
+# Trunk rule in force during global routing
+source $::env(HOOK_DIR)/grt_trunks.tcl

@@ -119,6 +119,39 @@ dict for {channel names} $members {
     }
 }
 
+# Keep the tie cells of channel cells in their channel
+# Each flop without a reset has a tie cell of its own on RESET_B. Left in the band, they took about
+# 130 nets through each mouth, a third to a half of the mouth's tracks.
+set channel_ties {}
+dict for {name channel} $in_channel {
+    foreach iterm [[$block findInst $name] getITerms] {
+        foreach inst [net_cells [$iterm getNet]] {
+            if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set same 1
+            foreach other [net_cells [$iterm getNet]] {
+                set load [$other getName]
+                if {$other ne $inst && (![dict exists $in_channel $load] || [dict get $in_channel $load] ne $channel)} {
+                    set same 0
+                }
+            }
+            if {$same} {
+                lappend channel_ties [$inst getName] $channel
+            }
+        }
+    }
+}
+set kept_ties 0
+foreach {name channel} $channel_ties {
+    if {![dict exists $in_channel $name]} {
+        dict set in_channel $name $channel
+        dict lappend members $channel $name
+        incr kept_ties
+    }
+}
+puts "place_regions: $kept_ties tie cells kept with their channel cells"
+
 # Put the cells that the channel cells drive or hear in the band of their side
 dict for {name channel} $in_channel {
     foreach iterm [[$block findInst $name] getITerms] {

@@ -6,3 +6,11 @@
 # placement would have done.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# Remove rebuffer chains and repair once more
+source $::env(HOOK_DIR)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100
+    remove_rebuffer_chains
+}

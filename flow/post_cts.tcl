@@ -37,6 +37,14 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 
+# Remove rebuffer chains and repair once more
+source $::env(HOOK_DIR)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing_helper
+    remove_rebuffer_chains
+}
+
 # Legalize the repair buffers
 detailed_placement
 

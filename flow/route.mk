@@ -1,20 +1,20 @@
 # Routing and finishing settings
 
 # Global route
-# Each report step writes the congestion map, so a run that does not converge shows where. Every net
-# stays inside one zone below the SRAM columns (flow/zones.tcl), but the router still counts only 3
-# to 6 free Metal5 tracks in a gcell row over a column that holds 17, and keeps overflow at the
-# channel mouths and over the columns' tops (record *Zoned placement*). The flow goes on to detailed
-# routing with it.
+# Each report step writes the congestion map, so a run that does not converge shows where.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# No repair after global routing
-# Its incremental global route, on a design that keeps overflow, ran for over 20 minutes without
-# ending on an earlier layout. The timing ECO repairs on the extracted routed wires instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global routes
+# Slew, capacitance and setup are repaired again on the global routes' parasitics, where a weak gate
+# driving a long net first shows (a221oi_1 on 95 fF, 1.9 ns of slew, in the zoned placement's
+# route). The flow's incremental global routes then follow the repair.
+export SKIP_INCREMENTAL_REPAIR = 0
 
-# Trunk rule after global routing
-export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_trunks.tcl
+# Trunk rule in force during global routing
+# The router drops the rule from a trunk that it cannot route with it (GRT-0273). The rule goes on
+# every trunk again after global routing, so the detailed router widens and spaces all of them.
+# The same hook removes the rebuffer chains that the repair may leave.
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_finish.tcl
 
 # Fill cells only
 # The platform's list also holds decap cells, which break Metal1 spacing (M1.b) next to routed wires.
@@ -28,3 +28,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Layer ranges and adjustments for routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/drt_layers.tcl

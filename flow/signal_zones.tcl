@@ -26,6 +26,54 @@ foreach net [clock_network_nets $block {clk reg_clk}] {
     dict set clock_nets [$net getName] 1
 }
 
+# Take buffers that serve no pin of their zone out of it
+# Legalization pushes some repair buffers of nets that pass just above a column down into a channel,
+# and the net then runs down the channel and back up (67 such buffers in the east lo channel of the
+# zoned placement). Such a buffer goes above the columns, at the middle of its pins.
+set lifted 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL" || \
+            [dict exists $clock_nets [[$output getNet] getName]]} {
+        continue
+    }
+    set zone [pin_zone $input]
+    if {$zone < 0} {
+        continue
+    }
+    set serves 0
+    set pins 0
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [concat [[$input getNet] getITerms] [[$output getNet] getITerms]] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        if {[pin_zone $iterm] == $zone} {
+            set serves 1
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr pins
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    if {$serves || $pins == 0} {
+        continue
+    }
+    set y [expr {max($y_sum / $pins, $::column_top + $mouth_height)}]
+    $inst setLocation [expr {round($x_sum / $pins)}] [expr {round($y)}]
+    incr lifted
+}
+puts "signal_zones: $lifted buffers lifted out of zones they do not serve"
+
 # Collect the loads of each net by zone
 set inserted 0
 foreach net [$block getNets] {
