@@ -79,8 +79,11 @@ File                         Read by                                            
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, clock zones, fresh SDC read, repair, zone buffers
 ``cts_zones.tcl``            ``post_cts.tcl``                                       Clock nets split so that none joins two zones
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
-``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``                               Capacity cut for routing: 40%, 30%, 5%, 0; clocks on Metal4, Metal5
-``grt_trunks.tcl``           ``POST_GLOBAL_ROUTE_TCL``, ``eco.tcl``                 Trunk rule on the nets above the leaf buffers
+``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 40%, 30%, 5%, 0; TopMetal1 in range at no capacity
+``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Rebuffer chains removed, trunk rule back on every trunk
+``drt_layers.tcl``           ``PRE_DETAIL_ROUTE_TCL``, ``eco.tcl``                  No global route on TopMetal1; Metal5 the top layer again
+``grt_trunks.tcl``           ``grt_layers.tcl``, ``grt_finish.tcl``, ``eco.tcl``    Trunk rule on the nets above the leaf buffers
+``rebuffer_chains.tcl``      each setup repair                                      Chains of single-fanout rebuffer cells removed
 ``cts_trunks.tcl``           ``post_cts.tcl``, ``scripts/report_trunks.tcl``        Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``               the hooks above                                        SRAMs by wrapper, clock roots, synchronizer stages
 ``eco.mk``                   ``make eco``                                           Skew targets and repair margins of the ECO
@@ -224,36 +227,43 @@ Placement
 
 Below the columns' top the SRAM columns cut the core into zones: each channel, each gap between
 two pairs, and the open middle between the input and output groups. Above it the core is one open
-area. Physically about 1,500 of the 1,868 Metal5 tracks across a column are free of grid shapes,
-but the global router counts only 3 to 6 of the 17 tracks of a 7.2 um gcell as free over an upright
-SRAM, and none on the gcell column where the SRAM's ``VDD!`` pins give way to ``VDDARRAY!``. A net
-whose pins lie in two zones below the columns' top therefore either overflows there or detours
-through the mouths, and so does a trunk under the trunk rule. On the previous placement 1,331
-signal nets and 142 clock nets were of that kind. The placement keeps every net inside one zone
-below the columns' top, in four steps.
+area. A net whose pins lie in two zones below the columns' top must cross a column on Metal5 or
+detour through the channel mouths, and each channel mouth has room for about 270 vertical wires in
+80 um. The placement keeps every signal net inside one zone below the columns' top and as few
+nets as possible in each mouth, in four steps.
 
 #. ``place_regions.tcl`` makes each channel an exclusive region for global placement, holding the
-   cells on nets that join only that channel's SRAMs and the flops next to them (read capture and
-   write staging), 524 cells in each input channel and 204 in each output channel. The cells that
-   these drive or hear, and the cells on nets that join the SRAMs of two channels (a buffer's
-   address and controls, which span its ``lo`` and ``hi`` SRAMs), go in a band region above their
-   column group, 40 um above the columns' top (the halo), sized for 35% fill. Nets of more than
-   16 sinks tie no cell to a channel.
+   cells on nets that join only that channel's SRAMs, the flops next to them (read capture and
+   write staging) and the tie cells of those flops, 652 cells in each input channel and 332 in
+   each output channel. The cells on nets that join the SRAMs of two channels (a buffer's address
+   and controls, which span its ``lo`` and ``hi`` SRAMs), and the neighbours of channel cells that
+   join channel cells for at least half of their connections, go in a band region above their
+   column group, 40 um above the columns' top (the halo), sized for 35% fill, about 25 cells on
+   each side. Nets of more than 16 sinks tie no cell to a channel. Every other cell is free: held
+   in the band, the write-back select, which feeds both the output channels' staging flops and the
+   temporaries, took the write-back path east over the output columns and back (record *Metal5
+   capacity over the SRAMs* and the runs table).
 #. ``sram_release.tcl``, after global placement, blocks both gaps (``gap_blockages.tcl``),
    legalizes with the regions still in force, so that cells that global placement left over a
    column do not land in a channel, removes the regions and stitches the scan chains.
 #. ``place_repair.tcl`` repairs setup after the electrical repair. Global placement runs without
-   timing weights, because its timing mode stopped on a net from the east band into an output
+   timing weights, because its timing mode stops on a net from the east band into an output
    channel (RSZ-2008), and without the routability mode, which gave the same slack after repair.
-   Its step bound is 1.02, because at 1.05 it once diverged (GPL-0307).
-#. ``detail_place_finish.tcl`` runs ``signal_zones.tcl`` on the legal placement: each signal net
-   with loads in a zone other than its driver's gets an ``sg13g2_buf_4`` in that zone's mouth,
-   30 um above the columns' top, which takes those loads. (At 3 um, legalization spread some of
-   a mouth's buffers down into the zone below.) A driver above the columns keeps its
-   largest zone. The mouth buffers are then sized by ``repair_design``, whose own new buffers pass
-   through the same step, and legalized. The same step follows every later repair (after the clock
-   tree and in the timing ECO), because the resizer places its buffers on the straight line
-   from driver to load, and legalization moves a buffer that lands on a column to either side.
+   Its step bound is 1.02, because at 1.05 it once diverged (GPL-0307). ``repair_timing`` can
+   string dozens of single-fanout rebuffer cells on a side path and then give up on it, so
+   ``rebuffer_chains.tcl`` removes every such chain after each setup repair and the repair runs
+   once more.
+#. ``detail_place_finish.tcl`` runs ``signal_zones.tcl`` on the legal placement. A buffer that
+   stands below the columns in a zone where it serves no pin is first lifted to the middle of its
+   pins above the columns, because legalization pushes buffers of nets that pass just above a
+   column down into a channel. Then each signal net with loads in a zone other than its driver's
+   gets an ``sg13g2_buf_4`` in that zone's mouth, 30 um above the columns' top, which takes those
+   loads. (At 3 um, legalization spread some of a mouth's buffers down into the zone below.) A
+   driver above the columns keeps its largest zone. The mouth buffers are then sized by
+   ``repair_design``, whose own new buffers pass through the same step, and legalized. The same
+   step follows every later repair (after the clock tree and in the timing ECO), because the
+   resizer places its buffers on the straight line from driver to load, and legalization moves a
+   buffer that lands on a column to either side.
 
 Scan
 ----
@@ -303,25 +313,26 @@ from the clock pins.
 Routing
 -------
 
-``make route`` runs global routing, detailed routing with antenna repair, and fill cells. Global
-routing uses capacities of its own (``grt_layers.tcl``), less cut than those that placement judges
-congestion by, with signals on Metal2 to Metal5 and clock nets on Metal4 and Metal5.
-``grt_layers.tcl`` also wraps ``global_route`` so that the stage's later routes accept overflow,
-since the flow passes ``-allow_congestion`` to its first route only.
+``make route`` runs global routing, repair on the global routes, detailed routing with antenna
+repair, and fill cells. Global routing uses capacities of its own (``grt_layers.tcl``), less cut
+than those that placement judges congestion by, with signals on Metal2 to TopMetal1, TopMetal1's
+capacity cut to nothing, and clock nets on Metal4 and Metal5. With Metal5 as the top layer of its
+range the global router counts only 3 to 6 of the 17 Metal5 tracks of a 7.2 um gcell over an SRAM,
+and none where the SRAM's ``VDD!`` bars give way to ``VDDARRAY!``, although the SRAMs have no
+Metal5 shape. With TopMetal1 in the range it counts them (record *Metal5 capacity over the SRAMs*).
+``drt_layers.tcl`` fails if any global route uses TopMetal1 and then sets Metal5 as the top layer
+again for detailed routing. ``grt_layers.tcl`` also wraps ``global_route`` so that the stage's
+later incremental routes accept overflow, since the flow passes ``-allow_congestion`` to its first
+route only.
 
-Global routing still ends with overflow. With every net inside its zone below the columns the
-router keeps about 600 after 30 iterations, at the channel mouths and where nets from a channel to
-the band beside it cross a column's top (record *Zoned placement*). The flow goes on to detailed
-routing with it, which sees the layers as they are. With the trunk rule in force during global
-routing, the router dropped the rule from one trunk at a time (GRT-0273) and did not converge, so
-``grt_trunks.tcl`` puts the rule on every trunk after global routing, and the detailed router
-widens and spaces the trunks inside their global routes.
-
-The flow's repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its
-incremental route ran for over 20 minutes on an earlier layout's overflow without ending. The
-timing ECO repairs on the extracted routed wires instead. Antennas are repaired after detailed
-routing only. The fill cells are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the
-platform's decap cells, which break Metal1 spacing (M1.b) next to routed wires.
+The trunk rule is in force during global routing. The router may drop it from a trunk that it
+cannot route with it (GRT-0273), so ``grt_finish.tcl`` puts the rule back on every trunk after
+global routing, and the detailed router widens and spaces all of them. The flow then repairs
+slew, capacitance, setup and hold on the global routes' parasitics, where weak gates on long
+nets first show, and ``grt_finish.tcl`` removes any rebuffer chain that this repair left and
+routes those nets again. Antennas are repaired after detailed routing only. The fill cells are
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells, which break
+Metal1 spacing (M1.b) next to routed wires.
 
 Timing ECO
 ----------

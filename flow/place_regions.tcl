@@ -152,12 +152,37 @@ foreach {name channel} $channel_ties {
 }
 puts "place_regions: $kept_ties tie cells kept with their channel cells"
 
-# Put the cells that the channel cells drive or hear in the band of their side
+# Tell whether at least half of the cells that a cell joins lie in channels
+# A cell that mainly serves other logic, such as the write-back select that feeds both an output
+# channel's staging flops and the temporaries, stays free. Held in the band, it took the write-back
+# path east over the output columns and back, 1.5 ns at placement.
+proc serves_channels {inst in_channel} {
+    set neighbours [dict create]
+    foreach iterm [$inst getITerms] {
+        foreach other [net_cells [$iterm getNet]] {
+            if {$other ne $inst} {
+                dict set neighbours [$other getName] 1
+            }
+        }
+    }
+    set in_channels 0
+    foreach name [dict keys $neighbours] {
+        if {[dict exists $in_channel $name]} {
+            incr in_channels
+        }
+    }
+    return [expr {2 * $in_channels >= [dict size $neighbours]}]
+}
+
+# Put the cells that mainly serve the channel cells in the band of their side
 dict for {name channel} $in_channel {
     foreach iterm [[$block findInst $name] getITerms] {
         foreach inst [net_cells [$iterm getNet]] {
             set other [$inst getName]
-            if {![dict exists $in_channel $other] && ![dict exists $band_cells $other]} {
+            if {[dict exists $in_channel $other] || [dict exists $band_cells $other]} {
+                continue
+            }
+            if {[serves_channels $inst $in_channel]} {
                 dict set band_cells $other [dict get $side_of $channel]
             }
         }
