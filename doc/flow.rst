@@ -76,8 +76,7 @@ File                         Read by                                            
 ``zone_buffers.tcl``         ``detail_place_finish.tcl``, ``post_cts.tcl``          Zone buffers, their sizing and legalization
 ``supply_connect.tcl``       ``detail_place_finish.tcl``, ``sram_release.tcl``      Added cells tied to VDD and VSS
 ``cts.mk``                   clock tree                                             Tree settings and the repair hook
-``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, clock zones, fresh SDC read, repair, zone buffers
-``cts_zones.tcl``            ``post_cts.tcl``                                       Clock nets split so that none joins two zones
+``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
 ``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 40%, 30%, 5%, 0; TopMetal1 in range at no capacity
 ``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Rebuffer chains removed, trunk rule back on every trunk
@@ -296,19 +295,19 @@ Clock tree
 
 ``make cts`` builds the tree on the detailed placement. ``CTS_ARGS`` clusters the leaves by 8
 sinks, the kit's fanout limit, places buffers every 100 um and puts ``sg13g2_buf_16`` at the root.
-``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin and runs ``cts_zones.tcl``: every
-clock net whose loads lie in a zone below the columns other than its driver's is split, with a
-copy of its driver (buffer or clock gate) fed from the driver's input taking that zone's loads. A
-copy that drives sinks stands at their centre. A copy that drives tree cells in a channel stands
-in the channel's mouth above the columns, so that the trunk runs down the channel on Metal4 instead
-of across a column on Metal5. A copy has the driver's cell and input, so no sink gains a stage. A
-driver above the columns keeps its largest zone. ``repair_clock_nets`` then buffers the long wires
-that the copies in the mouths drive, and the split runs once more for those buffers. After that
-the hook reads the SDC again, repairs slew, capacitance, setup and hold, takes the repair buffers'
-nets through the mouths (see *Placement*), and legalizes. It also defines the grade's trunk rule
-(0.40 um width and 0.42 um spacing on Metal4 and Metal5), which ``grt_trunks.tcl`` puts on every
-net above the leaf buffers after global routing (see *Routing*). ``cts_trunks.tcl`` finds those nets by tracing
-from the clock pins.
+``post_cts.tcl`` then puts a ``sg13g2_buf_16`` at each clock pin, reads the SDC again, repairs
+slew, capacitance, setup and hold, removes rebuffer chains and repairs once more, takes the repair
+buffers' nets through the mouths (see *Placement*), and legalizes. It also defines the grade's
+trunk rule (0.40 um width and 0.42 um spacing on Metal4 and Metal5), which ``grt_trunks.tcl`` puts
+on every net above the leaf buffers for global routing (see *Routing*). ``cts_trunks.tcl`` finds
+those nets by tracing from the clock pins.
+
+Clock nets are not kept inside one zone. A tree whose nets were split by zone, with copies of the
+drivers in the channel mouths, put the channels' sinks at the end of trunks down the channels:
+slow-corner insertion 2.48 to 3.53 ns against 2.37 to 2.87 ns for the plain tree, and setup after
+the tree -0.433 ns against -0.076 ns, on the same placement (placement estimates). About 80 clock
+nets of the plain tree join two zones, and their trunks cross a column on Metal5 under the trunk
+rule, as the plan allows, with no global routing overflow.
 
 Routing
 -------

@@ -15,14 +15,6 @@ foreach port {clk reg_clk} {
         -buffer_name ${port}_root_buffer -net_name ${port}_root
 }
 
-# Keep every clock net inside one zone below the columns
-# A copy in a channel's mouth drives its loads down the channel, so long clock wires are buffered
-# again afterwards.
-source $::env(HOOK_DIR)/cts_zones.tcl
-estimate_parasitics -placement
-repair_clock_nets
-source $::env(HOOK_DIR)/cts_zones.tcl
-
 # Read the constraints again
 # With the tree built, the port budgets count from the mean register clock arrival, which only a
 # fresh read of the SDC can pick up. The flow drops SDC_FILE after synthesis, hence VSHADER_SDC.
@@ -53,8 +45,9 @@ source $::env(HOOK_DIR)/zone_buffers.tcl
 check_placement -verbose
 
 # Define the grade's wire rule for the trunks
-# flow/grt_trunks.tcl puts it on the trunk nets after global routing. Below the columns no clock
-# net leaves its zone (flow/cts_zones.tcl), so no trunk needs to cross a column.
+# flow/grt_layers.tcl puts it on the trunk nets for global routing. A trunk that joins two zones
+# below the columns crosses a column on Metal5, as the plan allows, where the global router counts
+# the tracks with TopMetal1 in its range.
 source $::env(PROJECT_DIR)/constraints/grade_change.tcl
 set trunk_widths {}
 set trunk_spacings {}

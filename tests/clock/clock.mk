@@ -1,6 +1,6 @@
 # Clock tree stage and checks
 
-CTS_INPUTS = $(COMMON_INPUTS) $(SDC_INPUTS) flow/cts.mk flow/post_cts.tcl flow/cts_trunks.tcl flow/cts_zones.tcl flow/zones.tcl flow/signal_zones.tcl flow/zone_buffers.tcl flow/rebuffer_chains.tcl
+CTS_INPUTS = $(COMMON_INPUTS) $(SDC_INPUTS) flow/cts.mk flow/post_cts.tcl flow/cts_trunks.tcl flow/zones.tcl flow/signal_zones.tcl flow/zone_buffers.tcl flow/rebuffer_chains.tcl
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
 TRUNK_DB ?= $(RESULTS)/5_1_grt.odb
 CLOCK_CHECKS = $(FLOW_DIR)/clock
