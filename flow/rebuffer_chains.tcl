@@ -1,41 +1,59 @@
 # Rebuffer chains
 
-# Remove the chains of rebuffer cells that repair_timing leaves
+# Return the next cell of a rebuffer chain, or nothing
+proc next_in_chain {inst} {
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
+        return ""
+    }
+    foreach iterm [$output getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [string match rebuffer* [$other getName]] && [$iterm isInputSignal]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+# Remove the long chains of rebuffer cells that repair_timing leaves
 # The setup repair can string dozens of single-fanout rebuffer cells one behind another on a side
 # path and then give up on it (40 buf_1 cells in series on a path from u_sequencer.turn in the zoned
-# placement, about 4 ns). Every cell of such a chain goes, and the driver drives the chain's load
-# again. The name list is never empty when remove_buffers is called, because without names it
-# removes every buffer of the design, the clock tree included.
-proc remove_rebuffer_chains {} {
+# placement, about 4 ns). Chains of at least four cells go, and the driver drives the chain's load
+# again. Shorter chains are the repair's ordinary work: removing every chain of two or more after
+# the repair on global routes took setup from -0.063 ns to -1.11 ns. The name list is never empty
+# when remove_buffers is called, because without names it removes every buffer of the design, the
+# clock tree included.
+proc remove_rebuffer_chains {{shortest 4}} {
     set block [ord::get_db_block]
     set names {}
+    set chains 0
     foreach inst [$block getInsts] {
         if {![string match rebuffer* [$inst getName]]} {
             continue
         }
-        set output [[$inst findITerm X] getNet]
+
+        # Start at the head of a chain only
         set input [[$inst findITerm A] getNet]
-        set chained 0
-        if {$output ne "NULL" && [llength [$output getITerms]] == 2} {
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $inst && [string match rebuffer* [[$iterm getInst] getName]]} {
-                    set chained 1
-                }
-            }
-        }
         if {$input ne "NULL" && [llength [$input getITerms]] == 2} {
             set driver [$input getFirstOutput]
             if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-                set chained 1
+                continue
             }
         }
-        if {$chained} {
-            lappend names [$inst getName]
+        set chain [list [$inst getName]]
+        set next [next_in_chain $inst]
+        while {$next ne ""} {
+            lappend chain [$next getName]
+            set next [next_in_chain $next]
+        }
+        if {[llength $chain] >= $shortest} {
+            lappend names {*}$chain
+            incr chains
         }
     }
     if {[llength $names] > 0} {
         remove_buffers {*}$names
     }
-    puts "rebuffer_chains: [llength $names] chained rebuffer cells removed"
+    puts "rebuffer_chains: $chains chains of $shortest or more, [llength $names] rebuffer cells removed"
     return [llength $names]
 }
