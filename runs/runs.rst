@@ -179,6 +179,36 @@ count after its extra iterations.
      - 911,237
      - 59,194
      - *Zoned placement*
+   * - v6c: ties in the channels, stray buffers lifted, chains removed
+     - detailed placement with zone buffers
+     - -0.81
+     - -375.7
+     - not read
+     - not run
+     - not run
+     - 810,743
+     - 55,683
+     - *Zero overflow with the trunk rule in force*
+   * - v6f: band only for cells that mainly serve a channel, clock nets split by zone
+     - global routing with repair, trunk rule in force
+     - -0.269 on global routes
+     - -2.0 on global routes
+     - not read
+     - 0
+     - not run
+     - 919,649
+     - 58,968
+     - *Zero overflow with the trunk rule in force*
+   * - v6g: v6f's placement, plain clock tree
+     - global routing with repair, trunk rule in force
+     - -0.063 on global routes
+     - -0.2 on global routes
+     - not read
+     - 0
+     - not run
+     - 912,101
+     - 58,640
+     - *Zero overflow with the trunk rule in force*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -1,0 +1,110 @@
+Zero overflow with the trunk rule in force
+==========================================
+
+With Metal5 over the SRAMs counted (record *Metal5 capacity over the SRAMs*),
+tie cells kept in their channels and stray buffers lifted out of the channels,
+the zoned placement still read -0.81 ns and -375.7 ns at detailed placement.
+This record follows the three changes that brought global routing to zero
+overflow with the trunk rule in force and setup to -0.063 ns on global
+routes, each judged on a placement or global route of the full design. All
+figures are at the slow corner in ``func``.
+
+Runs
+----
+
+=====  ==========================================================  ==========================
+Run    Flow                                                        Based on
+=====  ==========================================================  ==========================
+v6c    ties in channels, lifted buffers, rebuffer chains removed   the zoned placement's flow
+v6f    v6c, band only for cells that mainly serve a channel         v6c
+v6g    v6f, clock nets not split by zone                           v6f's placement
+=====  ==========================================================  ==========================
+
+Band of the channels' neighbours
+--------------------------------
+
+In v6c the band above each column group held every cell that a channel cell
+drives or hears, 1,162 cells in the west band and 1,442 in the east. The worst
+paths ran from the write-back flops to the temporaries (897 endpoints) and to
+the output staging flops (80). The write-back's last select feeds both the
+output channels' staging flops and the temporaries, so it was held in the east
+band and the path ran east over the output columns and back::
+
+    5.301    1338    592  wire5084/A
+    5.578    1732    852  fanout5082/A        (east band)
+    6.963    1626    849  fanout4928/A
+    7.345    1332    837  _134159_/B1
+    7.751    1227    766  u_temps.entry[1017]$_DFF_P_/D
+
+(arrival in ns, then x and y in um). A neighbour now joins the band only when
+at least half of the cells it joins lie in channels, which leaves 23 and 25
+cells in the bands.
+
+Rebuffer chains
+---------------
+
+The setup repair after placement left a chain of 40 single-fanout
+``rebuffer`` cells (``sg13g2_buf_1``) in series on a path from
+``u_sequencer.turn``. ``flow/rebuffer_chains.tcl`` removes chains of four or
+more after each setup repair, and the repair runs once more. A first version
+removed every chain of two or more. After the repair on global routes that
+took setup from -0.063 ns to -1.11 ns (TNS -205.9 ns, 48 cells), because
+short chains are the repair's ordinary work.
+
+Clock tree
+----------
+
+v6f split every clock net whose loads lay in two zones below the columns, with
+a copy of its driver in the channel's mouth (75 copies). v6g builds the plain
+tree. Latencies of the ``clk`` sinks on placement estimates:
+
+==============================  ===============  ===============
+Zone                            v6f (split)      v6g (plain)
+==============================  ===============  ===============
+above the columns               2.483 - 2.931    2.483 - 2.836
+open middle                     2.523 - 2.936    2.523 - 2.836
+input ``lo`` channel            2.524 - 3.144    2.373 - 2.865
+input ``hi`` channel            2.553 - 2.992    2.419 - 2.794
+output ``lo`` channel           2.694 - 2.890    2.507 - 2.673
+output ``hi`` channel           2.830 - 3.532    2.537 - 2.722
+==============================  ===============  ===============
+
+In v6g 77 clock nets join two zones below the columns, and their trunks cross
+a column on Metal5 under the trunk rule.
+
+Results
+-------
+
+==========================================  ===================  ===================  ===================
+Step                                        v6c                  v6f                  v6g
+==========================================  ===================  ===================  ===================
+Placement repair, WNS / TNS                 -0.761 / -33.5       -0.095 / -0.2        as v6f
+Detailed placement with zone buffers        -0.81 / -375.7       -0.29 / -2.68        as v6f
+After the tree, propagated clocks           not run              -0.433 / -8.8        -0.076 / -0.1
+Global routing overflow, trunk rule on      not run              0                    0
+Trunk rule dropped (GRT-0273)               not run              none                 none
+Global routes before repair                 not run              -1.285 / -25.4       -1.134 / -24.0
+After the repair on global routes           not run              -0.269 / -2.0        -0.063 / -0.2
+Wirelength of the global routes (um)        not run              5,350,327            5,319,964
+==========================================  ===================  ===================  ===================
+
+The global router's final table for v6g::
+
+    Metal2          316478        148692           46.98%             0 /  0 /  0
+    Metal3          417671        198842           47.61%             0 /  0 /  0
+    Metal4          491677        131442           26.73%             0 /  0 /  0
+    Metal5          801514        118057           14.73%             0 /  0 /  0
+    TopMetal1              0             0            0.00%             0 /  0 /  0
+
+v6g after global routing has 58,640 instances and 912,101 um2 of standard
+cells (63% with the SRAMs). The committed flow is v6g's with the chain rule of
+four or more. v6g's placement and tree were made with the earlier rule of two
+or more (64 and 57 cells removed after the placement and tree repairs), so a
+rebuild from the committed flow is not the same layout.
+
+Not done
+--------
+
+The timing mode of global placement still stops with RSZ-2008 on this
+floorplan (on ``_088714_``, an ``a21o_1`` in the east band with one load in
+the output ``hi`` channel), so placement runs without it.
