@@ -18,12 +18,13 @@ proc next_in_chain {inst} {
 # Remove the long chains of rebuffer cells that repair_timing leaves
 # The setup repair can string dozens of single-fanout rebuffer cells one behind another on a side
 # path and then give up on it (40 buf_1 cells in series on a path from u_sequencer.turn in the zoned
-# placement, about 4 ns). Chains of at least four cells go, and the driver drives the chain's load
+# placement, about 4 ns). Chains of at least ten cells go, and the driver drives the chain's load
 # again. Shorter chains are the repair's ordinary work: removing every chain of two or more after
-# the repair on global routes took setup from -0.063 ns to -1.11 ns. The name list is never empty
+# the repair on global routes took setup from -0.063 ns to -1.11 ns, and removing two chains of four
+# or more there left -0.34 ns after repair and rerouting. The name list is never empty
 # when remove_buffers is called, because without names it removes every buffer of the design, the
 # clock tree included.
-proc remove_rebuffer_chains {{shortest 4}} {
+proc remove_rebuffer_chains {{shortest 10}} {
     set block [ord::get_db_block]
     set names {}
     set chains 0
