@@ -45,11 +45,14 @@ Rebuffer chains
 
 The setup repair after placement left a chain of 40 single-fanout
 ``rebuffer`` cells (``sg13g2_buf_1``) in series on a path from
-``u_sequencer.turn``. ``flow/rebuffer_chains.tcl`` removes chains of four or
+``u_sequencer.turn``. ``flow/rebuffer_chains.tcl`` removes chains of ten or
 more after each setup repair, and the repair runs once more. A first version
 removed every chain of two or more. After the repair on global routes that
 took setup from -0.063 ns to -1.11 ns (TNS -205.9 ns, 48 cells), because
-short chains are the repair's ordinary work.
+short chains are the repair's ordinary work. A second removed chains of four
+or more: on v6g's tree it removed two chains (20 cells) after the repair on
+global routes, and the repair after that read -0.068 ns on its estimates but
+-0.34 ns (TNS -8.93 ns) once the edited nets were routed again.
 
 Clock tree
 ----------
@@ -98,7 +101,7 @@ The global router's final table for v6g::
 
 v6g after global routing has 58,640 instances and 912,101 um2 of standard
 cells (63% with the SRAMs). The committed flow is v6g's with the chain rule of
-four or more. v6g's placement and tree were made with the earlier rule of two
+ten or more. v6g's placement and tree were made with the earlier rule of two
 or more (64 and 57 cells removed after the placement and tree repairs), so a
 rebuild from the committed flow is not the same layout.
 
