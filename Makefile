@@ -119,7 +119,7 @@ ci:
 	scripts/run_ci.sh
 
 # Routing, antenna repair and fill cells
-ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/drt_layers.tcl flow/grt_finish.tcl flow/rebuffer_chains.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/drt_layers.tcl flow/grt_finish.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
 
 .PHONY: route final handoff power-sources signoff
 

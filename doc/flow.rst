@@ -79,10 +79,10 @@ File                         Read by                                            
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
 ``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 40%, 30%, 5%, 0; TopMetal1 in range at no capacity
-``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Rebuffer chains removed, trunk rule back on every trunk
+``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Trunk rule back on every trunk
 ``drt_layers.tcl``           ``PRE_DETAIL_ROUTE_TCL``, ``eco.tcl``                  No global route on TopMetal1; Metal5 the top layer again
 ``grt_trunks.tcl``           ``grt_layers.tcl``, ``grt_finish.tcl``, ``eco.tcl``    Trunk rule on the nets above the leaf buffers
-``rebuffer_chains.tcl``      each setup repair                                      Chains of single-fanout rebuffer cells removed
+``rebuffer_chains.tcl``      ``place_repair.tcl``, ``post_cts.tcl``                 Chains of ten or more rebuffer cells removed
 ``cts_trunks.tcl``           ``post_cts.tcl``, ``scripts/report_trunks.tcl``        Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``               the hooks above                                        SRAMs by wrapper, clock roots, synchronizer stages
 ``eco.mk``                   ``make eco``                                           Skew targets and repair margins of the ECO
@@ -250,8 +250,9 @@ nets as possible in each mouth, in four steps.
    channel (RSZ-2008), and without the routability mode, which gave the same slack after repair.
    Its step bound is 1.02, because at 1.05 it once diverged (GPL-0307). ``repair_timing`` can
    string dozens of single-fanout rebuffer cells on a side path and then give up on it, so
-   ``rebuffer_chains.tcl`` removes every such chain after each setup repair and the repair runs
-   once more.
+   ``rebuffer_chains.tcl`` removes every chain of ten or more after the setup repairs of
+   placement and the clock tree, and the repair runs once more. Shorter chains are the repair's
+   ordinary work (record *Zero overflow with the trunk rule in force*).
 #. ``detail_place_finish.tcl`` runs ``signal_zones.tcl`` on the legal placement. A buffer that
    stands below the columns in a zone where it serves no pin is first lifted to the middle of its
    pins above the columns, because legalization pushes buffers of nets that pass just above a
@@ -326,10 +327,10 @@ route only.
 
 The trunk rule is in force during global routing. The router may drop it from a trunk that it
 cannot route with it (GRT-0273), so ``grt_finish.tcl`` puts the rule back on every trunk after
-global routing, and the detailed router widens and spaces all of them. The flow then repairs
-slew, capacitance, setup and hold on the global routes' parasitics, where weak gates on long
-nets first show, and ``grt_finish.tcl`` removes any rebuffer chain that this repair left and
-routes those nets again. Antennas are repaired after detailed routing only. The fill cells are
+global routing, and the detailed router widens and spaces all of them. Before that, the flow
+repairs slew, capacitance, setup and hold on the global routes' parasitics, where weak gates on
+long nets first show. Rebuffer chains are left as that repair makes them, because removing them
+there and repairing again cost 0.12 ns once the edited nets were routed. Antennas are repaired after detailed routing only. The fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells, which break
 Metal1 spacing (M1.b) next to routed wires.
 

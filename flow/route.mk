@@ -13,7 +13,6 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Trunk rule in force during global routing
 # The router drops the rule from a trunk that it cannot route with it (GRT-0273). The rule goes on
 # every trunk again after global routing, so the detailed router widens and spaces all of them.
-# The same hook removes the rebuffer chains that the repair may leave.
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_finish.tcl
 
 # Fill cells only

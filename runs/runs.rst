@@ -201,8 +201,8 @@ count after its extra iterations.
      - *Zero overflow with the trunk rule in force*
    * - v6g: v6f's placement, plain clock tree
      - global routing with repair, trunk rule in force
-     - -0.063 on global routes
-     - -0.2 on global routes
+     - -0.221 on global routes
+     - -4.90 on global routes
      - not read
      - 0
      - not run

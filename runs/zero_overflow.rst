@@ -5,7 +5,7 @@ With Metal5 over the SRAMs counted (record *Metal5 capacity over the SRAMs*),
 tie cells kept in their channels and stray buffers lifted out of the channels,
 the zoned placement still read -0.81 ns and -375.7 ns at detailed placement.
 This record follows the three changes that brought global routing to zero
-overflow with the trunk rule in force and setup to -0.063 ns on global
+overflow with the trunk rule in force and setup to -0.221 ns on global
 routes, each judged on a placement or global route of the full design. All
 figures are at the slow corner in ``func``.
 
@@ -48,11 +48,13 @@ The setup repair after placement left a chain of 40 single-fanout
 ``u_sequencer.turn``. ``flow/rebuffer_chains.tcl`` removes chains of ten or
 more after each setup repair, and the repair runs once more. A first version
 removed every chain of two or more. After the repair on global routes that
-took setup from -0.063 ns to -1.11 ns (TNS -205.9 ns, 48 cells), because
+took setup from -0.221 ns to -1.11 ns (TNS -205.9 ns, 48 cells), because
 short chains are the repair's ordinary work. A second removed chains of four
 or more: on v6g's tree it removed two chains (20 cells) after the repair on
 global routes, and the repair after that read -0.068 ns on its estimates but
--0.34 ns (TNS -8.93 ns) once the edited nets were routed again.
+-0.34 ns (TNS -8.93 ns) once the edited nets were routed again. With chains of
+ten or more it removed one of 11 cells there, with the same -0.34 ns. The
+routing stage therefore removes no chain.
 
 Clock tree
 ----------
@@ -87,7 +89,8 @@ After the tree, propagated clocks           not run              -0.433 / -8.8  
 Global routing overflow, trunk rule on      not run              0                    0
 Trunk rule dropped (GRT-0273)               not run              none                 none
 Global routes before repair                 not run              -1.285 / -25.4       -1.134 / -24.0
-After the repair on global routes           not run              -0.269 / -2.0        -0.063 / -0.2
+Repair's own figure after repair            not run              -0.269 / -2.0        -0.063 / -0.2
+End of the stage, edited nets routed        not run              not read             -0.221 / -4.90
 Wirelength of the global routes (um)        not run              5,350,327            5,319,964
 ==========================================  ===================  ===================  ===================
 
@@ -100,8 +103,10 @@ The global router's final table for v6g::
     TopMetal1              0             0            0.00%             0 /  0 /  0
 
 v6g after global routing has 58,640 instances and 912,101 um2 of standard
-cells (63% with the SRAMs). The committed flow is v6g's with the chain rule of
-ten or more. v6g's placement and tree were made with the earlier rule of two
+cells (63% with the SRAMs). The repair's own figures are on its estimates of
+the edited nets. The stage's last figure is taken after those nets are routed
+again. The committed flow is v6g's with the chain rule of ten or more after
+the placement and tree repairs only. v6g's placement and tree were made with the earlier rule of two
 or more (64 and 57 cells removed after the placement and tree repairs), so a
 rebuild from the committed flow is not the same layout.
 
