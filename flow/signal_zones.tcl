@@ -20,7 +20,7 @@ if {![info exists ::mouth_buffers]} {
 # Leave the clock network alone
 # Before the tree is built, the clock nets are still signal nets, and a buffer on one would make the
 # tree builder balance a tree of its own behind it. After it, splitting clock nets by zone put the
-# channels' sinks up to 0.7 ns late (record *Metal5 capacity over the SRAMs*).
+# channels' sinks up to 0.8 ns late (record *Zero overflow with the trunk rule in force*).
 source $::env(HOOK_DIR)/cts_trunks.tcl
 set clock_nets [dict create]
 foreach net [clock_network_nets $block {clk reg_clk}] {
