@@ -35,7 +35,7 @@ Target                        What it does
 ``make handoff``              Hand-off views into ``build/handoff``
 ``make pin-table``            Pin table of the final database into ``doc/pins.rst``
 ``make signoff``              The flow, ``signoff`` and the project's checks on the final layout
-``make check-zones``          Counts the nets that join two zones below the SRAM columns
+``make check-zones``          Fails on a signal net that joins two zones below the SRAM columns
 ============================  ==================================================================
 
 The build goes to ``build/flow`` (``FLOW_DIR``), and every run uses 8 threads (``NUM_CORES``).

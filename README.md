@@ -25,14 +25,17 @@ them) and slack, electrical and clocks open. Every miss stands in
 that run (recorded in `runs/signoff.csv`) and from the project's own checks on
 the same layout. The hand-off views of `make handoff` were built from it.
 
-Since then the flow has changed (record *Zoned placement* in runs/): each SRAM
-channel's logic is held in its channel and the logic it feeds in a band above
-the columns, no net joins two zones below the columns' top, and the timing ECO
-keeps the routed wires of the nets it does not edit. With the committed flow,
-global routing ends at 519 overflow instead of 1,231, but the channels' clock
-sinks arrive up to 1.28 ns later than the earliest, so setup and skew are worse
-on placement estimates. That flow has not yet been taken through a whole
-sign-off run, so the table does not describe it.
+Since then the flow has changed (records *Zoned placement*, *Metal5 capacity
+over the SRAMs* and *Zero overflow with the trunk rule in force* in runs/).
+Each SRAM channel's logic and its flops' tie cells are held in the channel, no
+signal net joins two zones below the columns' top, the global router is given
+TopMetal1 without capacity so that it counts Metal5 over the SRAMs, the trunk
+rule is in force during global routing, and the flow repairs again on the
+global routes. With the committed flow, global routing ends with no overflow
+and no trunk losing its rule (against 1,231 overflow before), and setup reads
+-0.48 ns (TNS -5.8 ns) on global routes at the slow corner. That flow has not
+yet been taken through detailed routing to a whole sign-off run, so the table
+does not describe it.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -109,7 +112,7 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make check-reset-timing` | recovery and removal at every asynchronous clear pin, both modes, every corner |
-| `make check-zones` | the nets that join two zones below the SRAM columns, which the global router cannot carry |
+| `make check-zones` | the signal nets that join two zones below the SRAM columns (clock nets are counted only) |
 | `make check-early-release`, `make prove-scalar-tag` | the single-port assertions firing on an early buffer release, and the proof of the surviving control mutant (outside CI) |
 | `make image` | redraws `runs/layout.png` from the placed database |
 
