@@ -2,9 +2,11 @@
 
 # Derate capacity by layer, less than for placement
 # Placement judges congestion with the cuts of fastroute.tcl. For routing, Metal2 and Metal3 keep
-# more of their tracks and Metal5 all of them. With the placement cuts the router kept 3,347
-# overflow after 10 iterations on an earlier layout, with these 1,195.
-set_global_routing_layer_adjustment Metal2 0.4
+# more of their tracks and Metal5 all of them. Metal2 keeps half, so that pin access has room: the
+# detailed router's misses were mostly Metal2 shorts and spacing (13,817 of 17,753 after its third
+# pass) with 40% cut, and on the same tree 50% moved 17% of Metal2's demand up with no overflow
+# (65% on Metal2 and 50% on Metal3 left 220).
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
