@@ -78,7 +78,7 @@ File                         Read by                                            
 ``cts.mk``                   clock tree                                             Tree settings and the repair hook
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
-``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 40%, 30%, 5%, 0; TopMetal1 in range at no capacity
+``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 50%, 30%, 5%, 0; TopMetal1 in range at no capacity
 ``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Trunk rule back on every trunk
 ``drt_layers.tcl``           ``PRE_DETAIL_ROUTE_TCL``, ``eco.tcl``                  No global route on TopMetal1; Metal5 the top layer again
 ``grt_trunks.tcl``           ``grt_layers.tcl``, ``grt_finish.tcl``, ``eco.tcl``    Trunk rule on the nets above the leaf buffers

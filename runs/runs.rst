@@ -209,6 +209,26 @@ count after its extra iterations.
      - 912,101
      - 58,640
      - *Zero overflow with the trunk rule in force*
+   * - v6h: v6g's tree, routing stage of 7845151 with one chain removed
+     - detailed routing, pass 7 of the router (stopped)
+     - -0.34 on global routes
+     - -8.92 on global routes
+     - not read
+     - 0
+     - 2,460 router violations after pass 6
+     - not read
+     - not read
+     - *Zero overflow with the trunk rule in force*
+   * - v7: committed flow of 7845151 from the floorplan
+     - detailed routing, pass 5 of the router (stopped)
+     - -0.48 on global routes
+     - -5.82 on global routes
+     - not read
+     - 0
+     - 3,118 router violations after pass 4
+     - 912,300
+     - 58,668
+     - *Zero overflow with the trunk rule in force*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -110,6 +110,61 @@ the placement and tree repairs only. v6g's placement and tree were made with the
 or more (64 and 57 cells removed after the placement and tree repairs), so a
 rebuild from the committed flow is not the same layout.
 
+Committed flow and detailed routing
+-----------------------------------
+
+v7 is the committed flow of commit 7845151 rebuilt from the floorplan (chains
+of ten or more removed after the placement and tree repairs, none on global
+routes). v6h is v6g's placement and tree routed with that commit's routing
+stage, which removed one chain of 11 cells after the repair on global routes
+(the step was taken out after this run).
+
+==========================================  ===================  ===================
+Step                                        v6h                  v7
+==========================================  ===================  ===================
+Detailed placement with zone buffers        as v6f               -0.09 / -0.80
+After the tree, repair's own figure         as v6g               -0.075 / -0.1
+Global routing overflow, trunk rule on      0                    0
+End of the global routing stage             -0.34 / -8.92        -0.48 / -5.82
+Standard cells after global routing         as v6g               58,668, 912,300 um2
+==========================================  ===================  ===================
+
+Both went on to detailed routing on 8 and 6 threads side by side, although
+setup on global routes was 0.24 to 0.38 ns further from met than the 0.1 ns
+aimed at, to see how the router converges on this placement. Router
+violations after each pass (minutes of the pass in parentheses):
+
+=====  ===================  ===================
+Pass   v6h                  v7
+=====  ===================  ===================
+0      37,485 (26.4)        36,830 (35.4)
+1      19,360 (29.8)        18,812 (29.8)
+2      17,753 (25.0)        17,266 (25.8)
+3      5,010 (25.2)         4,756 (26.9)
+4      3,982 (16.9)         3,118 (23.4)
+5      3,212 (16.4)         not reached
+6      2,460 (19.0)         not reached
+=====  ===================  ===================
+
+After pass 5, 3,150 of v6h's 3,212 violations lay in the open middle below
+the columns' top, nearly all at x 1,200 to 1,400 um and y 0 to 500 um, beside
+the output group's west halo (2,339 shorts, 873 spacing; Metal2 1,982, Metal3
+671, Metal4 342, Metal5 155). Standard cells fill 90 to 98% of the 50 x 100 um
+bins there, against the placement density of 0.60, while global routing sees
+no overflow in those gcells. The repairs' buffers and upsized cells were
+legalized where the lanes' logic already stood.
+
+After pass 2, 13,817 of v6h's 17,753 violations were on Metal2 (8,547 shorts
+and 5,270 spacing), against 1,509 on Metal3, 1,674 on Metal4 and 750 on
+Metal5. The routing stage now cuts half of Metal2 for global routing instead
+of 40%: on v7's tree that moved 17% of Metal2's demand up (148,981 to
+123,728) with no overflow, while 65% on Metal2 and 50% on Metal3 left 220.
+No detailed route has been run with it yet.
+
+Both runs were stopped unfinished, v6h in pass 7 and v7 in pass 5, so
+neither has a routed database, ECO or sign-off run. The second
+timing ECO's layout had 378 violations after pass 3 and none after pass 11.
+
 Not done
 --------
 

@@ -31,11 +31,14 @@ Each SRAM channel's logic and its flops' tie cells are held in the channel, no
 signal net joins two zones below the columns' top, the global router is given
 TopMetal1 without capacity so that it counts Metal5 over the SRAMs, the trunk
 rule is in force during global routing, and the flow repairs again on the
-global routes. With the committed flow, global routing ends with no overflow
-and no trunk losing its rule (against 1,231 overflow before), and setup reads
--0.48 ns (TNS -5.8 ns) on global routes at the slow corner. That flow has not
-yet been taken through detailed routing to a whole sign-off run, so the table
-does not describe it.
+global routes. With the flow of commit 7845151 (run v7), global routing ends
+with no overflow and no trunk losing its rule (against 1,231 overflow before),
+and setup reads -0.48 ns (TNS -5.8 ns) on global routes at the slow corner. Its
+detailed route was stopped unfinished at 3,118 router violations after the
+fifth pass, most of them where the cells of the open middle stand at 90 to 98%
+fill. The current flow also cuts half of Metal2 for global routing, judged at
+global routing only. No layout of the new flow has been through a whole
+sign-off run, so the table does not describe it.
 
 | target | required | measured | run |
 |---|---|---|---|
