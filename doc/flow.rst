@@ -67,7 +67,7 @@ File                         Read by                                            
 ``place_regions.tcl``        ``PRE_GLOBAL_PLACE_SKIP_IO_TCL``                       Channel and band regions for global placement
 ``sram_cells.tcl``           ``PRE_GLOBAL_PLACE_TCL``                               Cells on the upright SRAMs' pins held beside them
 ``sram_release.tcl``         ``POST_GLOBAL_PLACE_TCL``                              Cells freed, gaps blocked, legalized in the regions, scan chains
-``gap_blockages.tcl``        ``sram_release.tcl``                                   Placement blockages in the gaps between pairs
+``gap_blockages.tcl``        ``sram_release.tcl``                                   Gap cells moved above the mouth, gaps blocked
 ``scan_stitch.tcl``          ``sram_release.tcl``                                   Eight chains stitched by place, zone by zone
 ``place_repair.tcl``         ``POST_RESIZE_TCL``                                    Setup repair after placement
 ``detail_place_finish.tcl``  ``POST_DETAIL_PLACE_TCL``                              Zone buffers, added cells tied to VDD and VSS
@@ -244,7 +244,14 @@ nets as possible in each mouth, in four steps.
    capacity over the SRAMs* and the runs table).
 #. ``sram_release.tcl``, after global placement, blocks both gaps (``gap_blockages.tcl``),
    legalizes with the regions still in force, so that cells that global placement left over a
-   column do not land in a channel, removes the regions and stitches the scan chains.
+   column do not land in a channel, removes the regions and stitches the scan chains. Global
+   placement runs without the gap blockages, because with a blockage and the regions together it
+   diverges (GPL-0305), and it fills the output gap with the vertex streamer's queue (about 1,020
+   cells that mostly join each other). Before the blockage goes in, these cells move above the
+   gap's mouth, in the order of their height in the gap, each into the nearest 20 um bin that
+   stays within 70% fill. Legalized from the gap itself, they went to the nearest free rows, west
+   of the output columns' halo, and filled 50 x 100 um there to 95% (record *Cells left in the
+   output gap*).
 #. ``place_repair.tcl`` repairs setup after the electrical repair. Global placement runs without
    timing weights, because its timing mode stops on a net from the east band into an output
    channel (RSZ-2008), and without the routability mode, which gave the same slack after repair.
@@ -329,8 +336,11 @@ The trunk rule is in force during global routing. The router may drop it from a 
 cannot route with it (GRT-0273), so ``grt_finish.tcl`` puts the rule back on every trunk after
 global routing, and the detailed router widens and spaces all of them. Before that, the flow
 repairs slew, capacitance, setup and hold on the global routes' parasitics, where weak gates on
-long nets first show. Rebuffer chains are left as that repair makes them, because removing them
-there and repairing again cost 0.12 ns once the edited nets were routed. Antennas are repaired after detailed routing only. The fill cells are
+long nets first show. That repair and the one after the tree keep a setup margin of 0.15 ns
+(``SETUP_SLACK_MARGIN``), because the stage's last figure, once the edited nets are routed, read
+0.16 to 0.37 ns worse than the repair's own. Rebuffer chains are left as that repair makes them,
+because removing them there and repairing again cost 0.12 ns once the edited nets were routed. Antennas are repaired after detailed
+routing only. The fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells, which break
 Metal1 spacing (M1.b) next to routed wires.
 
@@ -373,7 +383,7 @@ clocks share their edge at time 0. The held buses then get hold buffers, which c
 functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
 The wires of every net that touches a new, resized or moved cell are removed. A global route, with
-the trunk rule off as in the routing stage, gives those nets their guides, and the detailed router routes them and
+the trunk rule in force as in the routing stage, gives those nets their guides, and the detailed router routes them and
 takes every other net from its kept wires. After that the ECO repairs antennas for up to
 ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill
 cells.

@@ -16,3 +16,8 @@ export CTS_ARGS = -sink_clustering_enable \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# Setup margin of the repairs after the tree and on global routes
+# The repair on global routes judges its edits before they are routed. Once they were, setup read
+# 0.16 to 0.37 ns worse than the repair's own figure, so both repairs keep 0.15 ns in hand.
+export SETUP_SLACK_MARGIN = 0.15
