@@ -339,7 +339,8 @@ repairs slew, capacitance, setup and hold on the global routes' parasitics, wher
 long nets first show. That repair and the one after the tree keep a setup margin of 0.15 ns
 (``SETUP_SLACK_MARGIN``), because the stage's last figure, once the edited nets are routed, read
 0.16 to 0.37 ns worse than the repair's own. Rebuffer chains are left as that repair makes them,
-because removing them there and repairing again cost 0.12 ns once the edited nets were routed. Antennas are repaired after detailed
+because removing them there and repairing again cost 0.12 ns once the edited nets were routed. The
+timing ECO removes them on the extracted wires instead. Antennas are repaired after detailed
 routing only. The fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without the platform's decap cells, which break
 Metal1 spacing (M1.b) next to routed wires.
@@ -361,6 +362,9 @@ on a small case.
 
 The ECO then makes these edits, in this order:
 
+#. Every chain of ten or more rebuffer cells that the repair on global routes left is removed
+   (``rebuffer_chains.tcl``), and the nets that join the chain's driver and loads again are routed
+   anew with the edited nets. One such chain of 25 ``sg13g2_buf_1`` cells took about 3.4 ns.
 #. ``repair_design`` with slew and capacitance margins of ``ECO_ROUTE_MARGIN`` (20%), because the
    new nets are judged by estimate before they are routed.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
@@ -369,8 +373,8 @@ The ECO then makes these edits, in this order:
    or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
    stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most ``ECO_SKEW_MAX_STAGES``
    (2).
-#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin, and
-   ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
+#. ``repair_timing`` for setup with a 0.1 ns margin (again after any chain of ten or more that
+   it strings is removed), then for hold with a 0.08 ns margin, and ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
    long net.
 #. ``detailed_placement`` with every unchanged cell locked, so that only new and changed cells
    move, then the zone buffers for the new nets and another such legalization.

@@ -233,10 +233,25 @@ remove_fillers
 extract_corners 1
 eco_report "before"
 set cells_before [note_cells]
+
+# Remove the rebuffer chains that the repair on global routes left
+# The routing stage's repair strung 25 buf_1 cells in series on a path from the write-back's slot
+# flop to the accumulators, about 3.4 ns, and its removal there is not done (rebuffer_chains.tcl).
+source $::env(HOOK_DIR)/rebuffer_chains.tcl
+set chain_nets {}
+if {[remove_rebuffer_chains] > 0} {
+    set chain_nets $::rebuffer_chain_nets
+    eco_report "round 1, after removing the rebuffer chains"
+}
+
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 buffer_weak_drivers 1
 delay_early_sinks 1
 repair_slack 1
+if {[remove_rebuffer_chains] > 0} {
+    lappend chain_nets {*}$::rebuffer_chain_nets
+    repair_slack 1
+}
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 legalize_changes 1 $cells_before
 
@@ -258,6 +273,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $chain_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {

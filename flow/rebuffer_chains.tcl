@@ -23,7 +23,8 @@ proc next_in_chain {inst} {
 # the repair on global routes took setup from -0.063 ns to -1.11 ns, and removing two chains of four
 # or more there left -0.34 ns after repair and rerouting. The name list is never empty
 # when remove_buffers is called, because without names it removes every buffer of the design, the
-# clock tree included.
+# clock tree included. The names of the nets on the removed cells are kept in ::rebuffer_chain_nets,
+# since on a routed database the net that joins driver and loads again needs a new route.
 proc remove_rebuffer_chains {{shortest 10}} {
     set block [ord::get_db_block]
     set names {}
@@ -50,6 +51,15 @@ proc remove_rebuffer_chains {{shortest 10}} {
         if {[llength $chain] >= $shortest} {
             lappend names {*}$chain
             incr chains
+        }
+    }
+    set ::rebuffer_chain_nets {}
+    foreach name $names {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend ::rebuffer_chain_nets [$net getName]
+            }
         }
     }
     if {[llength $names] > 0} {
