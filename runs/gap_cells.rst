@@ -85,3 +85,63 @@ but the repair on global routes then strung 25 ``sg13g2_buf_1`` rebuffer
 cells in series on a path from ``u_writeback.slot_q[1]`` to
 ``u_lane_x.accumulator[2]`` (about 3.4 ns), and v8c ended the stage at
 -0.27 ns.
+
+Detailed routing of v8b
+-----------------------
+
+v8b went on to detailed routing on 7 threads (passes 0 to 9) with the
+routing stage of the committed flow. Router violations after each pass:
+
+=====  ==========  ==========  ==========
+Pass   v7          v8b         v8b, antenna rounds 1 and 2
+=====  ==========  ==========  ==========
+0      36,830      26,157      7,357 / 346
+1      18,812      8,481       1,138 / 34
+2      17,266      7,549       846 / 18
+3      4,756       833         196 / 0
+4      3,118       109         31
+5      stopped     27          0
+6                  18
+7                  18
+8                  2
+9                  0
+=====  ==========  ==========  ==========
+
+The check after routing found 285 antenna violations, then 11 after the first
+repair round, and none after the second. The routing stage took 2 hours, of
+which the first route took about 80 minutes and each antenna round about 20.
+
+Sign-off of the routed layout
+-----------------------------
+
+Before the timing ECO, the routed layout was finished as ``make final`` does
+(names, final report, GDS) in the base flow variant, and ``signoff run`` was
+run on it for the timing checks (``--only
+corners,parasitics,slack,clocks,electrical``) and the layout checks. Setup at
+the slow corner in ``func`` read -1.408 ns (214 of 11,449 endpoints, TNS
+-101.1 ns), against -0.15 ns on global routes, and 1,395 pins were over the
+0.9 ns data slew. The worst path runs from ``u_operand.a_select_op[35]`` through
+``sg13g2_buf_1`` fanout buffers and an ``sg13g2_inv_1`` that drive 101 to 205 fF
+at 0.6 to 1.3 ns of slew::
+
+    2.921  u_operand.a_select_op[35]$_DFF_PN0_/Q
+    3.528  fanout10927/X   (sg13g2_buf_1, 129 fF, slew 0.668)
+    4.276  fanout10924/X   (sg13g2_buf_1, 114 fF, slew 0.593)
+    5.166  _146184_/Y      (sg13g2_inv_1, 102 fF, slew 0.699)
+    6.388  fanout9129/X    (sg13g2_buf_1, 206 fF, slew 1.302)
+   10.581  u_operand.operand_a[64]$_SDFF_PP1_/D   (required 9.173)
+
+The same nets on placement estimates carry 83, 94, 63 and 129 fF. Over every
+signal net the extracted wire capacitance is 1.05 times the placement
+estimate in sum, but 1.28 to 1.46 times at the 90th percentile, and sign-off
+scales it by a further 1.12 at the slow corner. The flow's repairs keep no slew
+or capacitance margin, so nets that they left just under the limit on
+estimates came out over it once routed. The timing ECO repairs on the
+extracted wires; a run with 30% slew and capacitance margins in the flow's
+repairs (v9) was started to judge the margin at global routing.
+
+Own checks on the same layout: clock slew passes at every mode and corner,
+insertion delay 2.862 ns passes, skew 0.711 ns fails (0.6 ns), the trunk
+report lists 693 trunk nets of which 27 have a Metal2 or Metal3 segment of 10 um or more, and 9 signal nets join two
+zones below the columns (net names of the repair on global routes, which runs
+after the last zone step).

@@ -229,6 +229,36 @@ count after its extra iterations.
      - 912,300
      - 58,668
      - *Zero overflow with the trunk rule in force*
+   * - v8a: 96d51ca with the output gap's cells moved above its mouth
+     - global routing (detailed routing stopped)
+     - -0.19 on global routes
+     - -1.38 on global routes
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - *Cells left in the output gap*
+   * - v8b: v8a's placement, 0.15 ns setup margin after the tree and on global routes
+     - detailed routing, 0 violations after pass 9, two antenna rounds
+     - -0.15 on global routes; -1.408 routed (sign-off timing)
+     - -0.84 on global routes; -101.1 routed
+     - -0.056 fast in ``func`` (2 endpoints), shift hold between the clocks not repaired
+     - 0
+     - see the record
+     - see the record
+     - see the record
+     - *Cells left in the output gap*
+   * - v8c: v8b with the read capture flops held beside their selects
+     - detailed routing, pass 1 (stopped)
+     - -0.27 on global routes
+     - -10.21 on global routes
+     - not read
+     - 0
+     - 27,702 router violations after pass 0
+     - not read
+     - not read
+     - *Cells left in the output gap*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
