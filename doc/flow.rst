@@ -386,7 +386,9 @@ exception between the clocks (``unset_path_exceptions``), which gives the same c
 clocks share their edge at time 0. The held buses then get hold buffers, which cost nothing in the
 functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
-The wires of every net that touches a new, resized or moved cell are removed. A global route, with
+The wires of every net that touches a new, resized or moved cell, or a cell whose pins changed
+nets, are removed. The last case covers the setup repair's input swaps, which leave a cell in
+place: their kept wires ended on the other pin, and the detailed router stopped on them (DRT-0206). A global route, with
 the trunk rule in force as in the routing stage, gives those nets their guides, and the detailed router routes them and
 takes every other net from its kept wires. After that the ECO repairs antennas for up to
 ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill

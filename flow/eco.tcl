@@ -181,8 +181,7 @@ proc legalize_changes {round cells_before} {
     set changed 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
@@ -200,11 +199,23 @@ proc legalize_changes {round cells_before} {
     eco_log "round $round: legalized $changed new or changed cells"
 }
 
-# Note each cell's master and place
+# Note each cell's master, place and the nets on its pins
+# The nets count too, because the setup repair swaps the inputs of some cells in place. A swapped
+# cell's nets kept wires that ended on the other pin, and the detailed router stopped on them
+# (DRT-0206, checkConnectivity).
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
 proc note_cells {} {
     set cells [dict create]
     foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set cells [$inst getName] [cell_state $inst]
     }
     return $cells
 }
@@ -264,8 +275,7 @@ legalize_changes 1 $cells_before
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
