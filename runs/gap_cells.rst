@@ -145,3 +145,36 @@ insertion delay 2.862 ns passes, skew 0.711 ns fails (0.6 ns), the trunk
 report lists 693 trunk nets of which 27 have a Metal2 or Metal3 segment of 10 um or more, and 9 signal nets join two
 zones below the columns (net names of the repair on global routes, which runs
 after the last zone step).
+
+The layout checks of the same run (``--only
+placement,macros,grid,routing,antenna,drc,lvs,ir,power``) all passed: 0 router
+violations, no antenna violation, DRC 0 markers in the kit's main deck (the
+extra rules not run), LVS 11 of 11, static IR drop 0.24% (2.83 mV) at worst,
+and 54.3 mW on the workload (clock 27.2 mW, macros 4.6 mW). The layout has
+59,106 placed cells in 916,932 um2 and 4,106,900 um of wire (Metal2 984,835,
+Metal3 1,459,509, Metal4 926,590, Metal5 735,967).
+
+Timing ECO on v8b
+-----------------
+
+The ECO (commit 81179fa) read the routed database, extracted it and read the
+same figures as sign-off: setup -1.408 ns and TNS -102.19 ns at slow, 1,395
+slew and 25 capacitance violations. It removed one rebuffer chain of 10
+cells, repaired on the extracted wires (setup -0.326 ns, TNS -3.21 ns, 132
+slew and 18 capacitance violations left, hold met with 0.08 ns at both
+corners once the hold between the clocks was repaired), added 227 delay
+buffers on 159 leaf nets for skew (latest ``clk`` sink at 2.862 ns), removed
+the wires of 3,835 edited nets and routed them again. On the global routes of
+the edited nets setup read +0.186 ns. The detailed route from the kept wires
+then stopped in its fourth pass (20,527, 3,554 and 3,433 violations after
+passes 0 to 2)::
+
+    Error: _077263_ 1 pin not visited #guides = 17
+    Error: checkConnectivity break, net net6133
+    [ERROR DRT-0206] checkConnectivity error.
+
+The nets named belong to cells that kept their master and place, which the
+ECO took for untouched, but whose inputs the setup repair had swapped, so
+their kept wires ended on the other pin. The ECO now counts a cell as changed
+when any of its pins is on another net, and removes the wires of all its
+nets.

@@ -245,9 +245,9 @@ count after its extra iterations.
      - -0.84 on global routes; -101.1 routed
      - -0.056 fast in ``func`` (2 endpoints), shift hold between the clocks not repaired
      - 0
-     - see the record
-     - see the record
-     - see the record
+     - 0 markers
+     - 916,932
+     - 59,106
      - *Cells left in the output gap*
    * - v8c: v8b with the read capture flops held beside their selects
      - detailed routing, pass 1 (stopped)

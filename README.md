@@ -26,19 +26,22 @@ that run (recorded in `runs/signoff.csv`) and from the project's own checks on
 the same layout. The hand-off views of `make handoff` were built from it.
 
 Since then the flow has changed (records *Zoned placement*, *Metal5 capacity
-over the SRAMs* and *Zero overflow with the trunk rule in force* in runs/).
-Each SRAM channel's logic and its flops' tie cells are held in the channel, no
-signal net joins two zones below the columns' top, the global router is given
+over the SRAMs*, *Zero overflow with the trunk rule in force* and *Cells left
+in the output gap* in runs/). Each SRAM channel's logic and its flops' tie
+cells are held in the channel, the cells that global placement leaves in the
+gap between the output pairs go above its mouth, the global router is given
 TopMetal1 without capacity so that it counts Metal5 over the SRAMs, the trunk
 rule is in force during global routing, and the flow repairs again on the
-global routes. With the flow of commit 7845151 (run v7), global routing ends
-with no overflow and no trunk losing its rule (against 1,231 overflow before),
-and setup reads -0.48 ns (TNS -5.8 ns) on global routes at the slow corner. Its
-detailed route was stopped unfinished at 3,118 router violations after the
-fifth pass, most of them where the cells of the open middle stand at 90 to 98%
-fill. The current flow also cuts half of Metal2 for global routing, judged at
-global routing only. No layout of the new flow has been through a whole
-sign-off run, so the table does not describe it.
+global routes with 0.15 ns of setup margin. With the flow of commit 3122832
+(run v8b), global routing ends with no overflow and setup at -0.15 ns (TNS
+-0.84 ns) on global routes, and detailed routing reaches 0 violations after
+nine passes and two antenna rounds. On that routed layout, before the timing
+ECO, sign-off's layout checks all pass (DRC, LVS, antenna, routing, IR drop
+0.24%), but setup reads -1.408 ns at the slow corner and 1,395 pins are over
+the data slew limit, because the flow's repairs keep no slew or capacitance
+margin and the routed nets carry more capacitance than their estimates. The
+timing ECO on it had not finished when this status was written, so the table
+still describes the second timing ECO's layout.
 
 | target | required | measured | run |
 |---|---|---|---|
