@@ -137,8 +137,15 @@ estimate in sum, but 1.28 to 1.46 times at the 90th percentile, and sign-off
 scales it by a further 1.12 at the slow corner. The flow's repairs keep no slew
 or capacitance margin, so nets that they left just under the limit on
 estimates came out over it once routed. The timing ECO repairs on the
-extracted wires; a run with 30% slew and capacitance margins in the flow's
-repairs (v9) was started to judge the margin at global routing.
+extracted wires. v9, the flow of 81179fa from the floorplan with 30% slew and
+capacitance margins in the flow's repairs (``SLEW_MARGIN`` and ``CAP_MARGIN``
+for the runs' environment, not committed), read -0.09 ns and -0.19 ns at
+detailed placement, -0.128 ns after the tree (repair's own figure) and
+-0.17 ns with TNS -1.19 ns at the end of global routing, with no overflow and
+5,177,095 um of global routes. Its repair on global routes found 33 slew
+violations against v8b's 13. It was stopped before detailed routing to leave
+the cores to the ECO, so whether the margins hold the routed slew is not yet
+known.
 
 Own checks on the same layout: clock slew passes at every mode and corner,
 insertion delay 2.862 ns passes, skew 0.711 ns fails (0.6 ns), the trunk
@@ -178,3 +185,21 @@ ECO took for untouched, but whose inputs the setup repair had swapped, so
 their kept wires ended on the other pin. The ECO now counts a cell as changed
 when any of its pins is on another net, and removes the wires of all its
 nets.
+
+The ECO was run again with that change. It removed the wires of 8,859 edited
+nets, routed them from the kept wires in 27 minutes (25,177, 3,402, 2,966, 59,
+1, 1 and 0 violations after passes 0 to 6) and repaired antennas in three
+rounds (one net left after each of the first two, none after the third), 65
+minutes in all. ``make final`` then built the database and GDS. The sign-off
+timing checks on it (``--only corners,parasitics,slack,clocks,electrical``)
+failed on parasitics: 111 of 60,302 loaded nets, gated clock nets among them
+(``clknet_0_u_lane_w.g_accumulator[0].gated_clk``), have no or only partial
+parasitics, so they are unrouted or open. Setup read -2.127 ns at slow
+(197 endpoints, TNS -138.6 ns), 400 pins were over the data slew (worst
+2.57 ns) and the trunk report found 135 of 920 trunk nets with Metal2 or
+Metal3 segments. The open clock nets are nets that the skew step (delay
+buffers in front of early sinks) edited, so the ECO's own figure on its
+repair (-0.326 ns) is not what the layout gives. The cause of the opens was
+not found in this run. This layout is not used, and the ECO's repair alone
+left setup at -0.326 ns and 132 slew pins on the extracted wires, so one ECO
+round cannot close v8b either way.

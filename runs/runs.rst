@@ -249,6 +249,16 @@ count after its extra iterations.
      - 916,932
      - 59,106
      - *Cells left in the output gap*
+   * - v8b with the timing ECO of 2261dd6
+     - final database and GDS; 111 nets open
+     - -2.127 (sign-off timing)
+     - -138.6
+     - -0.004 fast, both modes
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Cells left in the output gap*
    * - v8c: v8b with the read capture flops held beside their selects
      - detailed routing, pass 1 (stopped)
      - -0.27 on global routes
@@ -256,6 +266,16 @@ count after its extra iterations.
      - not read
      - 0
      - 27,702 router violations after pass 0
+     - not read
+     - not read
+     - *Cells left in the output gap*
+   * - v9: 81179fa with 30% slew and capacitance margins in the flow's repairs
+     - global routing (stopped before detailed routing)
+     - -0.17 on global routes
+     - -1.19 on global routes
+     - not read
+     - 0
+     - not run
      - not read
      - not read
      - *Cells left in the output gap*

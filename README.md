@@ -40,8 +40,10 @@ ECO, sign-off's layout checks all pass (DRC, LVS, antenna, routing, IR drop
 0.24%), but setup reads -1.408 ns at the slow corner and 1,395 pins are over
 the data slew limit, because the flow's repairs keep no slew or capacitance
 margin and the routed nets carry more capacitance than their estimates. The
-timing ECO on it had not finished when this status was written, so the table
-still describes the second timing ECO's layout.
+timing ECO on it repaired to -0.326 ns on the extracted wires, but its routed
+result has 111 open nets (clock nets that its skew step edited) and reads
+-2.127 ns, so it is not used, and the table still describes the second timing
+ECO's layout.
 
 | target | required | measured | run |
 |---|---|---|---|
