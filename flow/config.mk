@@ -33,6 +33,12 @@ export VSHADER_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Slew and capacitance margins of the flow's repairs
+# Extracted wire capacitance came out 1.28 to 1.46 times the placement estimate at the 90th
+# percentile, so nets that the repairs left just under the limits were over them once routed.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
 # Settings by stage
 include $(HOOK_DIR)/synth.mk
 include $(HOOK_DIR)/floorplan.mk
