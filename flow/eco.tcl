@@ -291,6 +291,14 @@ foreach name $chain_nets {
         dict set touched $name $net
     }
 }
+
+# Remove the wires of every clock trunk as well
+# The detailed router left 111 trunk nets open when it went on from their kept wires. It routed a
+# piece of a double-width trunk anew near an edit and dropped a segment that joined the rest of the
+# trunk. Its own checks saw no fault, and only extraction found the opens.
+foreach net [clock_trunk_nets $block {clk reg_clk}] {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
