@@ -197,9 +197,9 @@ failed on parasitics: 111 of 60,302 loaded nets, gated clock nets among them
 parasitics, so they are unrouted or open. Setup read -2.127 ns at slow
 (197 endpoints, TNS -138.6 ns), 400 pins were over the data slew (worst
 2.57 ns) and the trunk report found 135 of 920 trunk nets with Metal2 or
-Metal3 segments. The open clock nets are nets that the skew step (delay
-buffers in front of early sinks) edited, so the ECO's own figure on its
-repair (-0.326 ns) is not what the layout gives. The cause of the opens was
-not found in this run. This layout is not used, and the ECO's repair alone
+Metal3 segments. The open nets are clock trunks that the ECO had not edited,
+whose kept wires the detailed router broke (record *Open clock trunks after
+the timing ECO*), so the ECO's own figure on its repair (-0.326 ns) is not
+what the layout gives. This layout is not used, and the ECO's repair alone
 left setup at -0.326 ns and 132 slew pins on the extracted wires, so one ECO
 round cannot close v8b either way.
