@@ -164,7 +164,8 @@ power-sources: floorplan
 # Full sign-off from a clean checkout
 # The flow runs to GDS, the command judges the result, and the project's own checks run on the
 # final layout. Every own check runs even after one fails, and the target fails at the end unless
-# the command's verdict is SIGNOFF PASS and every own check passed.
+# the command's verdict is SIGNOFF PASS and every own check passed. The command exits non-zero on
+# SIGNOFF FAIL, so its exit status is ignored here and its verdict line is read instead.
 SIGNOFF_OUT ?= build/signoff/vshader
 # SIGNOFF_ARGS = --record renews runs/signoff.csv with the run's figures.
 SIGNOFF_ARGS ?=
@@ -177,7 +178,7 @@ signoff: final
 		$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 	diff -q $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	-signoff run signoff/vshader.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	mkdir -p $(CLOCK_SPEF_DIR)
 	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(CLOCK_SPEF_DIR)/slow.spef
 	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(CLOCK_SPEF_DIR)/fast.spef

@@ -269,16 +269,26 @@ count after its extra iterations.
      - not read
      - not read
      - *Cells left in the output gap*
-   * - v9: 81179fa with 30% slew and capacitance margins in the flow's repairs
-     - global routing (stopped before detailed routing)
-     - -0.17 on global routes
-     - -1.19 on global routes
-     - not read
+   * - v9: 81179fa with 30% slew and capacitance margins in the flow's repairs (committed in 0411823)
+     - detailed routing, 0 violations after pass 13, three antenna rounds
+     - -0.17 on global routes; -0.925 routed (the ECO's extraction)
+     - -1.19 on global routes; -48.43 routed
+     - -1.128 between the clocks as shift times them, before the ECO
      - 0
-     - not run
+     - 0 router violations
      - not read
      - not read
-     - *Cells left in the output gap*
+     - *Slew and capacitance margins in the flow's repairs*
+   * - v9 with the timing ECO of 6c38dca (every trunk routed again)
+     - final database and GDS, whole sign-off run
+     - -2.273 (sign-off timing, 26 nets detoured by the ECO's route)
+     - -96.52
+     - -0.030 fast, both modes (1 endpoint)
+     - not read
+     - see the record
+     - see the record
+     - see the record
+     - *Slew and capacitance margins in the flow's repairs*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -80,3 +80,21 @@ worst path only. Use the models for setup at the data ports. Time hold
 at the outputs, the reset ports and ``scan_out`` with the hand-off netlist, parasitics and SDC,
 which give sign-off's figures (see the run record *Hand-off constraints*). A model with separate
 early and late views was not made.
+
+On the v9 layout
+----------------
+
+``make handoff`` and ``make handoff-check-model`` ran again on the final layout of run v9 (record
+*Slew and capacitance margins in the flow's repairs*). The pattern is the same, with the outputs
+closer and more inputs outside the tolerance::
+
+    view         path          ports  inside        worst  port
+    func_slow    input hold      185     157      +121 ps  attr_data[107]
+    func_slow    input setup     187     156     +2448 ps  rst_n
+    func_slow    output hold     171       0      +543 ps  vtx_data[77]
+    func_slow    output setup    172     171      -914 ps  scan_out[7]
+    func_fast    input hold      185     181       +38 ps  attr_data[107]
+    shift_slow   input setup     185     156      -142 ps  attr_data[107]
+    shift_fast   output setup    172     172       -11 ps  reg_rdata[28]
+
+The input differences were not traced on this layout either.
