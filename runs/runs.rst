@@ -284,10 +284,10 @@ count after its extra iterations.
      - -2.273 (sign-off timing, 26 nets detoured by the ECO's route)
      - -96.52
      - -0.030 fast, both modes (1 endpoint)
-     - not read
-     - see the record
-     - see the record
-     - see the record
+     - 86 in the ECO's global route of the edited nets
+     - 0 markers
+     - 960,636
+     - 62,291
      - *Slew and capacitance margins in the flow's repairs*
 
 The derived-core run is the same netlist as the one before it, placed in the

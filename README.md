@@ -13,75 +13,67 @@ The picture shows the routed layout that the status table describes, with its
 Metal5 wires in yellow: the code and constant SRAMs lie flat on the north edge,
 and the eight buffer SRAMs stand upright in four columns at the west (input) and
 east (output) edges, each pair facing a channel that opens north into the
-datapath in the middle. Many wires there still cross the columns.
+datapath in the middle.
 
 ## Status
 
-The design is not signed off. The best routed layout is that of the second
-timing ECO, made by the flow of commit 280fe3f: a whole `signoff run --record`
-on it ended in SIGNOFF OPEN, with 26 checks passing (DRC, LVS and antenna among
-them) and slack, electrical and clocks open. Every miss stands in
-`signoff/pending`. Unless a row says otherwise, the figures below come from
-that run (recorded in `runs/signoff.csv`) and from the project's own checks on
-the same layout. The hand-off views of `make handoff` were built from it.
+The design is not signed off. The table describes the layout that the
+committed flow builds (the flow of commit 6c38dca, run v9 in runs/), judged by
+a whole `make signoff SIGNOFF_ARGS=--record` on that build: the command ended
+in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR drop
+and clocks among them, and slack and electrical open. Of the project's own
+checks, the trunk report and the zone check fail. Every miss stands in
+`signoff/pending`. Unless a row says otherwise, the figures come from that run
+(recorded in `runs/signoff.csv`) and from the project's own checks on the same
+layout.
 
-Since then the flow has changed (records *Zoned placement*, *Metal5 capacity
-over the SRAMs*, *Zero overflow with the trunk rule in force* and *Cells left
-in the output gap* in runs/). Each SRAM channel's logic and its flops' tie
-cells are held in the channel, the cells that global placement leaves in the
-gap between the output pairs go above its mouth, the global router is given
-TopMetal1 without capacity so that it counts Metal5 over the SRAMs, the trunk
-rule is in force during global routing, and the flow repairs again on the
-global routes with 0.15 ns of setup margin. With the flow of commit 3122832
-(run v8b), global routing ends with no overflow and setup at -0.15 ns (TNS
--0.84 ns) on global routes, and detailed routing reaches 0 violations after
-nine passes and two antenna rounds. On that routed layout, before the timing
-ECO, sign-off's layout checks all pass (DRC, LVS, antenna, routing, IR drop
-0.24%), but setup reads -1.408 ns at the slow corner and 1,395 pins are over
-the data slew limit, because the flow's repairs keep no slew or capacitance
-margin and the routed nets carry more capacitance than their estimates. The
-timing ECO on it repaired to -0.326 ns on the extracted wires, but its routed
-result has 111 open nets (clock nets that its skew step edited) and reads
--2.127 ns, so it is not used, and the table still describes the second timing
-ECO's layout.
+The layout is routed with no global routing overflow and the trunk rule in
+force, and the flow's repairs keep 30% slew and capacitance margins (records
+*Cells left in the output gap* and *Slew and capacitance margins in the flow's
+repairs*). Before the timing ECO the routed layout read setup -0.925 ns at
+slow with 14 pins over the data slew limit, and the ECO's repair on the
+extracted wires reached -0.319 ns. The ECO's global route of the edited nets
+then detoured 26 of them round the kept wires, two to eight times longer than
+before, and these nets give the -2.273 ns and most of the slew misses below.
+A global route in the ECO without the layer cuts, or a second repair on the
+ECO's own routed wires, is the next step.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.416 ns in `func`, 181 of 11,450 endpoints, TNS -23.72 ns; `shift` +16.39 ns | timing ECO, whole sign-off run |
-| hold, slow and fast | no negative slack | +0.211 ns slow, +0.169 ns typical, +0.043 ns fast, in both modes | timing ECO, whole sign-off run |
-| data transition | 0.9 ns | 67 pins over at slow, worst 1.09 ns; one SRAM output over its capacitance limit (67.4 fF against 64 fF) | timing ECO, whole sign-off run |
-| clock transition | 0.5 ns at every clock pin | worst 0.477 ns slow, 0.327 ns fast, in both modes; sign-off's 150 ps at typical missed on 9 of 5,138 pins (worst 287 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.785 ns and 0.511 ns | `make check-clock-latency` with the sign-off's slow parasitics |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 1,033 of 1,089 trunk nets clean, 56 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
-| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing left 1,231 overflow | timing ECO, whole sign-off run |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -2.273 ns in `func`, 170 of 11,449 endpoints, TNS -96.52 ns; `shift` +15.44 ns | whole sign-off run |
+| hold, slow and fast | no negative slack | -0.030 ns at fast on one scan data pin in both modes; +0.183 ns slow and +0.073 ns typical in both modes | whole sign-off run |
+| data transition | 0.9 ns | 77 pins over at slow, worst 3.048 ns; one SRAM output over its capacitance limit (68.86 fF against 64 fF); one clock buffer over the fanout limit (16 against 8) | whole sign-off run |
+| clock transition | 0.5 ns at every clock pin | worst 0.320 ns slow, 0.272 ns fast, in both modes; sign-off's 150 ps at typical met | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.899 ns and 0.576 ns | `make check-clock-latency` with the sign-off's slow parasitics |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 742 of 796 trunk nets clean, 54 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio, global routing overflow 0 | whole sign-off run; run v9 |
 | DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run |
 | LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | whole sign-off run |
-| static IR drop | within 2% per rail | VDD 0.22% (2.6 mV), VSS 0.26% (3.2 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
-| power, transform workload | reported | 59.4 mW (clock 32.4 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
+| static IR drop | within 2% per rail | VDD 0.17% (2.02 mV), VSS 0.12% (1.41 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
+| power, transform workload | reported | 54.7 mW (clock 27.3 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
 | TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS |
-| scan shift, every chain | passes | 17 of 17 checks on the final netlist, chains of 642 and 643 flops | `make check-scan` on the final layout |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout |
 | four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
-| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.965 ns recovery (slow) and +0.238 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
+| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.021 ns recovery (slow) and +0.371 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
 | hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` (record *Hand-off constraints*) |
-| hand-off timing models | port arcs within 25 ps of the netlist | setup arcs within 25 ps on 163 of 187 inputs and 167 of 172 outputs at `func` slow; output hold, the reset ports and `scan_out[7]` not modelled, to be timed on the netlist | `make handoff-check-model` (record *Timing model*) |
+| hand-off timing models | port arcs within 25 ps of the netlist | setup arcs within 25 ps on 156 of 187 inputs and 171 of 172 outputs at `func` slow; output hold, the reset ports and `scan_out[7]` not modelled, to be timed on the netlist | `make handoff-check-model` (record *Timing model*) |
 | floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan` |
+| signal nets within their zones | none joins two zones below the columns | 1 signal net (`net7308`) joins two zones; 62 clock nets do, which the plan allows | `make check-zones` |
 | bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run |
 | logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run |
-| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | bench run `workload` |
-| bench runs | all pass | 12 of 12 | whole sign-off run |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run (bench run `workload`) |
+| bench runs | all pass | 16 of 16 | whole sign-off run |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 60,971 after the ECO; planned size corrected in the specification | whole sign-off run |
+| placed instances | about 32,000 planned, at most 64,000 | 62,291 after the ECO, 960,636 um2 of standard cells; planned size corrected in the specification | whole sign-off run |
 
-`make signoff` has been run once from a clean checkout, on the first version of
-the ECO (record *Sign-off from a clean checkout* in runs/): every stage was
-rebuilt in 3 hours 27 minutes and gave the same figures as the stage-by-stage
-build. The second version, which the table describes, was made stage by stage
-in an existing build whose earlier stages are unchanged, and sign-off and the
-project's checks were run on the result with the commands that `make signoff`
-uses. `make signoff` of the current flow from a clean checkout has not been
-run, and no release has been made.
+`make signoff` from a clean checkout of commit 6c38dca (empty build folder)
+rebuilt synthesis, placement, the clock tree and routing with exactly the
+figures of run v9, and was stopped in the timing ECO after 4 hours 18 minutes,
+so the table comes from the stage-by-stage build of the same commit. An
+earlier flow (commit 280fe3f, the second timing ECO) gave setup -0.416 ns with
+1,231 global routing overflow. No release has been made.
 
 ## Using the repository
 
