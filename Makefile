@@ -182,6 +182,7 @@ signoff: final
 	mkdir -p $(CLOCK_SPEF_DIR)
 	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(CLOCK_SPEF_DIR)/slow.spef
 	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(CLOCK_SPEF_DIR)/fast.spef
+	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/typ_1p20V_25C.spef $(CLOCK_SPEF_DIR)/typical.spef
 	@failed=""; \
 	for check in \
 		"check-scan SCAN_DB=$(FINAL_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/vshader_final.v" \

@@ -57,65 +57,20 @@ midway between the early and the late arrival of each register. You balance
 the block as one sink of your tree whose insertion delay is that mean, so
 that the registers of vertex fetch and primitive assembly that exchange data
 with the block see ``clk`` at the same time as the block's own registers.
-The table gives the mean at each corner in the functional mode, and scan
-shift gives the same values. The registers on port paths (416 on ``clk`` and
-79 on ``reg_clk``) lie within the given spread of the mean.
-
-.. list-table:: Mean clock arrival at the registers, from the clock pin
-   :header-rows: 1
-
-   * - corner
-     - ``clk``
-     - spread, ``clk`` port registers
-     - ``reg_clk``
-     - spread, ``reg_clk`` port registers
-   * - slow, 1.08 V, 125 C
-     - 2.254 ns
-     - 0.174 ns
-     - 1.150 ns
-     - 0.049 ns
-   * - typical, 1.20 V, 25 C
-     - 1.427 ns
-     - 0.129 ns
-     - 0.723 ns
-     - 0.029 ns
-   * - fast, 1.32 V, -40 C
-     - 1.019 ns
-     - 0.107 ns
-     - 0.511 ns
-     - 0.024 ns
+The first table below gives the mean at each corner in the functional mode.
+Scan shift uses the same tree and derates, and was not measured. Every register on a port path lies
+within the given spread of the mean. The second table gives the earliest and
+the latest late arrival, with the corner's derates, over every register and
+SRAM clock pin of ``clk``.
 
 The specification caps the core insertion delay at 3.0 ns and its skew at
-0.6 ns, so that the block balances with its neighbours. The project's own
-check (``make check-clock-latency``) holds the tree to these caps at the
-slow corner. It reads the late arrival at every register and SRAM clock pin
-of ``clk``, with the slow corner's late derate of 1.1025 and the parasitics
-that sign-off extracted. The tree has 2,157 buffers and inverters on the
-nets of both clocks, and 15 to 20 stages from the ``clk`` pin to a sink.
+0.6 ns at the slow corner, so that the block balances with its neighbours.
+The project's own check (``make check-clock-latency``) holds the tree to
+these caps at the slow corner. Both tables are written from the final
+database and the parasitics that sign-off extracted at each corner by ``make
+clock-table`` (``scripts/clock_arrival.tcl``), after ``make signoff``.
 
-.. list-table:: Insertion delay of ``clk``, late arrival with derates
-   :header-rows: 1
-
-   * - corner
-     - earliest
-     - latest
-     - skew
-   * - slow
-     - 2.274 ns
-     - 2.785 ns
-     - 0.511 ns
-   * - typical
-     - not measured
-     - not measured
-     - not measured
-   * - fast
-     - not measured
-     - not measured
-     - not measured
-
-The check measures ``clk`` at the slow corner only. The insertion delay and
-skew of ``clk`` at the typical and fast corners, and of ``reg_clk`` at any
-corner, are not measured, and only the mean arrivals above cover them.
+.. include:: clock_arrival.rst
 
 Port budgets
 ------------
