@@ -353,6 +353,12 @@ settings of ``flow/eco.mk``. The flow's repairs see placement estimates and glob
 ECO extracts the routed wires with the kit's rules, scaled to the corners as sign-off scales them
 (capacitance times 1.12 at slow and 0.88 at fast), and repairs on those parasitics.
 
+Before it reads the extraction, the ECO estimates every net from placement, with the platform's
+wire capacitance scaled to each corner in the same way. The resizer buffers a net only from such an
+estimate. On the extracted parasitics alone, every buffering move of the setup repair stopped on
+RSZ-0075 and the repair ended 0.12 ns worse on the v9 layout. A net that the ECO edits keeps its
+estimate until it is routed.
+
 ``extract_parasitics`` rewrites every routed wire in the session as one ordered path and drops the
 router's patches, and the detailed router then stops on the rewritten wires (DRT-1010). The ECO
 therefore extracts through ``extract_parasitics_keeping_wires`` (``flow/drt_readback.tcl``), which
@@ -368,7 +374,7 @@ The ECO then makes these edits, in this order:
 #. ``repair_design`` with slew and capacitance margins of ``ECO_ROUTE_MARGIN`` (20%), because the
    new nets are judged by estimate before they are routed.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
-   limit, because the resizer does not rebuffer some long routed nets (RSZ-0075).
+   limit, because the resizer leaves some long routed nets over their limits.
 #. ``sg13g2_buf_16`` delay stages in front of the sinks of every leaf net whose earliest register
    or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
    stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most ``ECO_SKEW_MAX_STAGES``
@@ -388,9 +394,18 @@ functional mode, where those paths are bounded by the 7.5 ns ``set_max_delay``.
 
 The wires of every net that touches a new, resized or moved cell, or a cell whose pins changed
 nets, are removed. The last case covers the setup repair's input swaps, which leave a cell in
-place: their kept wires ended on the other pin, and the detailed router stopped on them (DRT-0206). A global route, with
-the trunk rule in force as in the routing stage, gives those nets their guides, and the detailed router routes them and
-takes every other net from its kept wires. After that the ECO repairs antennas for up to
+place: their kept wires ended on the other pin, and the detailed router stopped on them (DRT-0206).
+Every clock trunk loses its wires as well, because the detailed router left trunks open when it went
+on from their kept wires (record *Open clock trunks after the timing ECO*).
+
+A global route, with the trunk rule in force as in the routing stage, gives those nets their guides,
+and the detailed router routes them and takes every other net from its kept wires. The layer cuts
+of the routing stage come on top of the kept wires, so some gcells are left over capacity, and the
+router would send the nets that must cross them far round. Every net with a pin within 30 um of such
+a gcell therefore loses its wires too, and the global route runs again, up to twice, so that those
+nets are placed together as the routing stage placed them (record *Buffering and congestion in the
+timing ECO*).
+After that the ECO repairs antennas for up to
 ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill
 cells.
 

@@ -15,6 +15,29 @@ proc eco_log {text} {
 # Read the routed design and the functional constraints
 read_db $::env(ECO_INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scale the estimates' capacitance by corner as the extraction is scaled
+# The edited nets are judged by estimate until they are routed. The platform's values are nominal,
+# and sign-off's extraction is 1.12 times nominal at the slow corner and 0.88 times at the fast one.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set scaled_layers 0
+while {[gets $rc_file line] >= 0} {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        foreach {corner scale} {slow 1.12 fast 0.88} {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        incr scaled_layers
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        foreach {corner scale} {slow 1.12 fast 0.88} {
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+close $rc_file
+if {$scaled_layers < 5} {
+    error "scaled $scaled_layers layers of [file tail $::env(PLATFORM_DIR)]/setRC.tcl, expected Metal1 to Metal5"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 cd $::env(PROJECT_DIR)
 set ::clock_tree_built 1
@@ -44,6 +67,12 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 define_process_corner -ext_model_index 0 nominal
 proc extract_corners {round} {
     extract_parasitics_keeping_wires -ext_model_file $::env(RCX_RULES)
+
+    # Estimate first, then read the extraction over the estimates
+    # The resizer buffers a net only from a placement or global-route estimate. On extracted
+    # parasitics alone every buffering move stopped on RSZ-0075, and the same repair steps on the
+    # routed layout of v9 ended at -0.319 ns against -0.201 ns with the estimate in place.
+    estimate_parasitics -placement
     foreach {corner scale} {slow 1.12 fast 0.88} {
         adjust_rc -cc_factor $scale -gndc_factor $scale
         set spef $::work_dir/${::stem}_${round}_$corner.spef
@@ -310,7 +339,71 @@ eco_log "removed the wires of [dict size $touched] edited nets"
 # As in the routing stage, the trunk rule is in force, new trunks included, and goes back on any trunk
 # that the router dropped it from.
 source $::env(HOOK_DIR)/grt_trunks.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work_dir/${stem}_congestion.rpt
+
+# Route the nets without wires and return the overflow
+proc route_free_nets {report} {
+    file delete -force $report
+    tee -variable ::route_output [list global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report]
+    if {![regexp {(?:^|\n)Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::route_output -> overflow]} {
+        error "no overflow total in the global router's congestion report"
+    }
+    return $overflow
+}
+
+# Read the gcells that the router left over capacity, widened by a margin
+proc congested_boxes {report margin} {
+    set boxes {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+                expr {round($value * $::dbu)}
+            }]
+        }
+    }
+    close $file
+    return $boxes
+}
+
+set congestion_report $work_dir/${stem}_congestion.rpt
+set overflow [route_free_nets $congestion_report]
+eco_log "global route of the edited nets: overflow $overflow"
+
+# Route again with the wires round each congested gcell removed
+# The layer cuts of flow/grt_layers.tcl come on top of the kept wires, which fill some gcells
+# completely, and the router sent the nets that must cross them far round: on the v9 layout 86
+# overflow, and 26 nets two to eight times their length. Every net whose pins come within 30 um of
+# a gcell over capacity loses its wires too, so that the router places them all together under the
+# cuts, as the routing stage did. Without the cuts instead, the detailed router converged too slowly
+# (7,446 violations after four passes).
+for {set pass 1} {$overflow > 0 && $pass <= 2} {incr pass} {
+    set boxes [congested_boxes $congestion_report 30.0]
+    if {[llength $boxes] == 0} {
+        error "overflow $overflow but no congested gcell in $congestion_report"
+    }
+    set freed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins [$net getTermBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$pins xMin] <= $x1 && [$pins xMax] >= $x0 && [$pins yMin] <= $y1 && [$pins yMax] >= $y0} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+                break
+            }
+        }
+    }
+    if {$freed == 0} {
+        eco_log "pass $pass: no kept wire near the [llength $boxes] congested gcells, overflow $overflow"
+        break
+    }
+    source $::env(HOOK_DIR)/grt_trunks.tcl
+    set overflow [route_free_nets $congestion_report]
+    eco_log "pass $pass: removed the wires of $freed nets round [llength $boxes] congested gcells, overflow $overflow"
+}
 estimate_parasitics -global_routing
 eco_report "after, on global routes for the edited nets"
 source $::env(HOOK_DIR)/grt_trunks.tcl
@@ -336,5 +429,9 @@ while {[check_antennas -report_file $work_dir/${stem}_antennas_$antenna_round.rp
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Report timing on the routed wires
+extract_corners 2
+eco_report "after, on the routed wires"
 write_db $::env(ECO_OUTPUT_DB)
 eco_log "wrote [file tail $::env(ECO_OUTPUT_DB)]"

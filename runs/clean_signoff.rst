@@ -65,3 +65,35 @@ layout, whose figures are in the record *Timing ECO*.
 
 Not run from a clean checkout: the second version of the ECO, whose layout
 the README's table describes.
+
+Later clean rebuilds
+--------------------
+
+Two later runs of ``make signoff SIGNOFF_ARGS=--record`` started from a fresh
+clone with an empty build folder and were stopped before their end, so that
+the cores could serve the timing ECO's trials. Both rebuilt every stage they
+reached with the figures of the stage-by-stage build v9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clone of
+     - threads
+     - reached
+     - time to there
+   * - 6c38dca
+     - 7, beside an 8-thread run
+     - the timing ECO's detailed route
+     - 4 h 18 min
+   * - c985901
+     - 8, beside a 6-thread ECO trial
+     - routing, third antenna round
+     - 2 h 49 min
+
+In the second, synthesis to global placement took 6 minutes, detailed
+placement with its repair 21 minutes, the clock tree 8 minutes, global
+routing 15 minutes and detailed routing with two antenna rounds about two
+hours. Its routing passes gave the same violation counts as v9's, pass by pass
+(27,123, 9,163, 8,491, 833 and on to 0, then 4,852 to 0 and 729 in the antenna
+rounds), and the same global routing wirelength (5,177,095 um). No clean
+``make signoff`` of the current flow has finished.

@@ -289,6 +289,36 @@ count after its extra iterations.
      - 960,636
      - 62,291
      - *Slew and capacitance margins in the flow's repairs*
+   * - e9b: v9's routed layout, ECO with placement estimates under the extraction and no layer cuts
+     - ECO detailed routing, pass 2 (stopped)
+     - -0.084 after the ECO's repair (extraction); -0.873 on its global routes
+     - -0.24 after the repair
+     - +0.080 fast after the repair
+     - 24 in the ECO's global route, 13 nets with long guides
+     - not run
+     - not read
+     - not read
+     - *Buffering and congestion in the timing ECO*
+   * - e9c: e9b with a congestion pass (wires removed round each congested gcell)
+     - ECO detailed routing, pass 4 (stopped)
+     - -0.080 after the repair; -0.722 on its global routes
+     - -0.72 after the repair
+     - +0.080 fast after the repair
+     - 0 after the pass (3,556 nets freed)
+     - 7,446 router violations after pass 3
+     - not read
+     - not read
+     - *Buffering and congestion in the timing ECO*
+   * - clean9: ``make signoff`` from a clean clone of c985901
+     - routing, third antenna round (stopped)
+     - same as v9
+     - same as v9
+     - not read
+     - 0
+     - every routing pass as v9
+     - not read
+     - not read
+     - *Sign-off from a clean checkout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
