@@ -61,8 +61,19 @@ the global route had filled to capacity, converged slowly and was stopped::
 
 The fourth pass alone took 30 minutes. The ECO keeps the cuts therefore, and
 the pass routes the freed nets under them, as the routing stage routed them.
-On the state of e9b this gave 108 overflow in the first global route, 6,269
-more wires removed in one pass and 1 overflow left, with no long guides.
+In run e9d (the ECO of 83b2f42) the first global route left 98 overflow, the
+first pass removed 5,848 more wires and left 5, and the second removed 248 and
+left 2, with no long guides. The detailed router converged in six passes and
+45 minutes, and three antenna rounds followed (68, 2 and 1 nets)::
+
+    ECO 7_eco   12.2 min: pass 1: removed the wires of 5848 nets round 85 congested gcells, overflow 5
+    ECO 7_eco   13.0 min: pass 2: removed the wires of 248 nets round 3 congested gcells, overflow 2
+    [INFO DRT-0199]   Number of violations = 18266.
+    [INFO DRT-0199]   Number of violations = 3199.
+    [INFO DRT-0199]   Number of violations = 2524.
+    [INFO DRT-0199]   Number of violations = 421.
+    [INFO DRT-0199]   Number of violations = 53.
+    [INFO DRT-0199]   Number of violations = 0.
 
 .. list-table:: Global route of the ECO on the v9 layout
    :header-rows: 1
@@ -94,6 +105,62 @@ more wires removed in one pass and 1 overflow left, with no long guides.
    * - e9d
      - yes
      - yes
-     - 12,037
-     - 1
+     - 11,864
+     - 2
      - 0
+
+Sign-off of the result
+----------------------
+
+The final database of e9d, with ``make final`` and a whole ``make signoff
+SIGNOFF_ARGS=--record`` on it, is run v9e. The command ended in SIGNOFF OPEN
+with 27 checks passing and slack and electrical open::
+
+    fail setup/func/slow_1p08V_125C: -0.70045 ns (at least 0),
+    u_operand.scale_op[1]$_DFF_PN0_/Q to u_operand.scalar_operand[21]$_DFF_P_/D;
+    88 of 11449 endpoints miss, by 25.93 ns in all
+
+.. list-table:: The ECO's result, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - v9 (ECO of 6c38dca)
+     - v9e (ECO of 83b2f42)
+   * - setup, ``func`` slow
+     - -2.273 ns, TNS -96.52 ns, 170 endpoints
+     - -0.700 ns, TNS -25.93 ns, 88 endpoints
+   * - hold, worst corner (fast)
+     - -0.030 ns, 1 endpoint
+     - +0.034 ns
+   * - pins over the data slew limit, slow / typical / fast
+     - 77 / 8 / 3, worst 3.048 ns
+     - 0 / 0 / 0, worst 0.866 ns
+   * - SRAM output capacitance, worst
+     - 68.86 fF (limit 64)
+     - 58.62 fF
+   * - clock insertion and skew at slow
+     - 2.899 ns, 0.576 ns
+     - 2.764 ns, 0.463 ns
+   * - trunk nets with Metal2 or Metal3 pieces
+     - 54 of 796
+     - 43 of 796
+   * - wirelength
+     - 4,225,401 um
+     - 4,185,414 um
+   * - placed instances, cell area
+     - 62,291, 960,636 um2
+     - 62,346, 960,658 um2
+
+The worst paths now run through a chain of ten ``sg13g2_buf_1`` cells
+(``rebuffer17407`` to ``rebuffer17416``, about 1.2 ns) that the ECO's second
+setup repair strung after it had removed two chains of ten or more. The first
+repair's own figure was -0.084 ns on the extraction and estimates, and the
+extraction of the ECO's detailed route, before the antenna rounds, already
+read -0.700 ns (TNS -25.95 ns). The ECO's own timing report after its last
+extraction read -1.049 ns (TNS -113.50 ns) against sign-off's -0.700 ns on the
+same database; that difference was not traced. The electrical item still
+fails on the fanout of ``clkbuf_0_u_operand.const_clk`` (16 against 8) and on
+four ``scan_out`` ports without a port buffer, both as in v9.
+
+Not done: a second repair on the ECO's routed wires, the removal of rebuffer
+chains after the last setup repair, and a clean ``make signoff`` of 83b2f42.

@@ -309,6 +309,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Buffering and congestion in the timing ECO*
+   * - e9d / v9e: v9's routed layout with the ECO of 83b2f42 (cuts kept, congestion pass)
+     - final database and GDS, whole sign-off run
+     - -0.700 (sign-off timing); -0.080 after the ECO's repair
+     - -25.93
+     - +0.034 fast, both modes
+     - 2 in the ECO's global route after two congestion passes
+     - 0 markers
+     - 960,658
+     - 62,346
+     - *Buffering and congestion in the timing ECO*
    * - clean9: ``make signoff`` from a clean clone of c985901
      - routing, third antenna round (stopped)
      - same as v9

@@ -17,46 +17,46 @@ datapath in the middle.
 
 ## Status
 
-The design is not signed off. The table describes the layout that the
-committed flow builds (the flow of commit 6c38dca, run v9 in runs/), judged by
-a whole `make signoff SIGNOFF_ARGS=--record` on that build: the command ended
-in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR drop
-and clocks among them, and slack and electrical open. Of the project's own
-checks, the trunk report and the zone check fail. Every miss stands in
-`signoff/pending`. Unless a row says otherwise, the figures come from that run
-(recorded in `runs/signoff.csv`) and from the project's own checks on the same
-layout.
+The design is not signed off. The table describes run v9e: the routed layout
+of run v9 (the flow of commit 6c38dca, which the committed flow rebuilds pass
+for pass) with the timing ECO of commit 83b2f42, judged by a whole `make
+signoff SIGNOFF_ARGS=--record` on that build. The command ended in SIGNOFF
+OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR drop and clocks
+among them, and slack and electrical open. Of the project's own checks, the
+trunk report and the zone check fail. Every miss stands in `signoff/pending`. Unless a row says otherwise,
+the figures come from that run (recorded in `runs/signoff.csv`) and from the
+project's own checks on the same layout.
 
 The layout is routed with no global routing overflow and the trunk rule in
-force, and the flow's repairs keep 30% slew and capacitance margins (records
-*Cells left in the output gap* and *Slew and capacitance margins in the flow's
-repairs*). Before the timing ECO the routed layout read setup -0.925 ns at
-slow with 14 pins over the data slew limit, and the ECO's repair on the
-extracted wires reached -0.319 ns. The ECO's global route of the edited nets
-then detoured 26 of them round the kept wires, two to eight times longer than
-before, and these nets give the -2.273 ns and most of the slew misses below.
-A global route in the ECO without the layer cuts, or a second repair on the
-ECO's own routed wires, is the next step.
+force, and the flow's repairs keep 30% slew and capacitance margins. Before the
+timing ECO the routed layout read setup -0.925 ns at slow. The ECO now buffers
+on the extracted wires and routes its edited nets without detours (record
+*Buffering and congestion in the timing ECO*). Setup at slow went from
+-2.273 ns after the previous ECO to -0.700 ns, hold is met at every corner, and
+no pin is over the slew or capacitance limits. The worst paths run through a
+chain of ten `sg13g2_buf_1` cells that the ECO's second setup repair strung
+after it had removed two such chains. Four `scan_out` ports hang on the Q nets
+of their chains' last flops with no output buffer.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -2.273 ns in `func`, 170 of 11,449 endpoints, TNS -96.52 ns; `shift` +15.44 ns | whole sign-off run |
-| hold, slow and fast | no negative slack | -0.030 ns at fast on one scan data pin in both modes; +0.183 ns slow and +0.073 ns typical in both modes | whole sign-off run |
-| data transition | 0.9 ns | 77 pins over at slow, worst 3.048 ns; one SRAM output over its capacitance limit (68.86 fF against 64 fF); one clock buffer over the fanout limit (16 against 8) | whole sign-off run |
-| clock transition | 0.5 ns at every clock pin | worst 0.320 ns slow, 0.272 ns fast, in both modes; sign-off's 150 ps at typical met | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.899 ns and 0.576 ns | `make check-clock-latency` with the sign-off's slow parasitics |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 742 of 796 trunk nets clean, 54 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
-| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio, global routing overflow 0 | whole sign-off run; run v9 |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.700 ns in `func`, 88 of 11,449 endpoints, TNS -25.93 ns; `func` +1.594 ns typical and +2.267 ns fast; `shift` +15.45 ns | whole sign-off run |
+| hold, slow and fast | no negative slack | met: +0.034 ns fast, +0.159 ns typical, +0.195 ns slow, in both modes | whole sign-off run |
+| data transition | 0.9 ns | met at every corner, worst 0.866 ns at slow; SRAM outputs within 64 fF (worst 58.62 fF); one clock buffer over the fanout limit (16 against 8); four `scan_out` ports without a port buffer | whole sign-off run |
+| clock transition | 0.5 ns at every clock pin | worst 0.180 ns slow, 0.143 ns fast, in both modes; sign-off's 150 ps at typical met (worst 119 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.764 ns and 0.463 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics; typical and fast in doc/integration.rst |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 753 of 796 trunk nets clean, 43 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage and 2 in the ECO's route of its edited nets | whole sign-off run; runs v9 and v9e |
 | DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run |
 | LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | whole sign-off run |
-| static IR drop | within 2% per rail | VDD 0.17% (2.02 mV), VSS 0.12% (1.41 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
-| power, transform workload | reported | 54.7 mW (clock 27.3 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
+| static IR drop | within 2% per rail | VDD 0.17% (2.03 mV), VSS 0.11% (1.35 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
+| power, transform workload | reported | 54.7 mW (clock 27.2 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
 | TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS |
 | scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout |
 | four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
-| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.021 ns recovery (slow) and +0.371 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
-| hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` (record *Hand-off constraints*) |
-| hand-off timing models | port arcs within 25 ps of the netlist | setup arcs within 25 ps on 156 of 187 inputs and 171 of 172 outputs at `func` slow; output hold, the reset ports and `scan_out[7]` not modelled, to be timed on the netlist | `make handoff-check-model` (record *Timing model*) |
+| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.074 ns recovery (slow) and +0.376 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
+| hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps, on run v9 | `make handoff-check-sdc` (record *Hand-off constraints*) |
+| hand-off timing models | port arcs within 25 ps of the netlist | setup arcs within 25 ps on 156 of 187 inputs and 171 of 172 outputs at `func` slow, on run v9; output hold, the reset ports and `scan_out[7]` not modelled, to be timed on the netlist | `make handoff-check-model` (record *Timing model*) |
 | floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan` |
 | signal nets within their zones | none joins two zones below the columns | 1 signal net (`net7308`) joins two zones; 62 clock nets do, which the plan allows | `make check-zones` |
 | bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run |
@@ -66,14 +66,15 @@ ECO's own routed wires, is the next step.
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 62,291 after the ECO, 960,636 um2 of standard cells; planned size corrected in the specification | whole sign-off run |
+| placed instances | about 32,000 planned, at most 64,000 | 62,346 after the ECO, 960,658 um2 of standard cells; planned size corrected in the specification | whole sign-off run |
 
-`make signoff` from a clean checkout of commit 6c38dca (empty build folder)
-rebuilt synthesis, placement, the clock tree and routing with exactly the
-figures of run v9, and was stopped in the timing ECO after 4 hours 18 minutes,
-so the table comes from the stage-by-stage build of the same commit. An
-earlier flow (commit 280fe3f, the second timing ECO) gave setup -0.416 ns with
-1,231 global routing overflow. No release has been made.
+No `make signoff` from a clean checkout of the current flow has finished. Two
+clean rebuilds (of commits 6c38dca and c985901) gave exactly the figures of run
+v9 at every stage they reached and were stopped, the second in routing after
+2 hours 49 minutes (record *Sign-off from a clean checkout*), so the table
+comes from the stage-by-stage build. Run v9e is v9's routed layout with the
+ECO of 83b2f42 run on it, which is what `make eco` does on a clean build of
+83b2f42. No release has been made.
 
 ## Using the repository
 
