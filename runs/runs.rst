@@ -319,6 +319,16 @@ count after its extra iterations.
      - 960,658
      - 62,346
      - *Buffering and congestion in the timing ECO*
+   * - v10: v9's global placement, estimates scaled by corner (1.12 slow, 0.88 fast) in every repair
+     - global routing and its repair
+     - -0.455 on global routes (scaled estimates)
+     - -35.0 on global routes
+     - +0.030 after the hold repair
+     - 0
+     - not run
+     - not read
+     - not read
+     - *Corner-scaled estimates in the flow's repairs*
    * - clean9: ``make signoff`` from a clean clone of c985901
      - routing, third antenna round (stopped)
      - same as v9
