@@ -18,14 +18,15 @@ datapath in the middle.
 ## Status
 
 The design is not signed off. The table describes run v9e: the routed layout
-of run v9 (the flow of commit 6c38dca, which the committed flow rebuilds pass
-for pass) with the timing ECO of commit 83b2f42, judged by a whole `make
-signoff SIGNOFF_ARGS=--record` on that build. The command ended in SIGNOFF
-OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR drop and clocks
-among them, and slack and electrical open. Of the project's own checks, the
-trunk report and the zone check fail. Every miss stands in `signoff/pending`. Unless a row says otherwise,
-the figures come from that run (recorded in `runs/signoff.csv`) and from the
-project's own checks on the same layout.
+of run v9 (the flow of commit 6c38dca, which clean rebuilds of the committed
+flow reproduced pass for pass through routing) with the timing ECO of commit
+83b2f42, judged by a whole `make signoff SIGNOFF_ARGS=--record` on that build.
+The command ended in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna,
+parasitics, IR drop and clocks among them, and slack and electrical open. Of
+the project's own checks, the trunk report and the zone check fail. Every miss
+stands in `signoff/pending`. Unless a row says otherwise, the figures come from
+that run (recorded in `runs/signoff.csv`) and from the project's own checks on
+the same layout.
 
 The layout is routed with no global routing overflow and the trunk rule in
 force, and the flow's repairs keep 30% slew and capacitance margins. Before the
