@@ -98,3 +98,22 @@ closer and more inputs outside the tolerance::
     shift_fast   output setup    172     172       -11 ps  reg_rdata[28]
 
 The input differences were not traced on this layout either.
+
+On the v9e layout
+-----------------
+
+``make handoff`` and ``make handoff-check-model`` ran on the final layout of
+run v9e (record *Buffering and congestion in the timing ECO*). The check
+failed on all five views, with the same pattern::
+
+    view         path          ports  inside        worst  port
+    func_slow    input hold      185     162      +107 ps  attr_data[114]
+    func_slow    input setup     187     160     +2401 ps  rst_n
+    func_slow    output hold     171       0      +542 ps  vtx_data[77]
+    func_slow    output setup    172     171      -917 ps  scan_out[7]
+    func_fast    input hold      185     181       +33 ps  attr_data[114]
+    shift_slow   input setup     185     160      -126 ps  attr_data[114]
+    shift_fast   output setup    172     172       -11 ps  reg_rdata[28]
+
+``make handoff-check-sdc`` on the same views gave every mode and corner's
+worst setup and hold within 0.5 ps of sign-off's.
