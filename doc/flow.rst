@@ -379,25 +379,11 @@ The ECO then makes these edits, in this order:
    or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
    stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most ``ECO_SKEW_MAX_STAGES``
    (2).
-#. ``sg13g2_buf_16`` delay stages in front of the clock pin of every flop that misses setup by
-   less than the 0.1 ns margin, where the flop's own launches have slack to give. Each flop gets as
-   many stages (at most ``ECO_SKEW_MAX_STAGES``) as its setup lacks, its launches can give up and
-   the latest ``clk`` sink leaves room for, so that insertion delay and skew stay as they are.
-#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin.
-#. Every chain of four or more rebuffer cells that this repair strings is removed, and the repair
-   runs again, up to twice. Chains left after the third removal go with a hold repair only. The
-   repair judges such a chain, whose cells stand within about 40 um of each other, within 0.1 ns
-   of met, and on the extracted wires each of its ``sg13g2_buf_1`` cells costs about 0.12 ns.
-#. ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
+#. ``repair_timing`` for setup with a 0.1 ns margin (again after any chain of ten or more that
+   it strings is removed), then for hold with a 0.08 ns margin, and ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
    long net.
-#. A ``sg13g2_buf_4`` beside the last flop of each scan chain whose ``scan_out`` port shares the
-   flop's ``Q`` net with the core's logic, so that the port has a buffer of its own.
-#. A second buffer of the same size beside every clock tree buffer that drives more than the
-   library's fanout limit of 8, on the same input, taking the southern half of the loads.
 #. ``detailed_placement`` with every unchanged cell locked, so that only new and changed cells
-   move, then the zone buffers for the new nets. An antenna diode that stands in a zone where no
-   other pin of its net is goes beside its net's nearest other pin, and another such legalization
-   follows.
+   move, then the zone buffers for the new nets and another such legalization.
 
 Hold between ``reg_clk`` and ``clk`` is timed in the ECO, although the functional constraints drop
 it. In scan shift both clock pins take the tester's edges, so the register port's held buses and

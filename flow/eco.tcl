@@ -204,97 +204,6 @@ proc delay_early_sinks {round} {
     eco_log [format "round %d: %d buffers on %d leaf nets" $round $delay_buffers $delayed_nets]
 }
 
-# Delay the clock of capture flops that miss setup
-# A flop whose data arrives late but whose own launches have slack can take its clock later. Each
-# such flop gets buffers in front of its clock pin, one for each step of delay, as many as its setup
-# lacks, its launches can give up and the latest clk sink leaves room for, so that insertion delay
-# and skew stay as they are. On the v9 layout the scalar operand flops missed by up to 0.70 ns with
-# over 5.9 ns of slack on their outputs, and their clocks arrived 0.15 ns before the latest sink.
-proc delay_capture_sinks {round} {
-    set core_clock [get_clocks clk]
-    set margin $::env(ECO_SETUP_MARGIN)
-    set step $::env(ECO_SKEW_STEP)
-    set sinks {}
-    set latest 0.0
-    foreach net [sta::find_all_clk_nets] {
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv)_[0-9]+$|^sg13g2_s?lgcp_|antenna} [$master getName]]} {
-                continue
-            }
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq "" || ![get_property $pin is_register_clock]} {
-                continue
-            }
-            if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} {
-                continue
-            }
-            set arrival [get_property $pin arrival_max_rise]
-            set latest [expr {max($latest, $arrival)}]
-            lappend sinks [list $net $iterm $pin $arrival]
-        }
-    }
-    set groups [dict create]
-    foreach sink $sinks {
-        lassign $sink net iterm pin arrival
-        set inst [$iterm getInst]
-        if {[string match *sram* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set capture ""
-        set launch ""
-        foreach data [$inst getITerms] {
-            if {[$data getSigType] ne "SIGNAL" || $data eq $iterm || [$data getNet] eq "NULL"} {
-                continue
-            }
-            set data_pin [sta::find_pin "[$inst getName]/[[$data getMTerm] getName]"]
-            if {$data_pin eq ""} {
-                continue
-            }
-            set slack [get_property $data_pin slack_max]
-            if {$slack eq "" || $slack > 1e20} {
-                continue
-            }
-            if {[$data isOutputSignal]} {
-                set launch [expr {$launch eq "" ? $slack : min($launch, $slack)}]
-            } else {
-                set capture [expr {$capture eq "" ? $slack : min($capture, $slack)}]
-            }
-        }
-        if {$capture eq "" || $launch eq "" || $capture >= $margin} {
-            continue
-        }
-        set delay [expr {min($margin - $capture, $launch - $margin, $latest - $arrival)}]
-        set stages [expr {min(int(round($delay / $step)), $::env(ECO_SKEW_MAX_STAGES))}]
-        if {$stages < 1} {
-            continue
-        }
-        dict lappend groups [list [$net getName] $stages] $iterm
-    }
-    set buffers 0
-    dict for {key iterms} $groups {
-        lassign $key net_name stages
-        set pins {}
-        set x_sum 0
-        set y_sum 0
-        foreach iterm $iterms {
-            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            lassign [$iterm getAvgXY] found x y
-            incr x_sum $x
-            incr y_sum $y
-        }
-        set count [llength $iterms]
-        set location [list [expr {double($x_sum) / $count / $::dbu}] [expr {double($y_sum) / $count / $::dbu}]]
-        for {set i 0} {$i < $stages} {incr i} {
-            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
-                -buffer_name eco${round}_skew_buffer -net_name eco${round}_skew_net
-        }
-        incr buffers $stages
-        eco_log "round $round: delayed $count capture flops of $net_name by $stages buffers"
-    }
-    eco_log "round $round: $buffers buffers on [dict size $groups] groups of capture flops, latest clk sink at [format %.3f $latest] ns"
-}
-
 # Legalize only what the repair added or changed
 # Every other cell is locked in place, so that untouched nets keep their length.
 proc legalize_changes {round cells_before} {
@@ -340,75 +249,6 @@ proc note_cells {} {
     return $cells
 }
 
-# Buffer each scan output at its chain's last flop
-# Stitching joins a scan output to its last flop's Q net, which also feeds the core's logic, and a
-# port needs a buffer between it and the logic. A buffer beside the flop also takes the port's wire
-# off the functional path.
-proc buffer_scan_outputs {} {
-    set count 0
-    foreach port [$::block getBTerms] {
-        if {![string match "scan_out*" [$port getName]] || [$port getNet] eq "NULL"} {
-            continue
-        }
-        set net [$port getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [regexp {^sg13g2_(buf_[0-9]+|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        lassign [$driver getAvgXY] found x y
-        set index [regsub -all {[^0-9]} [$port getName] ""]
-        insert_buffer -net [$net getName] -load_pins [get_ports [$port getName]] -buffer_cell sg13g2_buf_4 \
-            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-            -buffer_name scan_out${index}_buffer -net_name scan_out${index}_net
-        incr count
-    }
-    eco_log "buffered $count scan outputs that their chain's last flop drove with other logic"
-}
-
-# Split clock buffers over the fanout limit
-# The tree builder left the root buffer of the gated constant clock with 16 tree buffers to drive,
-# against the library's limit of 8. A second buffer of the same size on the same input, beside the
-# first, takes the southern half of the loads, so both halves keep about the same delay.
-proc split_clock_fanout {limit} {
-    set count 0
-    foreach net [clock_network_nets $::block {clk reg_clk}] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set source [$driver getInst]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [list [lindex [$iterm getAvgXY] 2] $iterm]
-            }
-        }
-        if {[llength $loads] <= $limit || ![is_tree_cell [$source getMaster]]} {
-            continue
-        }
-        set input [[$source findITerm A] getNet]
-        set twin [odb::dbInst_create $::block [$source getMaster] [$source getName]_split]
-        set twin_net [odb::dbNet_create $::block [$net getName]_split]
-        $twin_net setSigType CLOCK
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $twin_net setNonDefaultRule [$net getNonDefaultRule]
-        }
-        [$twin findITerm A] connect $input
-        [$twin findITerm X] connect $twin_net
-        $twin setLocation {*}[$source getLocation]
-        $twin setPlacementStatus PLACED
-        set moved [lrange [lsort -integer -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-        foreach load $moved {
-            set iterm [lindex $load 1]
-            $iterm disconnect
-            $iterm connect $twin_net
-        }
-        eco_log "split [$net getName]: [llength $moved] of [llength $loads] loads moved to [$twin getName]"
-        incr count
-    }
-    return $count
-}
-
 # Repair slew and capacitance
 # The margins keep room for the wires that the new cells' nets will get, and in the second round
 # also for what the detailed routes and antenna diodes add to the global routes.
@@ -447,73 +287,16 @@ if {[remove_rebuffer_chains] > 0} {
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 buffer_weak_drivers 1
 delay_early_sinks 1
-delay_capture_sinks 1
 repair_slack 1
-
-# Remove the chains that the setup repair strings, and repair again without them
-# On the v9 layout the repair after the first removal strung new chains of four to eleven buf_1
-# cells within 40 um of each other, and every sign-off setup miss ran through one of them (-0.700 ns
-# through eleven cells, 1.2 ns of delay). The repair's estimate had those paths within 0.08 ns.
-# After the third removal the chains go without another setup repair, and only hold is repaired.
-set removal 0
-while {[remove_rebuffer_chains 4] > 0} {
+if {[remove_rebuffer_chains] > 0} {
     lappend chain_nets {*}$::rebuffer_chain_nets
-    incr removal
-    if {$removal < 3} {
-        repair_slack 1
-    } else {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-        eco_report "round 1, after the last chain removal"
-        break
-    }
+    repair_slack 1
 }
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
-buffer_scan_outputs
-split_clock_fanout 8
 legalize_changes 1 $cells_before
 
 # Take the new buffers' nets into each zone through its mouth
 source $::env(HOOK_DIR)/signal_zones.tcl
-
-# Move antenna diodes into a zone of their net
-# The routing stage's antenna repair can legalize a diode into a channel that no other pin of its net
-# is in (on the v9 layout a diode of net7308, whose net runs above the columns, sat in zone 14), and
-# the net's wire then reaches down into it. Such a diode goes beside its net's nearest other pin.
-set moved_diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
-    }
-    set diode_pin [$inst findITerm A]
-    set net [$diode_pin getNet]
-    set zone [pin_zone $diode_pin]
-    if {$net eq "NULL" || $zone < 0} {
-        continue
-    }
-    lassign [$diode_pin getAvgXY] found x y
-    set target {}
-    set nearest 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst || [$iterm getInst] eq "NULL"} {
-            continue
-        }
-        if {[pin_zone $iterm] == $zone} {
-            set target {}
-            break
-        }
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$target eq "" || $distance < $nearest} {
-            set target [list $pin_x $pin_y]
-            set nearest $distance
-        }
-    }
-    if {$target ne ""} {
-        $inst setLocation {*}$target
-        incr moved_diodes
-    }
-}
-eco_log "moved $moved_diodes antenna diodes into a zone of their net"
 legalize_changes 1 $cells_before
 
 # Remove the wires of every net that an edit touched

@@ -89,6 +89,10 @@ reached with the figures of the stage-by-stage build v9.
      - 8, beside a 6-thread ECO trial
      - routing, third antenna round
      - 2 h 49 min
+   * - 7fee12b, brought to 98ecb34 before its ECO stage
+     - 8, beside 6-thread ECO trials
+     - routing, second antenna round
+     - 2 h 28 min
 
 In the second, synthesis to global placement took 6 minutes, detailed
 placement with its repair 21 minutes, the clock tree 8 minutes, global
@@ -97,3 +101,17 @@ hours. Its routing passes gave the same violation counts as v9's, pass by pass
 (27,123, 9,163, 8,491, 833 and on to 0, then 4,852 to 0 and 729 in the antenna
 rounds), and the same global routing wirelength (5,177,095 um). No clean
 ``make signoff`` of the current flow has finished.
+
+The third run started from a clone of 7fee12b. While it routed, the clone was
+brought forward to 98ecb34, which changes only the timing ECO's script and the
+flow document, so that its ECO stage would run the new ECO. Its stages took
+the same time as the second run's within two minutes (synthesis to global
+placement 5 minutes, detailed placement and repair 17, clock tree 8, global
+routing 12), and its routing passes again matched v9's to the end of the
+first antenna round. It was stopped in the second antenna round,
+because the ECO of 98ecb34 routes in detail for 83 minutes on 6 threads
+(run e10c, record *Rebuffer chains and capture clocks in the timing ECO*),
+and the run could not have ended inside the working window. A clean
+``make signoff`` needs about 6 hours at 8 threads beside other runs: start it
+first, on most of the cores.
+

@@ -339,6 +339,46 @@ count after its extra iterations.
      - not read
      - not read
      - *Sign-off from a clean checkout*
+   * - e10b: v9's routed layout, ECO removing rebuffer chains of four or more after each repair
+     - ECO detailed routing, pass 2 (stopped)
+     - -0.098 after the ECO's repair (estimate); -0.383 on its global routes
+     - -0.79 after the repair; -4.98 on global routes
+     - +0.080 fast after the repair
+     - 0 after two congestion passes
+     - 3,293 router violations after pass 2
+     - not read
+     - not read
+     - *Rebuffer chains and capture clocks in the timing ECO*
+   * - grt_c: e10b with capture clocks delayed where launches have slack (1 thread)
+     - ECO global route of the edited nets (stopped there)
+     - +0.036 after the repair (estimate); -0.107 on its global routes
+     - 0.00 after the repair; -0.39 on global routes
+     - +0.080 fast after the repair
+     - 0 after one congestion pass
+     - not run
+     - not read
+     - not read
+     - *Rebuffer chains and capture clocks in the timing ECO*
+   * - e10c / v10c: v9's routed layout with the ECO of 98ecb34 (chains, capture clocks, port buffers, fanout twin, diodes)
+     - final database and GDS, whole sign-off run
+     - -0.581 (sign-off timing); +0.036 after the ECO's repair; -0.107 on its global routes; -0.585 on its routed wires before antenna repair
+     - -20.16
+     - +0.027 fast, both modes
+     - 0 in the ECO's global route after one congestion pass
+     - 0 markers
+     - not read
+     - not read
+     - *Rebuffer chains and capture clocks in the timing ECO*
+   * - clean10: ``make signoff`` from a clean clone of 7fee12b, brought to 98ecb34 before its ECO
+     - routing, second antenna round (stopped)
+     - same as v9
+     - same as v9
+     - not read
+     - 0
+     - every routing pass as v9
+     - not read
+     - not read
+     - *Sign-off from a clean checkout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

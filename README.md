@@ -39,6 +39,14 @@ chain of ten `sg13g2_buf_1` cells that the ECO's second setup repair strung
 after it had removed two such chains. Four `scan_out` ports hang on the Q nets
 of their chains' last flops with no output buffer.
 
+A later ECO (run v10c, record *Rebuffer chains and capture clocks in the timing
+ECO*) removed the chains after each repair, delayed the clocks of capture flops
+whose launches had slack, buffered the four `scan_out` ports and split the
+over-fanout clock buffer. Its sign-off read -0.581 ns, but it broke the skew
+limit (0.660 ns) and the 150 ps clock-pin slew at typical on one flop, and left
+four slew and one capacitance pin over. The flow therefore keeps the ECO of
+v9e, and the table still describes v9e.
+
 | target | required | measured | run |
 |---|---|---|---|
 | setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.700 ns in `func`, 88 of 11,449 endpoints, TNS -25.93 ns; `func` +1.594 ns typical and +2.267 ns fast; `shift` +15.45 ns | whole sign-off run |
@@ -69,11 +77,11 @@ of their chains' last flops with no output buffer.
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 62,346 after the ECO, 960,658 um2 of standard cells; planned size corrected in the specification | whole sign-off run |
 
-No `make signoff` from a clean checkout of the current flow has finished. Two
-clean rebuilds (of commits 6c38dca and c985901) gave exactly the figures of run
-v9 at every stage they reached and were stopped, the second in routing after
-2 hours 49 minutes (record *Sign-off from a clean checkout*), so the table
-comes from the stage-by-stage build. Run v9e is v9's routed layout with the
+No `make signoff` from a clean checkout of the current flow has finished. Three
+clean rebuilds (of commits 6c38dca, c985901 and 7fee12b) gave exactly the
+figures of run v9 at every stage they reached and were stopped, the last two in
+routing after about 2.5 to 3 hours (record *Sign-off from a clean checkout*),
+so the table comes from the stage-by-stage build. Run v9e is v9's routed layout with the
 ECO of 83b2f42 run on it, which is what `make eco` does on a clean build of
 83b2f42. No release has been made.
 
