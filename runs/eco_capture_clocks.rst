@@ -201,6 +201,30 @@ antenna repair put below the columns' top beside mouth buffers that stand
 slew and capacitance misses are on nets that the congestion pass routed
 again after the repair.
 
+A second pass
+-------------
+
+Run e10d ran the same ECO again, 8 threads, on e10c's routed database before
+its antenna repair, to see whether a second pass on the extracted wires
+converges. It started from -0.585 ns with 4 slew and 1 capacitance pins
+over, added 279 skew buffers on 216 leaf nets (its latest sink was now
+2.956 ns) and 53 capture stages, and its repair ended at +0.094 ns on the
+estimate. Its global route left 47 overflow, 6 after one congestion pass
+(5,740 nets freed, 6 left where no kept wire was near). The detailed router
+took 43 minutes (18,141 / 2,589 / 2,017 / 412 / 69 / 3 / 3 / 0) and two
+antenna rounds 33 more. An extraction of its final database, scaled as
+sign-off scales it, read setup -0.358 ns, TNS -4.80 ns, the worst path now
+from ``u_operand.const_row[15]`` to ``u_operand.operand_b[21]`` through a
+``nor4_2`` whose rerouted net carries 69 fF at 0.949 ns of slew. No sign-off
+ran on it, and its skew was not measured.
+
+A second pass thus gained 0.23 ns and again left nets over the slew limit
+that the congestion pass had routed after the repair. The ECO's own report
+after its final extraction read -0.702 ns for this database and -0.987 ns
+for e10c, where the extraction above and sign-off read -0.358 ns and
+-0.581 ns. Its last report is about 0.35 to 0.4 ns pessimistic, and the
+cause is not traced.
+
 Decision
 --------
 

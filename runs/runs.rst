@@ -369,6 +369,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Rebuffer chains and capture clocks in the timing ECO*
+   * - e10d: the ECO of 98ecb34 run a second time on e10c's routed database
+     - ECO final database (no sign-off run)
+     - -0.358 on its extracted final wires; +0.094 after its repair (estimate)
+     - -4.80
+     - +0.011 fast in the ECO's own report
+     - 6 in its global route after one congestion pass
+     - 0 router violations
+     - not read
+     - not read
+     - *Rebuffer chains and capture clocks in the timing ECO*
    * - clean10: ``make signoff`` from a clean clone of 7fee12b, brought to 98ecb34 before its ECO
      - routing, second antenna round (stopped)
      - same as v9
