@@ -225,19 +225,54 @@ for e10c, where the extraction above and sign-off read -0.358 ns and
 -0.581 ns. Its last report is about 0.35 to 0.4 ns pessimistic, and the
 cause is not traced.
 
+Capture bound and trunk registers
+---------------------------------
+
+Run e10e (12 threads) tried two of the changes below on v9's routed database:
+each capture delay bounded by the latest sink less 0.1 ns and counted down to
+whole stages, and a leaf ``sg13g2_buf_16`` in front of each of the 39 registers
+that the tree builder had hung on nets that also drive leaf buffers. The
+latest sink then read 2.845 ns in the ECO's extraction, the skew step put 161
+buffers on 120 leaf nets and the capture step 43 on 43 groups, and the repair
+ended at -0.017 ns on the estimate. The global route left 4 overflow after
+two congestion passes, and the detailed router took 47 minutes
+(19,742 / 3,299 / 2,808 / 298 / 127 / 11 / 8 / 8 / 0). Its antenna rounds
+were not waited for. On the extracted routed wires, before antenna repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - e10c (same point)
+     - e10e
+   * - setup, ``func`` slow
+     - -0.585 ns, TNS -20.21 ns
+     - -0.584 ns, TNS -18.58 ns
+   * - insertion delay and skew (``make check-clock-latency``)
+     - not run at this point; 2.955 and 0.660 ns at sign-off
+     - 2.783 ns and 0.393 ns, pass
+   * - worst data slew
+     - 0.93 ns at ``_095453_/A``
+     - 1.17 ns at ``_123671_/Y``
+
+The bound and the leaf buffers kept the clocks inside their limits, with less
+skew than v9e (0.463 ns). Setup did not move, and the worst slew is again on a
+net that the congestion pass routed after the repair (the same ``nor4_2`` that
+detoured in the ECO of v9).
+
 Decision
 --------
 
 The flow returns to the ECO of v9e (``git`` history: 83b2f42), whose sign-off
 has one failing class fewer and meets every own clock check. The steps of
 98ecb34 are kept in its history for the next version, with these changes
-that the runs above call for, none of them yet run:
+that the runs above call for:
 
 - bound each capture delay by the latest sink less the 0.1 ns that the
   trunks' new routes added, and count stages down rather than to the
-  nearest step;
+  nearest step (tried in e10e up to detailed routing);
 - put a leaf buffer in front of every register whose clock pin hangs on a
-  trunk net;
+  trunk net (tried in e10e up to detailed routing);
 - check the zones of antenna diodes after the ECO's antenna repair, and
   place mouth buffers so that legalization keeps them 30 um above the
   columns' top;

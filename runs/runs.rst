@@ -379,6 +379,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Rebuffer chains and capture clocks in the timing ECO*
+   * - e10e: e10c with the capture bound less 0.1 ns and leaf buffers for 39 registers on trunk nets
+     - ECO detailed routing (antenna rounds not waited for)
+     - -0.584 on its extracted routed wires; -0.017 after its repair (estimate)
+     - -18.58
+     - not read
+     - 4 in its global route after two congestion passes
+     - 0 router violations
+     - not read
+     - not read
+     - *Rebuffer chains and capture clocks in the timing ECO*
    * - clean10: ``make signoff`` from a clean clone of 7fee12b, brought to 98ecb34 before its ECO
      - routing, second antenna round (stopped)
      - same as v9
