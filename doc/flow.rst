@@ -432,9 +432,8 @@ ended within 0.02 ns of met on its estimates, and the extraction of its routed r
 global routes' own estimate stand in: the platform's Metal5 capacitance is half of what the
 extraction gives on this layout, and the resizer cannot time the kept wires from global routes
 (RSZ-0074). The ECO therefore routes the first round in detail, extracts again and makes a second
-round of the same repairs on the extracted wires (electrical repair, capture clocks, setup and hold,
-one chain removal followed by a hold repair and an electrical repair, the zone buffers and
-legalization). The second round's
+round of the same repairs on the extracted wires (electrical repair, capture clocks, setup and hold
+with the chain removals, electrical repair again, the zone buffers and legalization). The second round's
 edited nets and the trunks lose their wires and are routed again in the same way.
 
 After that the ECO repairs antennas for up to

@@ -509,25 +509,30 @@ buffer_weak_drivers 1
 buffer_trunk_sinks
 delay_early_sinks 1
 delay_capture_sinks 1
-repair_slack 1
-
-# Remove the chains that the setup repair strings, and repair again without them
+# Repair setup and hold, and remove the chains that the setup repair strings
 # On the v9 layout the repair after the first removal strung new chains of four to eleven buf_1
 # cells within 40 um of each other, and every sign-off setup miss ran through one of them (-0.700 ns
 # through eleven cells, 1.2 ns of delay). The repair's estimate had those paths within 0.08 ns.
-# After the third removal the chains go without another setup repair, and only hold is repaired.
-set removal 0
-while {[remove_rebuffer_chains 4] > 0} {
-    lappend chain_nets {*}$::rebuffer_chain_nets
-    incr removal
-    if {$removal < 3} {
-        repair_slack 1
-    } else {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-        eco_report "round 1, after the last chain removal"
-        break
+# Each removal is followed by another repair, and after the third removal the chains go without
+# another setup repair, and only hold is repaired. Returns the nets of the removed chains.
+proc repair_without_chains {round} {
+    repair_slack $round
+    set nets {}
+    set removal 0
+    while {[remove_rebuffer_chains 4] > 0} {
+        lappend nets {*}$::rebuffer_chain_nets
+        incr removal
+        if {$removal < 3} {
+            repair_slack $round
+        } else {
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+            eco_report "round $round, after the last chain removal"
+            break
+        }
     }
+    return $nets
 }
+lappend chain_nets {*}[repair_without_chains 1]
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 buffer_scan_outputs
 split_clock_fanout 8
@@ -717,16 +722,10 @@ for {set round 2} {$round <= 2} {incr round} {
     repair_electrical $round $::env(ECO_ROUTE_MARGIN)
     buffer_weak_drivers $round
     delay_capture_sinks $round
-    repair_slack $round
-    set chain_nets {}
-    if {[remove_rebuffer_chains 4] > 0} {
-        set chain_nets $::rebuffer_chain_nets
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-        eco_report "round $round, after removing the rebuffer chains"
-    }
+    set chain_nets [repair_without_chains $round]
 
     # A removed chain leaves its driver with the chain's loads: on the v9 layout one flop's Q net
-    # took 0.34 pF and 2.11 ns of slew when the second round ended here.
+    # took 0.34 pF and 2.11 ns of slew when a second round ended with the removal.
     repair_electrical $round $::env(ECO_ROUTE_MARGIN)
     source $::env(HOOK_DIR)/signal_zones.tcl
     legalize_changes $round $cells_before
