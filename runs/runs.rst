@@ -399,6 +399,26 @@ count after its extra iterations.
      - not read
      - not read
      - *Sign-off from a clean checkout*
+   * - e11a: a second ECO round on e10e's routed database, one chain removal (separate session)
+     - ECO second detailed route (antenna rounds stopped)
+     - -0.482 on its extracted routed wires; -0.153 after its repair (estimate)
+     - -19.11
+     - +0.080 fast after its repair (estimate)
+     - 11 in its global route after two congestion passes
+     - 0 router violations
+     - not read
+     - not read
+     - *A second round of the timing ECO on extracted wires*
+   * - g11: v9's clock tree database, routing stage's global route and repair with the layer capacitance fitted to e10e's extraction
+     - global route and its repair; detailed routing not waited for
+     - -0.210 after the repair on global routes (v9: -0.169), from -0.597 (v9: -0.441)
+     - -4.7 over endpoints after the repair (v9: -1.1)
+     - +0.030 after the repair (estimate)
+     - not read
+     - not read
+     - not read
+     - not read
+     - *A second round of the timing ECO on extracted wires*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

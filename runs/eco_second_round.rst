@@ -1,0 +1,150 @@
+A second round of the timing ECO on extracted wires
+===================================================
+
+Run e10e (record *Rebuffer chains and capture clocks in the timing ECO*) ended
+its repair at -0.017 ns on its own estimates, and the extraction of its routed
+result, before antenna repair, read -0.584 ns (TNS -18.58 ns) with 11 slew
+misses. The probes below look for where the 0.57 ns went and what the ECO can
+do about it. They ran on e10e's databases with 2 to 4 threads, except probe
+g11, which ran on v9's clock tree database with 4.
+
+Where the ECO's estimate went wrong
+-----------------------------------
+
+The worst path of e10e's routed result runs from ``u_operand.const_row[31]``
+to ``u_operand.operand_b[5]`` through a ``sg13g2_nor4_2`` (``_123671_``) whose
+output net ``_052989_`` the congestion pass of the ECO had routed anew after
+the repair::
+
+     1    0.086    1.172    1.014    5.903 ^ _123671_/Y (sg13g2_nor4_2)
+     4    0.038    0.125    0.580    6.483 ^ wire6362/X (sg13g2_buf_4)
+    ...
+                                    -0.584   slack (VIOLATED)
+
+Its detailed route is 310 um long (170 um of it on Metal5, 120 um on Metal4)
+for pins 46 x 118 um apart. Extracted, it carries 82.6 fF at slow: 27.1 fF to
+ground and 55.5 fF of coupling. The global router's estimate of the same net,
+in the ECO's session with the platform's layer values, was 28.0 fF.
+
+Layer capacitance against the extraction
+----------------------------------------
+
+``scripts/layer_lengths.tcl`` wrote the routed length by layer of the 54,396
+routed signal nets of e10e (bus bits left out), and
+``scripts/fit_layer_cap.py`` fitted each layer's capacitance per micron to
+their extracted capacitance (the slow extraction divided by 1.12)::
+
+    layer    fit fF/um  platform fF/um  ratio
+    Metal2      0.1556          0.1691   0.92
+    Metal3      0.1981          0.1828   1.08
+    Metal4      0.1594          0.1665   0.96
+    Metal5      0.1881          0.0857   2.19
+    nets over 20 fF by Metal5 share: count, median extracted/platform
+      0.0-0.2:   6532  1.04
+      0.2-0.5:    854  1.32
+      0.5-0.8:    859  1.73
+      0.8-1.0:    922  2.22
+
+The platform's Metal5 value is less than half of what the kit's extraction
+gives on this layout, where Metal5 runs dense over the SRAM columns and
+coupling makes up most of a wire's capacitance. Metal2 to Metal4 are within
+8%, and the average over all wire (0.176 fF/um) matches the platform's wire
+value for placement (0.173 fF/um). Every estimate from global routes in the
+flow, in the routing stage's repair and in the ECO, thus takes a net that
+crosses the columns on Metal5 at about half its capacitance.
+
+Probe g11 ran the routing stage's global route and repair on v9's clock tree
+database (``4_cts.odb``) with the fitted values set before global routing. The
+repair started from -0.597 ns (v9: -0.441 ns) with 1,269 failing endpoints
+(v9: 1,193), resized 493 cells and inserted 204 buffers (v9: 291 and 171), and
+ended at -0.210 ns on its estimates (v9: -0.169 ns).
+
+Timing the rerouted nets from global routes
+-------------------------------------------
+
+A repair round on global routes, before the detailed route, was tried on
+e10e's global route database and left:
+
+- ``read_spef`` drops the parasitics of every net that the file does not
+  hold. After the kept wires were extracted and read over the global-route
+  estimate, the nets with global routes only had no wire capacitance
+  (``_052989_`` 0.000 pF) and setup read +0.197 ns.
+- ``repair_design`` on global-route parasitics stopped on a kept net that has
+  no global route (RSZ-0074, ``u_lane_z.saturated[0]``).
+
+With Metal5 at half its capacitance, the estimate would not have seen the
+miss either.
+
+A second extraction in one session
+----------------------------------
+
+The ECO's last report had read 0.35 to 0.4 ns worse than sign-off on every
+run since v9e (e10c: -0.987 ns, TNS -99.64 ns, where sign-off read -0.581 ns
+and TNS -20.17 ns, and an extraction of the same database in a fresh session
+-0.581 ns). Two extractions of e10e's routed database in one session read
+-0.584 and -1.039 ns. Every net's total in the second slow SPEF was 1.1364
+times the first, which is 1/0.88: ``adjust_rc`` scales from the factor of its
+last call, the fast corner's 0.88, and a new extraction does not reset it, so
+the second slow extraction came out at 1.12/0.88 of nominal. Destroying the
+nets' parasitics before the second extraction changed nothing. With
+``adjust_rc -cc_factor 1.0 -gndc_factor 1.0`` after each extraction, both
+read -0.584 ns. Only the last report used a second extraction before, so no
+repair of an earlier ECO was made on the inflated values.
+
+A second repair round on the routed wires
+-----------------------------------------
+
+The ECO now routes its first round in detail, extracts again and repairs a
+second time. Run e11a made that second round on e10e's routed database in a
+session of its own, with one chain removal and a hold repair only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slow setup WNS (ns)
+     - TNS (ns)
+     - note
+   * - e10e routed, extracted
+     - -0.584
+     - -18.58
+     - 11 slew misses
+   * - after electrical repair
+     - -0.584
+     - -18.29
+     - 2 slew misses
+   * - after capture clocks and setup repair (estimate)
+     - -0.049
+     - -0.30
+     - 5 capture buffers
+   * - after chain removal and hold repair (estimate)
+     - -0.153
+     - -2.09
+     -
+   * - global route of 1,530 edited nets
+     -
+     -
+     - overflow 82; pass 1 removed the wires of 4,770 nets, overflow 9; pass 2 of 34 nets, overflow 11
+   * - detailed route
+     -
+     -
+     - 16,123 violations after the first pass, 0 after the sixth
+   * - extraction of the routed result, in a fresh session
+     - -0.482
+     - -19.11
+     - ``u_operand.operand_b[39]`` Q net 0.34 pF, 2.11 ns slew
+
+The second round gained 0.10 ns at the worst endpoint and none in TNS. The
+worst paths now run from ``u_operand.scale_op[0]`` to the scalar operand
+flops. The 2.11 ns net is a flop whose rebuffer chain the second round
+removed with no electrical repair after it. The ECO now repairs slew and
+capacitance after the removal, and in the second round, as in the first,
+repairs setup again after each removal, up to three removals: run e10d, the
+whole ECO made a second time on e10c's routed database in that way, had
+reached -0.358 ns (TNS -4.80 ns). Run e11a was stopped in its antenna rounds.
+
+The overflow that the second round's global route left (82 gcells) lies
+above the columns' top, in gcells that the kept wires and the layer cuts fill
+completely, and the congestion pass again rerouted several thousand nets that
+no estimate had seen. That pass remains the largest source of the gap between
+the repair's estimate and the extraction.

@@ -89,7 +89,8 @@ ECO of 83b2f42 run on it, which is what `make eco` does on a clean build of
 
 You need the installed tools of the IHP SG13G2 flow: Yosys with `read_slang`,
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus
-Verilog, KLayout, Python 3, GNU make, and the kit under `$PDK_ROOT`. The project's
+Verilog, KLayout, Python 3 (with NumPy for the diagnostic `scripts/fit_layer_cap.py`),
+GNU make, and the kit under `$PDK_ROOT`. The project's
 sign-off is the installed `signoff` command, which the checks below call. The
 project does not work without it.
 
