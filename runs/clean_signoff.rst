@@ -93,6 +93,10 @@ reached with the figures of the stage-by-stage build v9.
      - 8, beside 6-thread ECO trials
      - routing, second antenna round
      - 2 h 28 min
+   * - ee01f19, brought to 92631b5 before its ECO stage
+     - 11, beside 4-thread probes
+     - ECO, second round's congestion pass (stopped by a global router error)
+     - 3 h 52 min
 
 In the second, synthesis to global placement took 6 minutes, detailed
 placement with its repair 21 minutes, the clock tree 8 minutes, global
@@ -115,3 +119,25 @@ and the run could not have ended inside the working window. A clean
 ``make signoff`` needs about 6 hours at 8 threads beside other runs: start it
 first, on most of the cores.
 
+The fourth run (clean11) started from a clone of ee01f19, whose flow is that
+of 7fee12b, with 11 threads. While it routed, the clone was brought forward to
+221c88d and then to 92631b5, which change only the timing ECO's script and
+the flow document, so that its ECO stage ran the ECO with a second round on
+the extracted wires (record *A second round of the timing ECO on extracted
+wires*). Synthesis to global placement took 5 minutes, detailed placement and
+repair 18, the clock tree 7, and routing 2 hours 14 minutes (global routing
+11.5 minutes, wirelength 5,177,095 um; detailed routing passes 27,123, 9,163,
+8,491, 833 and on to 0, as v9). The ECO's first round gave e10e's figures
+exactly (2,386 cells legalized, 7,072 edited nets, overflow 105, then 6,406
+nets rerouted and overflow 4; -0.584 ns and TNS -18.58 ns on the extraction
+of its detailed routes, read in the same session). Its second round ended its
+repair at -0.051 ns on estimates, routed 1,526 edited nets globally with
+overflow 86, and the congestion pass's global route then stopped::
+
+    [ERROR GRT-0183] Net clknet_5_15_0_u_writeback.output_clk: heap underflow during 3D maze routing.
+    Error: eco.tcl, 735 GRT-0183
+
+67 minutes into the ECO, which ended the make. The same second round, run on
+e10e's routed database in a session of its own with one chain removal (run
+e11a), had routed through. The flow returned to the ECO of v9e (3590317), and
+no clean ``make signoff`` of the current flow has finished.

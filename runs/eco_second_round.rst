@@ -148,3 +148,58 @@ above the columns' top, in gcells that the kept wires and the layer cuts fill
 completely, and the congestion pass again rerouted several thousand nets that
 no estimate had seen. That pass remains the largest source of the gap between
 the repair's estimate and the extraction.
+
+The second round in one session
+-------------------------------
+
+Run clean11 (record *Sign-off from a clean checkout*) ran the ECO with both
+rounds in one session, with the chain removals of the first round in the
+second and the extraction factor reset. Its first round repeated e10e's
+figures exactly, and the extraction of its detailed routes in the same
+session read -0.584 ns (TNS -18.58 ns), as a fresh session does. Its second
+round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slow setup WNS (ns)
+     - TNS (ns)
+   * - after electrical repair (2 slew misses left), 1 weak driver buffered, 5 capture buffers
+     - -0.584
+     - -18.29
+   * - after the first setup and hold repair (estimate)
+     - -0.049
+     - -0.30
+   * - after the first removal and repair (estimate)
+     - +0.044
+     - 0.00
+   * - after the second removal and repair (estimate)
+     - -0.028
+     - -0.10
+   * - after the third removal, hold repair and electrical repair (estimate)
+     - -0.051
+     - -0.31
+
+It legalized 280 cells and routed the 1,526 nets that lost their wires with
+overflow 86. The congestion pass's global route then stopped on GRT-0183
+(heap underflow during 3D maze routing) on
+``clknet_5_15_0_u_writeback.output_clk``, a clock trunk that the round routes
+again, and the make ended there. Run e11a's route of the same kind (276
+cells legalized, 1,530 nets rerouted) had gone through. The flow therefore keeps the ECO of
+v9e. The second round stays to be run through: a global route that stops
+needs a way on (routing the trunks before the other nets, or leaving the
+trunks' wires in place in a round that does not touch them), and the
+congestion pass, which reroutes thousands of nets after the repair, needs to
+shrink before a further round can gain much.
+
+What the probes leave
+---------------------
+
+- The estimate that every repair of the flow works from takes Metal5 at less
+  than half its extracted capacitance on this layout. Probe g11's detailed
+  route, with the fitted values in the routing stage, is listed in the table
+  of runs; the flow itself still uses the platform's values.
+- The ECO's last report on earlier runs (v9e, v10c, e10c) read 0.35 to
+  0.4 ns worse than sign-off because of the kept ``adjust_rc`` factor; the
+  sign-off figures of those runs are not affected.

@@ -409,6 +409,16 @@ count after its extra iterations.
      - not read
      - not read
      - *A second round of the timing ECO on extracted wires*
+   * - clean11: ``make signoff`` from a clean clone of ee01f19, brought to 92631b5 before its ECO
+     - ECO, second round's global route (GRT-0183)
+     - -0.584 on the first round's extracted routed wires; -0.051 after the second round's repair (estimate)
+     - -18.58; -0.31 after the second repair
+     - +0.080 fast after the second repair (estimate)
+     - 0 in routing, as v9; 4 in the ECO's first round, 86 in its second before the error
+     - 0 router violations in routing and in the ECO's first round
+     - not read
+     - not read
+     - *Sign-off from a clean checkout*
    * - g11: v9's clock tree database, routing stage's global route and repair with the layer capacitance fitted to e10e's extraction
      - global route and its repair; detailed routing not waited for
      - -0.210 after the repair on global routes (v9: -0.169), from -0.597 (v9: -0.441)

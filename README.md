@@ -44,8 +44,15 @@ ECO*) removed the chains after each repair, delayed the clocks of capture flops
 whose launches had slack, buffered the four `scan_out` ports and split the
 over-fanout clock buffer. Its sign-off read -0.581 ns, but it broke the skew
 limit (0.660 ns) and the 150 ps clock-pin slew at typical on one flop, and left
-four slew and one capacitance pin over. The flow therefore keeps the ECO of
-v9e, and the table still describes v9e.
+four slew and one capacitance pin over. An ECO that also bounded those clock
+delays, buffered the registers on trunk nets and repaired a second time on the
+extraction of its own detailed routes ran in the clean rebuild clean11 (record
+*A second round of the timing ECO on extracted wires*): its first round read
+-0.584 ns on its extracted routed wires, and its second round stopped on a
+global router error (GRT-0183) before detailed routing. The same record shows
+that the platform's Metal5 capacitance is less than half of what the extraction
+gives on this layout, which every repair on estimates inherits. The flow
+therefore keeps the ECO of v9e, and the table still describes v9e.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -77,11 +84,13 @@ v9e, and the table still describes v9e.
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
 | placed instances | about 32,000 planned, at most 64,000 | 62,346 after the ECO, 960,658 um2 of standard cells; planned size corrected in the specification | whole sign-off run |
 
-No `make signoff` from a clean checkout of the current flow has finished. Three
-clean rebuilds (of commits 6c38dca, c985901 and 7fee12b) gave exactly the
-figures of run v9 at every stage they reached and were stopped, the last two in
-routing after about 2.5 to 3 hours (record *Sign-off from a clean checkout*),
-so the table comes from the stage-by-stage build. Run v9e is v9's routed layout with the
+No `make signoff` from a clean checkout of the current flow has finished. Four
+clean rebuilds (of commits 6c38dca, c985901, 7fee12b and ee01f19) gave exactly
+the figures of run v9 at every stage they reached; two were stopped in routing
+after about 2.5 to 3 hours, and the fourth, brought to a newer ECO before its
+ECO stage, ended on the global router's error in that ECO after 3 hours
+52 minutes (record *Sign-off from a clean checkout*), so the table comes from
+the stage-by-stage build. Run v9e is v9's routed layout with the
 ECO of 83b2f42 run on it, which is what `make eco` does on a clean build of
 83b2f42. No release has been made.
 
