@@ -57,7 +57,15 @@ Probe g11 ran the routing stage's global route and repair on v9's clock tree
 database (``4_cts.odb``) with the fitted values set before global routing. The
 repair started from -0.597 ns (v9: -0.441 ns) with 1,269 failing endpoints
 (v9: 1,193), resized 493 cells and inserted 204 buffers (v9: 291 and 171), and
-ended at -0.210 ns on its estimates (v9: -0.169 ns).
+ended at -0.210 ns on its estimates (v9: -0.169 ns). Global routing left no
+overflow, and detailed routing with the stage's antenna rounds ended with no
+violation. The extraction of its routed wires (the kit's rules times 1.12,
+``report_checks`` at slow, before any ECO) read -0.796 ns and TNS -28.42 ns,
+where v9's routed wires read -0.925 ns and TNS -48.43 ns: the repair that sees
+Metal5 nearer its real capacitance leaves 0.13 ns and 41% of the total
+negative slack less for the ECO. The worst paths still run from
+``u_operand.const_row[15]`` to the scalar operand flops, and four
+``fanout`` buffer inputs are over the slew limit at 0.96 ns.
 
 Timing the rerouted nets from global routes
 -------------------------------------------
@@ -197,9 +205,10 @@ What the probes leave
 ---------------------
 
 - The estimate that every repair of the flow works from takes Metal5 at less
-  than half its extracted capacitance on this layout. Probe g11's detailed
-  route, with the fitted values in the routing stage, is listed in the table
-  of runs; the flow itself still uses the platform's values.
+  than half its extracted capacitance on this layout. With the fitted values
+  in the routing stage (probe g11) the routed layout starts the ECO 0.13 ns
+  nearer; the flow itself still uses the platform's values, and a whole run
+  with the fitted values from routing on is still to be made.
 - The ECO's last report on earlier runs (v9e, v10c, e10c) read 0.35 to
   0.4 ns worse than sign-off because of the kept ``adjust_rc`` factor; the
   sign-off figures of those runs are not affected.

@@ -419,13 +419,13 @@ count after its extra iterations.
      - not read
      - not read
      - *Sign-off from a clean checkout*
-   * - g11: v9's clock tree database, routing stage's global route and repair with the layer capacitance fitted to e10e's extraction
-     - global route and its repair; detailed routing not waited for
-     - -0.210 after the repair on global routes (v9: -0.169), from -0.597 (v9: -0.441)
-     - -4.7 over endpoints after the repair (v9: -1.1)
+   * - g11: v9's clock tree database, routing stage with the layer capacitance fitted to e10e's extraction (4 threads)
+     - detailed routing with its antenna rounds (no ECO)
+     - -0.796 on its extracted routed wires (v9: -0.925); -0.210 after the repair on global routes (v9: -0.169)
+     - -28.42 on its routed wires (v9: -48.43)
      - +0.030 after the repair (estimate)
-     - not read
-     - not read
+     - 0
+     - 0 router violations
      - not read
      - not read
      - *A second round of the timing ECO on extracted wires*
