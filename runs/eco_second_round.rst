@@ -24,7 +24,8 @@ the repair::
 Its detailed route is 310 um long (170 um of it on Metal5, 120 um on Metal4)
 for pins 46 x 118 um apart. Extracted, it carries 82.6 fF at slow: 27.1 fF to
 ground and 55.5 fF of coupling. The global router's estimate of the same net,
-in the ECO's session with the platform's layer values, was 28.0 fF.
+in a probe session that routed e10e's edited nets again with the platform's
+layer values, was 28.0 fF.
 
 Layer capacitance against the extraction
 ----------------------------------------
@@ -88,7 +89,7 @@ A second extraction in one session
 
 The ECO's last report had read 0.35 to 0.4 ns worse than sign-off on every
 run since v9e (e10c: -0.987 ns, TNS -99.64 ns, where sign-off read -0.581 ns
-and TNS -20.17 ns, and an extraction of the same database in a fresh session
+and TNS -20.16 ns, and an extraction of the same database in a fresh session
 -0.581 ns). Two extractions of e10e's routed database in one session read
 -0.584 and -1.039 ns. Every net's total in the second slow SPEF was 1.1364
 times the first, which is 1/0.88: ``adjust_rc`` scales from the factor of its
@@ -97,13 +98,15 @@ the second slow extraction came out at 1.12/0.88 of nominal. Destroying the
 nets' parasitics before the second extraction changed nothing. With
 ``adjust_rc -cc_factor 1.0 -gndc_factor 1.0`` after each extraction, both
 read -0.584 ns. Only the last report used a second extraction before, so no
-repair of an earlier ECO was made on the inflated values.
+repair of an earlier ECO was made on the inflated values. The ECO of v9e,
+which the flow keeps, does not have the reset, and its last report stays
+pessimistic.
 
 A second repair round on the routed wires
 -----------------------------------------
 
-The ECO now routes its first round in detail, extracts again and repairs a
-second time. Run e11a made that second round on e10e's routed database in a
+The ECO of 221c88d routed its first round in detail, extracted again and
+repaired a second time. Run e11a made that second round on e10e's routed database in a
 session of its own, with one chain removal and a hold repair only:
 
 .. list-table::
@@ -145,14 +148,14 @@ session of its own, with one chain removal and a hold repair only:
 The second round gained 0.10 ns at the worst endpoint and none in TNS. The
 worst paths now run from ``u_operand.scale_op[0]`` to the scalar operand
 flops. The 2.11 ns net is a flop whose rebuffer chain the second round
-removed with no electrical repair after it. The ECO now repairs slew and
-capacitance after the removal, and in the second round, as in the first,
-repairs setup again after each removal, up to three removals: run e10d, the
+removed with no electrical repair after it. The ECO of 92631b5 repaired slew
+and capacitance after the removal, and in the second round, as in the first,
+repaired setup again after each removal, up to three removals: run e10d, the
 whole ECO made a second time on e10c's routed database in that way, had
 reached -0.358 ns (TNS -4.80 ns). Run e11a was stopped in its antenna rounds.
 
-The overflow that the second round's global route left (82 gcells) lies
-above the columns' top, in gcells that the kept wires and the layer cuts fill
+The overflow of 82 that the second round's global route left lies in 40
+gcells north of the columns' top, which the kept wires and the layer cuts fill
 completely, and the congestion pass again rerouted several thousand nets that
 no estimate had seen. That pass remains the largest source of the gap between
 the repair's estimate and the extraction.
@@ -194,8 +197,8 @@ overflow 86. The congestion pass's global route then stopped on GRT-0183
 (heap underflow during 3D maze routing) on
 ``clknet_5_15_0_u_writeback.output_clk``, a clock trunk that the round routes
 again, and the make ended there. Run e11a's route of the same kind (276
-cells legalized, 1,530 nets rerouted) had gone through. The flow therefore keeps the ECO of
-v9e. The second round stays to be run through: a global route that stops
+cells legalized, 1,530 nets rerouted) had gone through. The flow therefore
+keeps the ECO of v9e. The second round stays to be run through: a global route that stops
 needs a way on (routing the trunks before the other nets, or leaving the
 trunks' wires in place in a round that does not touch them), and the
 congestion pass, which reroutes thousands of nets after the repair, needs to
