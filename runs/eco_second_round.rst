@@ -198,7 +198,21 @@ overflow 86. The congestion pass's global route then stopped on GRT-0183
 ``clknet_5_15_0_u_writeback.output_clk``, a clock trunk that the round routes
 again, and the make ended there. Run e11a's route of the same kind (276
 cells legalized, 1,530 nets rerouted) had gone through. The flow therefore
-keeps the ECO of v9e. The second round stays to be run through: a global route that stops
+keeps the ECO of v9e. Run r3 then made the same second round from clean11's first-round routed
+database (``7_eco_routed_1.odb``) in a session of its own, with 8 threads. Its
+repair went through the same estimates (-0.049, +0.044, -0.028 and
+-0.051 ns), legalized 283 cells, and its global route went through: overflow
+103, then 4,902 nets rerouted (overflow 2) and 64 more (overflow 4). The
+detailed route ended with no violation after nine passes (15,941 after the
+first). The extraction of its routed wires, before antenna repair, read
+-0.429 ns and TNS -14.95 ns (first round: -0.584 ns and -18.58 ns), worst from
+``u_operand.a_select_op[0]`` to ``u_operand.scalar_operand[11]``. The flop
+``u_operand.operand_b[39]`` again drives 0.36 pF with 2.30 ns of slew at its
+loads, although the electrical repair after the last removal reported no
+miss on its estimates: its routed net is far longer than the estimate. Run r3
+was stopped before its antenna rounds.
+
+The second round stays to be run through: a global route that stops
 needs a way on (routing the trunks before the other nets, or leaving the
 trunks' wires in place in a round that does not touch them), and the
 congestion pass, which reroutes thousands of nets after the repair, needs to

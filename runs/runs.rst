@@ -419,6 +419,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Sign-off from a clean checkout*
+   * - r3: clean11's second ECO round made again from its first-round routed database (separate session, 8 threads)
+     - ECO second detailed route (antenna rounds stopped)
+     - -0.429 on its extracted routed wires; -0.051 after its repair (estimate)
+     - -14.95
+     - +0.080 fast after its repair (estimate)
+     - 4 in its global route after two congestion passes
+     - 0 router violations
+     - not read
+     - not read
+     - *A second round of the timing ECO on extracted wires*
    * - g11: v9's clock tree database, routing stage with the layer capacitance fitted to e10e's extraction (4 threads)
      - detailed routing with its antenna rounds (no ECO)
      - -0.796 on its extracted routed wires (v9: -0.925); -0.210 after the repair on global routes (v9: -0.169)
