@@ -119,7 +119,7 @@ ci:
 	scripts/run_ci.sh
 
 # Routing, antenna repair and fill cells
-ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/drt_layers.tcl flow/grt_finish.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk flow/grt_layers.tcl flow/layer_rc.tcl flow/drt_layers.tcl flow/grt_finish.tcl flow/grt_trunks.tcl flow/cts_trunks.tcl constraints/grade_change.tcl
 
 .PHONY: route final handoff power-sources signoff
 
@@ -131,7 +131,7 @@ route: cts
 # their kept wires, in a flow variant of its own.
 include flow/eco.mk
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
-ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/rebuffer_chains.tcl flow/cts_trunks.tcl flow/grt_layers.tcl flow/drt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
+ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/rebuffer_chains.tcl flow/cts_trunks.tcl flow/grt_layers.tcl flow/layer_rc.tcl flow/drt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
 	flow/drt_readback.tcl flow/zones.tcl flow/signal_zones.tcl $(SDC_INPUTS)
 
 .PHONY: eco

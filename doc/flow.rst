@@ -79,6 +79,7 @@ File                         Read by                                            
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
 ``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 50%, 30%, 5%, 0; TopMetal1 in range at no capacity
+``layer_rc.tcl``             ``grt_layers.tcl``                                     Layer capacitance fitted to the extraction (Metal5 2.1 times the platform's)
 ``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Trunk rule back on every trunk
 ``drt_layers.tcl``           ``PRE_DETAIL_ROUTE_TCL``, ``eco.tcl``                  No global route on TopMetal1; Metal5 the top layer again
 ``grt_trunks.tcl``           ``grt_layers.tcl``, ``grt_finish.tcl``, ``eco.tcl``    Trunk rule on the nets above the leaf buffers
@@ -331,6 +332,15 @@ Metal5 shape. With TopMetal1 in the range it counts them (record *Metal5 capacit
 again for detailed routing. ``grt_layers.tcl`` also wraps ``global_route`` so that the stage's
 later incremental routes accept overflow, since the flow passes ``-allow_congestion`` to its first
 route only.
+
+``grt_layers.tcl`` first sets each routing layer's capacitance per micron to the values in
+``layer_rc.tcl``, which ``scripts/fit_layer_cap.py`` fitted to the extraction of run e10e's routed
+signal nets. The platform's values give Metal5 0.086 fF/um; the extraction gives it 0.18 to
+0.19 fF/um on this layout, where the nets that cross the SRAM columns run long on Metal5. Metal2
+to Metal4 change by less than 10%. The repair after global routing therefore buffers those nets
+for what they will extract to (probe g11 from v9's clock tree: -0.796 ns on the extracted routed
+wires against v9's -0.925 ns). The timing ECO estimates its edited nets with the platform's wire
+values scaled by corner, as before.
 
 The trunk rule is in force during global routing. The router may drop it from a trunk that it
 cannot route with it (GRT-0273), so ``grt_finish.tcl`` puts the rule back on every trunk after

@@ -1,5 +1,11 @@
 # Global routing layers for the routing stage
 
+# Estimate routed wires with the layer capacitance fitted to this layout's extraction
+# The repair after global routing judges nets on these estimates. With the platform's values, setup
+# read -0.169 ns after that repair and -0.925 ns on the extraction of the routed wires (run v9); with
+# the fitted values -0.210 ns and -0.796 ns (probe g11 from v9's clock tree).
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
+
 # Derate capacity by layer, less than for placement
 # Placement judges congestion with the cuts of fastroute.tcl. For routing, Metal2 and Metal3 keep
 # more of their tracks and Metal5 all of them. Metal2 keeps half, so that pin access has room: the
