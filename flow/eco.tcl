@@ -79,6 +79,12 @@ proc extract_corners {round} {
         write_spef $spef
         read_spef -corner $corner $spef
     }
+
+    # Return the extraction to its nominal values
+    # adjust_rc scales from the factor of its last call, and a new extraction does not reset that
+    # factor: in one session a second extraction came out at 1.12/0.88 times the first at the slow
+    # corner, and the ECO's last report read -1.039 ns where sign-off and a fresh session read -0.584.
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     eco_log "round $round: extracted the routed wires"
 }
 
@@ -139,6 +145,60 @@ proc buffer_weak_drivers {round} {
         incr count
     }
     eco_log "round $round: buffered $count drivers left over their slew or capacitance limit"
+}
+
+# Buffer the registers that hang on a trunk
+# The tree builder hung about forty registers on nets that also drive leaf buffers, one stage
+# ahead of their neighbours and on the trunk's long wire (u_operand.operand_a[57] 530 um from its
+# driver, 268 ps of clock pin slew at typical). A leaf buffer beside each gives it the stage that
+# its neighbours have. SRAM clock pins on their delay nets stay as they are.
+proc drives_sinks {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ![is_tree_cell $master] && ![string match *antenna* [$master getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc buffer_trunk_sinks {} {
+    set count 0
+    foreach net [clock_network_nets $::block {clk reg_clk}] {
+        set leaf_buffers 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match *antenna* [$master getName]] || [$master isBlock]} {
+                continue
+            }
+            if {[is_tree_cell $master] || [string match sg13g2_*gcp_* [$master getName]]} {
+                incr leaf_buffers [drives_sinks [$iterm getInst]]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$leaf_buffers == 0} {
+            continue
+        }
+        foreach iterm $sinks {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] \
+                -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+                -buffer_name eco_trunk_sink_buffer -net_name eco_trunk_sink_net
+            incr count
+        }
+    }
+    eco_log "buffered $count registers on trunk nets"
 }
 
 # Delay the earliest clock sinks
@@ -204,6 +264,97 @@ proc delay_early_sinks {round} {
     eco_log [format "round %d: %d buffers on %d leaf nets" $round $delay_buffers $delayed_nets]
 }
 
+# Delay the clock of capture flops that miss setup
+# A flop whose data arrives late but whose own launches have slack can take its clock later. Each
+# such flop gets buffers in front of its clock pin, one for each step of delay, as many as its setup
+# lacks, its launches can give up and the latest clk sink leaves room for, so that insertion delay
+# and skew stay as they are. On the v9 layout the scalar operand flops missed by up to 0.70 ns with
+# over 5.9 ns of slack on their outputs, and their clocks arrived 0.15 ns before the latest sink.
+proc delay_capture_sinks {round} {
+    set core_clock [get_clocks clk]
+    set margin $::env(ECO_SETUP_MARGIN)
+    set step $::env(ECO_SKEW_STEP)
+    set sinks {}
+    set latest 0.0
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv)_[0-9]+$|^sg13g2_s?lgcp_|antenna} [$master getName]]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![get_property $pin is_register_clock]} {
+                continue
+            }
+            if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            lappend sinks [list $net $iterm $pin $arrival]
+        }
+    }
+    set groups [dict create]
+    foreach sink $sinks {
+        lassign $sink net iterm pin arrival
+        set inst [$iterm getInst]
+        if {[string match *sram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set capture ""
+        set launch ""
+        foreach data [$inst getITerms] {
+            if {[$data getSigType] ne "SIGNAL" || $data eq $iterm || [$data getNet] eq "NULL"} {
+                continue
+            }
+            set data_pin [sta::find_pin "[$inst getName]/[[$data getMTerm] getName]"]
+            if {$data_pin eq ""} {
+                continue
+            }
+            set slack [get_property $data_pin slack_max]
+            if {$slack eq "" || $slack > 1e20} {
+                continue
+            }
+            if {[$data isOutputSignal]} {
+                set launch [expr {$launch eq "" ? $slack : min($launch, $slack)}]
+            } else {
+                set capture [expr {$capture eq "" ? $slack : min($capture, $slack)}]
+            }
+        }
+        if {$capture eq "" || $launch eq "" || $capture >= $margin} {
+            continue
+        }
+        set delay [expr {min($margin - $capture, $launch - $margin, $latest - 0.1 - $arrival)}]
+        set stages [expr {min(int(floor($delay / $step)), $::env(ECO_SKEW_MAX_STAGES))}]
+        if {$stages < 1} {
+            continue
+        }
+        dict lappend groups [list [$net getName] $stages] $iterm
+    }
+    set buffers 0
+    dict for {key iterms} $groups {
+        lassign $key net_name stages
+        set pins {}
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $iterms {
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lassign [$iterm getAvgXY] found x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set count [llength $iterms]
+        set location [list [expr {double($x_sum) / $count / $::dbu}] [expr {double($y_sum) / $count / $::dbu}]]
+        for {set i 0} {$i < $stages} {incr i} {
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+                -buffer_name eco${round}_skew_buffer -net_name eco${round}_skew_net
+        }
+        incr buffers $stages
+        eco_log "round $round: delayed $count capture flops of $net_name by $stages buffers"
+    }
+    eco_log "round $round: $buffers buffers on [dict size $groups] groups of capture flops, latest clk sink at [format %.3f $latest] ns"
+}
+
 # Legalize only what the repair added or changed
 # Every other cell is locked in place, so that untouched nets keep their length.
 proc legalize_changes {round cells_before} {
@@ -249,6 +400,75 @@ proc note_cells {} {
     return $cells
 }
 
+# Buffer each scan output at its chain's last flop
+# Stitching joins a scan output to its last flop's Q net, which also feeds the core's logic, and a
+# port needs a buffer between it and the logic. A buffer beside the flop also takes the port's wire
+# off the functional path.
+proc buffer_scan_outputs {} {
+    set count 0
+    foreach port [$::block getBTerms] {
+        if {![string match "scan_out*" [$port getName]] || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set net [$port getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [regexp {^sg13g2_(buf_[0-9]+|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set index [regsub -all {[^0-9]} [$port getName] ""]
+        insert_buffer -net [$net getName] -load_pins [get_ports [$port getName]] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+            -buffer_name scan_out${index}_buffer -net_name scan_out${index}_net
+        incr count
+    }
+    eco_log "buffered $count scan outputs that their chain's last flop drove with other logic"
+}
+
+# Split clock buffers over the fanout limit
+# The tree builder left the root buffer of the gated constant clock with 16 tree buffers to drive,
+# against the library's limit of 8. A second buffer of the same size on the same input, beside the
+# first, takes the southern half of the loads, so both halves keep about the same delay.
+proc split_clock_fanout {limit} {
+    set count 0
+    foreach net [clock_network_nets $::block {clk reg_clk}] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set source [$driver getInst]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [lindex [$iterm getAvgXY] 2] $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit || ![is_tree_cell [$source getMaster]]} {
+            continue
+        }
+        set input [[$source findITerm A] getNet]
+        set twin [odb::dbInst_create $::block [$source getMaster] [$source getName]_split]
+        set twin_net [odb::dbNet_create $::block [$net getName]_split]
+        $twin_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $twin_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $twin_net
+        $twin setLocation {*}[$source getLocation]
+        $twin setPlacementStatus PLACED
+        set moved [lrange [lsort -integer -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        foreach load $moved {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        eco_log "split [$net getName]: [llength $moved] of [llength $loads] loads moved to [$twin getName]"
+        incr count
+    }
+    return $count
+}
+
 # Repair slew and capacitance
 # The margins keep room for the wires that the new cells' nets will get, and in the second round
 # also for what the detailed routes and antenna diodes add to the global routes.
@@ -286,62 +506,127 @@ if {[remove_rebuffer_chains] > 0} {
 
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
 buffer_weak_drivers 1
+buffer_trunk_sinks
 delay_early_sinks 1
-repair_slack 1
-if {[remove_rebuffer_chains] > 0} {
-    lappend chain_nets {*}$::rebuffer_chain_nets
-    repair_slack 1
+delay_capture_sinks 1
+# Repair setup and hold, and remove the chains that the setup repair strings
+# On the v9 layout the repair after the first removal strung new chains of four to eleven buf_1
+# cells within 40 um of each other, and every sign-off setup miss ran through one of them (-0.700 ns
+# through eleven cells, 1.2 ns of delay). The repair's estimate had those paths within 0.08 ns.
+# Each removal is followed by another repair, and after the third removal the chains go without
+# another setup repair, and only hold is repaired. Returns the nets of the removed chains.
+proc repair_without_chains {round} {
+    repair_slack $round
+    set nets {}
+    set removal 0
+    while {[remove_rebuffer_chains 4] > 0} {
+        lappend nets {*}$::rebuffer_chain_nets
+        incr removal
+        if {$removal < 3} {
+            repair_slack $round
+        } else {
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+            eco_report "round $round, after the last chain removal"
+            break
+        }
+    }
+    return $nets
 }
+lappend chain_nets {*}[repair_without_chains 1]
 repair_electrical 1 $::env(ECO_ROUTE_MARGIN)
+buffer_scan_outputs
+split_clock_fanout 8
 legalize_changes 1 $cells_before
 
 # Take the new buffers' nets into each zone through its mouth
 source $::env(HOOK_DIR)/signal_zones.tcl
+
+# Move antenna diodes into a zone of their net
+# The routing stage's antenna repair can legalize a diode into a channel that no other pin of its net
+# is in (on the v9 layout a diode of net7308, whose net runs above the columns, sat in zone 14), and
+# the net's wire then reaches down into it. Such a diode goes beside its net's nearest other pin.
+set moved_diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+    }
+    set diode_pin [$inst findITerm A]
+    set net [$diode_pin getNet]
+    set zone [pin_zone $diode_pin]
+    if {$net eq "NULL" || $zone < 0} {
+        continue
+    }
+    lassign [$diode_pin getAvgXY] found x y
+    set target {}
+    set nearest 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst || [$iterm getInst] eq "NULL"} {
+            continue
+        }
+        if {[pin_zone $iterm] == $zone} {
+            set target {}
+            break
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$target eq "" || $distance < $nearest} {
+            set target [list $pin_x $pin_y]
+            set nearest $distance
+        }
+    }
+    if {$target ne ""} {
+        $inst setLocation {*}$target
+        incr moved_diodes
+    }
+}
+eco_log "moved $moved_diodes antenna diodes into a zone of their net"
 legalize_changes 1 $cells_before
 
 # Remove the wires of every net that an edit touched
-# A net of a new, resized or moved cell no longer meets its pins where its wire ends.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+# A net of a new, resized or moved cell no longer meets its pins where its wire ends. The nets of
+# removed chains count too, and so does every clock trunk in every round: the detailed router left
+# 111 trunk nets open when it went on from their kept wires. It routed a piece of a double-width
+# trunk anew near an edit and dropped a segment that joined the rest of the trunk. Its own checks
+# saw no fault, and only extraction found the opens.
+proc free_edited_nets {round cells_before extra_nets} {
+    set touched [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-foreach name $chain_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set touched $name $net
+    foreach name $extra_nets {
+        set net [$::block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
     }
-}
-
-# Remove the wires of every clock trunk as well
-# The detailed router left 111 trunk nets open when it went on from their kept wires. It routed a
-# piece of a double-width trunk anew near an edit and dropped a segment that joined the rest of the
-# trunk. Its own checks saw no fault, and only extraction found the opens.
-foreach net [clock_trunk_nets $block {clk reg_clk}] {
-    dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach net [clock_trunk_nets $::block {clk reg_clk}] {
+        dict set touched [$net getName] $net
     }
+    set freed 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    eco_log "round $round: removed the wires of $freed of [dict size $touched] edited nets"
 }
-eco_log "removed the wires of [dict size $touched] edited nets"
 
 # Route globally for the edited nets' guides
 # As in the routing stage, the trunk rule is in force, new trunks included, and goes back on any trunk
 # that the router dropped it from.
-source $::env(HOOK_DIR)/grt_trunks.tcl
-
 # Route the nets without wires and return the overflow
 proc route_free_nets {report} {
+    uplevel #0 {source $::env(HOOK_DIR)/grt_trunks.tcl}
     file delete -force $report
     tee -variable ::route_output [list global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report]
     if {![regexp {(?:^|\n)Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::route_output -> overflow]} {
@@ -365,55 +650,67 @@ proc congested_boxes {report margin} {
     return $boxes
 }
 
-set congestion_report $work_dir/${stem}_congestion.rpt
-set overflow [route_free_nets $congestion_report]
-eco_log "global route of the edited nets: overflow $overflow"
-
-# Route again with the wires round each congested gcell removed
+# Route the edited nets, then again with the wires round each congested gcell removed
 # The layer cuts of flow/grt_layers.tcl come on top of the kept wires, which fill some gcells
 # completely, and the router sent the nets that must cross them far round: on the v9 layout 86
 # overflow, and 26 nets two to eight times their length. Every net whose pins come within 30 um of
 # a gcell over capacity loses its wires too, so that the router places them all together under the
 # cuts, as the routing stage did. Without the cuts instead, the detailed router converged too slowly
 # (7,446 violations after four passes).
-for {set pass 1} {$overflow > 0 && $pass <= 2} {incr pass} {
-    set boxes [congested_boxes $congestion_report 30.0]
-    if {[llength $boxes] == 0} {
-        error "overflow $overflow but no congested gcell in $congestion_report"
-    }
-    set freed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
+proc route_edited_nets {round} {
+    set report $::work_dir/${::stem}_congestion_$round.rpt
+    set overflow [route_free_nets $report]
+    eco_log "round $round: global route of the edited nets: overflow $overflow"
+    for {set pass 1} {$overflow > 0 && $pass <= 2} {incr pass} {
+        set boxes [congested_boxes $report 30.0]
+        if {[llength $boxes] == 0} {
+            error "overflow $overflow but no congested gcell in $report"
         }
-        set pins [$net getTermBBox]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$pins xMin] <= $x1 && [$pins xMax] >= $x0 && [$pins yMin] <= $y1 && [$pins yMax] >= $y0} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-                break
+        set freed 0
+        foreach net [$::block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set pins [$net getTermBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$pins xMin] <= $x1 && [$pins xMax] >= $x0 && [$pins yMin] <= $y1 && [$pins yMax] >= $y0} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr freed
+                    break
+                }
             }
         }
+        if {$freed == 0} {
+            eco_log "round $round, pass $pass: no kept wire near the [llength $boxes] congested gcells, overflow $overflow"
+            break
+        }
+        set overflow [route_free_nets $report]
+        eco_log "round $round, pass $pass: removed the wires of $freed nets round [llength $boxes] congested gcells, overflow $overflow"
     }
-    if {$freed == 0} {
-        eco_log "pass $pass: no kept wire near the [llength $boxes] congested gcells, overflow $overflow"
-        break
-    }
-    source $::env(HOOK_DIR)/grt_trunks.tcl
-    set overflow [route_free_nets $congestion_report]
-    eco_log "pass $pass: removed the wires of $freed nets round [llength $boxes] congested gcells, overflow $overflow"
+    uplevel #0 {source $::env(HOOK_DIR)/grt_trunks.tcl}
+    return $overflow
 }
-estimate_parasitics -global_routing
-eco_report "after, on global routes for the edited nets"
-source $::env(HOOK_DIR)/grt_trunks.tcl
+
+# Route the first round's edits
+free_edited_nets 1 $cells_before $chain_nets
+route_edited_nets 1
 write_db $work_dir/${stem}_grt.odb
 
 # Route in detail from the kept wires
 source $::env(HOOK_DIR)/drt_layers.tcl
-detailed_route -output_drc $work_dir/${stem}_drc.rpt -verbose 1
-write_db $work_dir/${stem}_routed.odb
-eco_log "routed in detail"
+proc route_in_detail {round} {
+    detailed_route -output_drc $::work_dir/${::stem}_drc_route_$round.rpt -verbose 1
+    write_db $::work_dir/${::stem}_routed_$round.odb
+    eco_log "round $round: routed in detail"
+}
+route_in_detail 1
+
+# One round
+# A second round that repairs on the extraction of the first round's routes gained 0.155 ns on the
+# layout of v9 (run r3: -0.584 to -0.429 ns before antenna repair), but in the session of the first
+# round its global route stopped on GRT-0183 (run clean11), it left one flop's net at 2.30 ns of slew
+# that no estimate showed, and it takes about an hour more. The ECO therefore makes one round.
 
 # Repair antennas
 set antenna_round 0
@@ -431,7 +728,7 @@ global_connect
 check_placement
 
 # Report timing on the routed wires
-extract_corners 2
+extract_corners final
 eco_report "after, on the routed wires"
 write_db $::env(ECO_OUTPUT_DB)
 eco_log "wrote [file tail $::env(ECO_OUTPUT_DB)]"
