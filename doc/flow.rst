@@ -385,15 +385,35 @@ The ECO then makes these edits, in this order:
    new nets are judged by estimate before they are routed.
 #. A ``sg13g2_buf_8`` beside the driver of every net that is still over its slew or capacitance
    limit, because the resizer leaves some long routed nets over their limits.
+#. A ``sg13g2_buf_16`` beside every register that the tree builder hung on a clock net that also
+   drives leaf buffers, so that it has the stage its neighbours have. One such register sat 530 um
+   from its driver with 268 ps of clock pin slew at typical.
 #. ``sg13g2_buf_16`` delay stages in front of the sinks of every leaf net whose earliest register
    or SRAM clock pin arrives more than ``ECO_SKEW_TARGET`` (0.45 ns) ahead of the latest one, one
    stage for each ``ECO_SKEW_STEP`` (0.12 ns) that it lacks, and at most ``ECO_SKEW_MAX_STAGES``
    (2).
-#. ``repair_timing`` for setup with a 0.1 ns margin (again after any chain of ten or more that
-   it strings is removed), then for hold with a 0.08 ns margin, and ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
+#. ``sg13g2_buf_16`` delay stages in front of the clock pin of every flop that misses setup by
+   less than the 0.1 ns margin, where the flop's own launches have slack to give. Each flop gets as
+   many whole stages (at most ``ECO_SKEW_MAX_STAGES``) as its setup lacks, its launches can give
+   up and the latest ``clk`` sink less 0.1 ns leaves room for, so that insertion delay and skew stay
+   as they are. The 0.1 ns is what the trunks' new routes added to the delayed flops' clocks on the
+   v9 layout, where a bound at the latest sink itself made them the latest sinks and broke the skew
+   limit (record *Rebuffer chains and capture clocks in the timing ECO*).
+#. ``repair_timing`` for setup with a 0.1 ns margin, then for hold with a 0.08 ns margin.
+#. Every chain of four or more rebuffer cells that this repair strings is removed, and the repair
+   runs again, up to twice. Chains left after the third removal go with a hold repair only. The
+   repair judges such a chain, whose cells stand within about 40 um of each other, within 0.1 ns
+   of met, and on the extracted wires each of its ``sg13g2_buf_1`` cells costs about 0.12 ns.
+#. ``repair_design`` once more, because the hold repair can put a weak delay cell in front of a
    long net.
+#. A ``sg13g2_buf_4`` beside the last flop of each scan chain whose ``scan_out`` port shares the
+   flop's ``Q`` net with the core's logic, so that the port has a buffer of its own.
+#. A second buffer of the same size beside every clock tree buffer that drives more than the
+   library's fanout limit of 8, on the same input, taking the southern half of the loads.
 #. ``detailed_placement`` with every unchanged cell locked, so that only new and changed cells
-   move, then the zone buffers for the new nets and another such legalization.
+   move, then the zone buffers for the new nets. An antenna diode that stands in a zone where no
+   other pin of its net is goes beside its net's nearest other pin, and another such legalization
+   follows.
 
 Hold between ``reg_clk`` and ``clk`` is timed in the ECO, although the functional constraints drop
 it. In scan shift both clock pins take the tester's edges, so the register port's held buses and
@@ -415,6 +435,16 @@ router would send the nets that must cross them far round. Every net with a pin 
 a gcell therefore loses its wires too, and the global route runs again, up to twice, so that those
 nets are placed together as the routing stage placed them (record *Buffering and congestion in the
 timing ECO*).
+
+No estimate sees the wires that this pass routes anew. On the v9 layout the repair ended within
+0.02 ns of met on its estimates, and the extraction of its routed result read -0.584 ns, through a
+``sg13g2_nor4_2`` whose rerouted net took 83 fF and 1.17 ns of slew. Nor can the global routes' own
+estimate stand in, since the resizer cannot time the kept wires from global routes (RSZ-0074). A
+second round of the same repairs on the extraction of the first round's routes gained 0.155 ns there
+(run r3), but in the first round's session its global route stopped on GRT-0183, and it left one
+flop's net at 2.30 ns of slew that no estimate showed (record *A second round of the timing ECO on
+extracted wires*). The ECO makes one round.
+
 After that the ECO repairs antennas for up to
 ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill
 cells.
