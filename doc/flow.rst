@@ -473,7 +473,9 @@ File                            Content
 ``vshader_CORNER.spef``         Routed parasitics at slow, typical and fast
 ``vshader_MODE_CORNER.sdc``     Stand-alone constraints of ``func`` and ``shift`` at each corner
 ``vshader_MODE_CORNER.lib``     Timing model: ``func`` at slow, typical and fast, ``shift`` at
-                                slow and fast
+                                slow and fast, for late analysis
+``vshader_*_early.lib``         The same with each clock-to-output arc at its earliest path, for
+                                early analysis
 ``vshader_scan.rst``            The eight chains, the lockup latch and the test controls by mode
 ``vshader_scan_order.txt``      Every chain's flops in shift order
 ``grade_change.tcl``, ``.rst``  The derived grade change, derived again and compared
@@ -497,12 +499,18 @@ layout.
 
 Each timing model is written in a session of its own with one corner loaded, because with several
 corners loaded the fast view gets the slow delays and hides hold misses. ``write_timing_model``
-leaves out ``set_timing_derate``, so ``scripts/handoff_liberty.tcl`` moves every arc by the slack
-that the grade change's derates take from its worst path on the netlist. Note that an output arc
-has one delay table for both early and late paths, and the table holds the late delays, so the
-model's hold slack at the outputs is optimistic. Time hold at the outputs on the netlist.
-``make handoff-check-model`` compares the models with the netlist on every port path, and the run
-record *Timing model* gives the figures.
+leaves out ``set_timing_derate``, counts a port's driving cell into the port's arcs (which a top
+adds again), turns the reset ports' ``set_max_delay -ignore_clock_latency`` bound into a setup arc
+with the clock latency as credit, and gives each output one delay table, from the latest path. So
+``scripts/handoff_liberty.tcl`` writes the model without derates and driving cells,
+``scripts/handoff_context.tcl`` times every port path in the hand-off context (port delays at the
+clock ports, derates, driving cells) once on the netlist and once on that model, and
+``scripts/handoff_model_fit.py`` moves each table by the difference, into the model and into an
+early model whose clock-to-output tables hold the earliest paths. At the hand-off constraints'
+drivers and loads the models then match the netlist by construction. ``make handoff-check-model``
+compares the models with the netlist on every port path there and at a second point, every output
+at 80 fF and every data input driven by ``sg13g2_buf_1``, where the tables and the scalar input
+constraints must carry the timing themselves. The run record *Timing model* gives the figures.
 
 The netlist is written from the final database with every cell but the fillers. Note that it
 keeps the 501 antenna diodes, which the flow's ``6_final.v`` leaves out, because the parasitics
@@ -515,7 +523,8 @@ the chip. The script checks that every signal pin lies on the edge that the floo
 on a signal layer, and that the supplies are the TopMetal1 straps. The scan chains are traced on
 the netlist from each ``scan_in`` port through the scan inputs to ``scan_out``, and the trace fails
 unless all eight chains end on their own port and hold every scan flop. ``make handoff-bad`` shows
-that the pin check, the constraint comparison and the scan trace fail on bad inputs.
+that the model fit, the pin check, the constraint comparison and the scan trace fail on bad
+inputs.
 
 Results
 -------

@@ -168,10 +168,16 @@ gives the worst slack of each group in the functional mode.
 
 The timing models of the hand-off hold the port paths only, so the setup
 miss inside the block (see Status) does not show when you time the chip with
-them. An output arc of a model also holds the late delays only, which makes
-its hold slack at the outputs optimistic (*Physical flow*, section
-*Hand-off*). Time hold at the outputs, and the block as a whole, with the
-netlist and the parasitics.
+them. Each model comes with an early model (``_early.lib``) whose
+clock-to-output arcs hold the earliest paths: read it for early analysis
+(``read_liberty -min``), since the model's own output arcs hold the latest
+paths. The arcs of both are fitted to the netlist's port paths at the
+hand-off constraints' drivers (``sg13g2_buf_4``) and loads, with the
+derates. The input constraints do not depend on the input transition: with
+a ``sg13g2_buf_1`` on every input they were up to 0.21 ns optimistic for
+setup at slow (record *Timing model*). Drive the ports as strongly as the
+hand-off constraints assume, or time the ports and the block as a whole with
+the netlist and the parasitics.
 
 Resets
 ------
@@ -354,9 +360,12 @@ layout into ``build/handoff``.
        obstructions on Metal1 to TopMetal1
    * - ``vshader_func_slow.lib``, ``vshader_func_typical.lib``,
        ``vshader_func_fast.lib``
-     - timing models of the functional mode
+     - timing models of the functional mode, for late analysis
    * - ``vshader_shift_slow.lib``, ``vshader_shift_fast.lib``
-     - timing models of scan shift
+     - timing models of scan shift, for late analysis
+   * - ``vshader_func_slow_early.lib`` and the other four ``_early.lib``
+     - the same models with each clock-to-output arc at its earliest path,
+       for early analysis
    * - ``vshader.v``
      - the final netlist, with the scan chains
    * - ``vshader_scan.rst``, ``vshader_scan_order.txt``
@@ -380,7 +389,9 @@ layout into ``build/handoff``.
 ``make handoff-check-sdc`` times each mode and corner with the stand-alone
 constraints, the netlist and the parasitics, and compares the worst slack
 with sign-off's. ``make handoff-check-model`` compares the timing models
-with the netlist on the port paths.
+with the netlist on the port paths, at the hand-off constraints' drivers and
+loads and at a second point (every output at 80 fF, every data input driven
+by ``sg13g2_buf_1``).
 
 Status
 ------

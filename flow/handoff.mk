@@ -24,7 +24,7 @@ HANDOFF_MODEL_VIEWS = func_slow func_typical func_fast shift_slow shift_fast
 
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vshader_$(corner).spef)
 HANDOFF_SDC = $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_DIR)/vshader_$(view).sdc)
-HANDOFF_LIBERTY = $(foreach view,$(HANDOFF_MODEL_VIEWS),$(HANDOFF_DIR)/vshader_$(view).lib)
+HANDOFF_LIBERTY = $(foreach view,$(HANDOFF_MODEL_VIEWS),$(HANDOFF_DIR)/vshader_$(view).lib $(HANDOFF_DIR)/vshader_$(view)_early.lib)
 HANDOFF_SCAN = $(HANDOFF_DIR)/vshader_scan.rst $(HANDOFF_DIR)/vshader_scan_order.txt
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vshader.gds $(HANDOFF_DIR)/vshader.lef $(HANDOFF_DIR)/vshader.v $(HANDOFF_SPEF) \
 	$(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SCAN) $(HANDOFF_DIR)/grade_change.tcl $(HANDOFF_DIR)/grade_change.rst \
@@ -65,15 +65,30 @@ endef
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # Timing models, each in a session of its own
+# write_timing_model writes the model without derates and driving cells. Its port paths and the
+# netlist's are timed in the hand-off context, and each arc is moved by their difference, into a
+# model for late analysis and an early model for early analysis.
 # $(1) mode, $(2) corner
+HANDOFF_FIT = $(HANDOFF_WORK)/model_fit
 define handoff_liberty_rule
-$(HANDOFF_DIR)/vshader_$(1)_$(2).lib: $(HANDOFF_DIR)/vshader_$(1)_$(2).sdc $(HANDOFF_DIR)/vshader_$(2).spef \
-		$(HANDOFF_DIR)/vshader.v scripts/handoff_liberty.tcl scripts/handoff_ports.tcl
-	@mkdir -p $(HANDOFF_WORK)
+$(HANDOFF_DIR)/vshader_$(1)_$(2).lib $(HANDOFF_DIR)/vshader_$(1)_$(2)_early.lib &: $(HANDOFF_DIR)/vshader_$(1)_$(2).sdc \
+		$(HANDOFF_DIR)/vshader_$(2).spef $(HANDOFF_DIR)/vshader.v scripts/handoff_liberty.tcl scripts/handoff_context.tcl \
+		scripts/handoff_ports.tcl scripts/handoff_model_fit.py
+	@mkdir -p $(HANDOFF_FIT)
+	CONTEXT_SIDE=netlist HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/vshader_$(2).spef HANDOFF_SDC=$(HANDOFF_DIR)/vshader_$(1)_$(2).sdc \
+		HANDOFF_CONTEXT=$(HANDOFF_FIT)/$(1)_$(2)_netlist.tsv $(HANDOFF_STA) scripts/handoff_context.tcl
 	HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v HANDOFF_SPEF=$(HANDOFF_DIR)/vshader_$(2).spef \
-		HANDOFF_SDC=$(HANDOFF_DIR)/vshader_$(1)_$(2).sdc HANDOFF_LIBRARY=vshader_$(1)_$(2) HANDOFF_LIBERTY=$$@.tmp \
-		HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_STA) scripts/handoff_liberty.tcl
-	mv $$@.tmp $$@
+		HANDOFF_SDC=$(HANDOFF_DIR)/vshader_$(1)_$(2).sdc HANDOFF_LIBRARY=vshader_$(1)_$(2) \
+		HANDOFF_RAW_LIBERTY=$(HANDOFF_FIT)/vshader_$(1)_$(2)_raw.lib $(HANDOFF_STA) scripts/handoff_liberty.tcl
+	CONTEXT_SIDE=model HANDOFF_LIBS="$(word 1,$(HANDOFF_LIBS_$(2))) $(HANDOFF_FIT)/vshader_$(1)_$(2)_raw.lib" \
+		HANDOFF_EARLY_LIB=$(HANDOFF_FIT)/vshader_$(1)_$(2)_raw.lib HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v \
+		HANDOFF_SDC=$(HANDOFF_DIR)/vshader_$(1)_$(2).sdc HANDOFF_CONTEXT=$(HANDOFF_FIT)/$(1)_$(2)_model.tsv \
+		$(HANDOFF_STA) scripts/handoff_context.tcl
+	$(PYTHON_EXE) scripts/handoff_model_fit.py $(HANDOFF_FIT)/vshader_$(1)_$(2)_raw.lib $(HANDOFF_FIT)/$(1)_$(2)_netlist.tsv \
+		$(HANDOFF_FIT)/$(1)_$(2)_model.tsv $(HANDOFF_DIR)/vshader_$(1)_$(2).lib.tmp $(HANDOFF_DIR)/vshader_$(1)_$(2)_early.lib.tmp
+	mv $(HANDOFF_DIR)/vshader_$(1)_$(2).lib.tmp $(HANDOFF_DIR)/vshader_$(1)_$(2).lib
+	mv $(HANDOFF_DIR)/vshader_$(1)_$(2)_early.lib.tmp $(HANDOFF_DIR)/vshader_$(1)_$(2)_early.lib
 endef
 $(foreach view,$(HANDOFF_MODEL_VIEWS),$(eval $(call handoff_liberty_rule,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
 
@@ -136,36 +151,61 @@ handoff-check-sdc: $(HANDOFF_SDC_RESULTS)
 		--summary $(HANDOFF_WORK)/sdc_check/summary.txt $(HANDOFF_SDC_RESULTS)
 
 # Timing models against the netlist on the port paths
+# At two operating points: the hand-off constraints' loads and drivers, where the arcs were fitted,
+# and every output at HANDOFF_MODEL_LOAD with every data input driven by HANDOFF_MODEL_DRIVER, where
+# the model's tables and scalar constraints must carry the netlist's timing themselves. Both are
+# compared, and the check fails if either is outside the tolerance.
 HANDOFF_MODEL_TOLERANCE ?= 0.025
-HANDOFF_MODEL_RESULTS = $(foreach view,$(HANDOFF_MODEL_VIEWS),\
-	$(HANDOFF_WORK)/model_check/$(view)_netlist.tsv $(HANDOFF_WORK)/model_check/$(view)_model.tsv)
+HANDOFF_MODEL_LOAD ?= 0.08
+HANDOFF_MODEL_DRIVER ?= sg13g2_buf_1
+HANDOFF_MODEL_POINTS = handoff moved
+HANDOFF_MODEL_RESULTS = $(foreach point,$(HANDOFF_MODEL_POINTS),$(foreach view,$(HANDOFF_MODEL_VIEWS),\
+	$(HANDOFF_WORK)/model_check/$(point)/$(view)_netlist.tsv $(HANDOFF_WORK)/model_check/$(point)/$(view)_model.tsv))
+model_point = $(if $(filter moved,$(1)),CHECK_LOAD=$(HANDOFF_MODEL_LOAD) CHECK_DRIVER=$(HANDOFF_MODEL_DRIVER))
 
-$(HANDOFF_WORK)/model_check/%_netlist.tsv: $(HANDOFF_DIR)/vshader_%.sdc $(HANDOFF_DIR)/vshader.v $(HANDOFF_SPEF) \
-		scripts/handoff_model_check.tcl
-	@mkdir -p $(@D)
-	CHECK_SIDE=netlist HANDOFF_LIBS="$(HANDOFF_LIBS_$(word 2,$(subst _, ,$*)))" HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/vshader_$(word 2,$(subst _, ,$*)).spef HANDOFF_SDC=$< CHECK_RESULT=$@ \
-		$(HANDOFF_STA) scripts/handoff_model_check.tcl > $(@D)/$*_netlist.log 2>&1 || { tail -5 $(@D)/$*_netlist.log; exit 1; }
-	tail -1 $(@D)/$*_netlist.log
+define handoff_model_check_rule
+$(HANDOFF_WORK)/model_check/$(1)/%_netlist.tsv: $(HANDOFF_DIR)/vshader_%.sdc $(HANDOFF_DIR)/vshader.v $(HANDOFF_SPEF) \
+		scripts/handoff_model_check.tcl scripts/handoff_ports.tcl
+	@mkdir -p $$(@D)
+	CHECK_SIDE=netlist HANDOFF_LIBS="$$(HANDOFF_LIBS_$$(word 2,$$(subst _, ,$$*)))" HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/vshader_$$(word 2,$$(subst _, ,$$*)).spef HANDOFF_SDC=$$< CHECK_RESULT=$$@ $(call model_point,$(1)) \
+		$(HANDOFF_STA) scripts/handoff_model_check.tcl > $$(@D)/$$*_netlist.log 2>&1 || { tail -5 $$(@D)/$$*_netlist.log; exit 1; }
+	tail -1 $$(@D)/$$*_netlist.log
 
-$(HANDOFF_WORK)/model_check/%_model.tsv: $(HANDOFF_DIR)/vshader_%.lib $(HANDOFF_DIR)/vshader_%.sdc scripts/handoff_model_check.tcl
-	@mkdir -p $(@D)
-	CHECK_SIDE=model HANDOFF_LIBS="$(word 1,$(HANDOFF_LIBS_$(word 2,$(subst _, ,$*)))) $<" \
-		HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v HANDOFF_SDC=$(HANDOFF_DIR)/vshader_$*.sdc CHECK_RESULT=$@ \
-		$(HANDOFF_STA) scripts/handoff_model_check.tcl > $(@D)/$*_model.log 2>&1 || { tail -5 $(@D)/$*_model.log; exit 1; }
-	tail -1 $(@D)/$*_model.log
+$(HANDOFF_WORK)/model_check/$(1)/%_model.tsv: $(HANDOFF_DIR)/vshader_%.lib $(HANDOFF_DIR)/vshader_%_early.lib \
+		$(HANDOFF_DIR)/vshader_%.sdc scripts/handoff_model_check.tcl scripts/handoff_ports.tcl
+	@mkdir -p $$(@D)
+	CHECK_SIDE=model HANDOFF_LIBS="$$(word 1,$$(HANDOFF_LIBS_$$(word 2,$$(subst _, ,$$*)))) $$<" \
+		HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/vshader_$$*_early.lib HANDOFF_NETLIST=$(HANDOFF_DIR)/vshader.v \
+		HANDOFF_SDC=$(HANDOFF_DIR)/vshader_$$*.sdc CHECK_RESULT=$$@ $(call model_point,$(1)) \
+		$(HANDOFF_STA) scripts/handoff_model_check.tcl > $$(@D)/$$*_model.log 2>&1 || { tail -5 $$(@D)/$$*_model.log; exit 1; }
+	tail -1 $$(@D)/$$*_model.log
+endef
+$(foreach point,$(HANDOFF_MODEL_POINTS),$(eval $(call handoff_model_check_rule,$(point))))
 
 handoff-check-model: $(HANDOFF_MODEL_RESULTS)
-	$(PYTHON_EXE) scripts/handoff_compare.py model --tolerance $(HANDOFF_MODEL_TOLERANCE) \
-		--summary $(HANDOFF_WORK)/model_check/summary.txt \
-		$(foreach view,$(HANDOFF_MODEL_VIEWS),$(view) $(HANDOFF_WORK)/model_check/$(view)_netlist.tsv \
-		$(HANDOFF_WORK)/model_check/$(view)_model.tsv)
+	status=0; \
+	for point in $(HANDOFF_MODEL_POINTS); do \
+		echo "handoff-check-model: operating point $$point"; \
+		$(PYTHON_EXE) scripts/handoff_compare.py model --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+			--summary $(HANDOFF_WORK)/model_check/$$point/summary.txt \
+			$(foreach view,$(HANDOFF_MODEL_VIEWS),$(view) $(HANDOFF_WORK)/model_check/$$point/$(view)_netlist.tsv \
+			$(HANDOFF_WORK)/model_check/$$point/$(view)_model.tsv) || status=1; \
+	done; \
+	exit $$status
 
 # Show that the hand-off checks fail on bad inputs
-# The abstract gets an attribute pin on the north edge, the functional slow constraints the typical
-# derates, and the scan trace a netlist with one scan input tied low.
-handoff-bad: $(HANDOFF_DIR)/vshader.lef $(HANDOFF_DIR)/vshader_func_slow.sdc $(HANDOFF_DIR)/vshader_func_typical.sdc
+# The model fit gets the netlist's port paths cut short, the abstract an attribute pin on the north
+# edge, the functional slow constraints the typical derates, and the scan trace a netlist with one
+# scan input tied low.
+handoff-bad: $(HANDOFF_DIR)/vshader.lef $(HANDOFF_DIR)/vshader_func_slow.sdc $(HANDOFF_DIR)/vshader_func_typical.sdc \
+		$(HANDOFF_DIR)/vshader_func_slow.lib
 	@mkdir -p $(HANDOFF_WORK)/bad
+	head -n 100 $(HANDOFF_FIT)/func_slow_netlist.tsv > $(HANDOFF_WORK)/bad/func_slow_netlist_cut.tsv
+	$(PYTHON_EXE) scripts/handoff_model_fit.py $(HANDOFF_FIT)/vshader_func_slow_raw.lib $(HANDOFF_WORK)/bad/func_slow_netlist_cut.tsv \
+		$(HANDOFF_FIT)/func_slow_model.tsv $(HANDOFF_WORK)/bad/late.lib $(HANDOFF_WORK)/bad/early.lib 2>&1 \
+		| tee $(HANDOFF_WORK)/bad/model_fit.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q '^handoff_model_fit: FAIL: [0-9]* tables without a path on both sides' $(HANDOFF_WORK)/bad/model_fit.log
 	sed '/PIN attr_data\[0\]$$/,/END attr_data\[0\]$$/ s/RECT .*/RECT 1000.000 1352.520 1000.200 1353.240 ;/' \
 		$(HANDOFF_DIR)/vshader.lef > $(HANDOFF_WORK)/bad/pin_north.lef
 	$(PYTHON_EXE) scripts/handoff_lef.py check $(HANDOFF_WORK)/bad/pin_north.lef $(HANDOFF_DIR)/vshader.v \

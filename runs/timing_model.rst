@@ -117,3 +117,91 @@ failed on all five views, with the same pattern::
 
 ``make handoff-check-sdc`` on the same views gave every mode and corner's
 worst setup and hold within 0.5 ps of sign-off's.
+
+Arcs fitted to the netlist in the hand-off context
+--------------------------------------------------
+
+The three faults above come from ``write_timing_model`` itself, and a fourth
+showed when the input differences were traced: the model was written from the
+hand-off constraints with their driving cells, and ``write_timing_model``
+counts a port's driving cell into the port's arcs, which the model's side of
+the comparison (and a top) then adds again with its own driver. The ports with
+the largest pin capacitance differed most, in opposite directions for setup
+and hold (``attr_data[114]``, 122 fF: -126 ps setup, +107 ps hold at slow).
+Written without the driving cells, the same arcs came within 25 ps at 184 of
+185 input hold paths, but every output's setup came about 36 ps optimistic,
+since the clock tree was then timed from an ideal edge at ``clk``.
+
+The model is now made in four steps for each mode and corner (``make
+handoff-views``):
+
+#. ``scripts/handoff_context.tcl`` times every port path of the netlist with
+   the hand-off constraints as a top gives them (port delays at the clock
+   ports, derates, driving cells): for each input and clock the worst setup
+   and hold slack, for each output and clock the latest and earliest arrival,
+   each for a rising and a falling edge at the port.
+#. ``scripts/handoff_liberty.tcl`` writes the model without derates and
+   driving cells.
+#. ``scripts/handoff_context.tcl`` times the same port paths on that model,
+   inside a wrapper of the block's ports.
+#. ``scripts/handoff_model_fit.py`` moves each table by the difference of the
+   two: a constraint grows by the slack that the model has over the netlist,
+   and a clock-to-output table by the arrival that the netlist has over the
+   model. An early model (``vshader_MODE_CORNER_early.lib``) takes each
+   clock-to-output table at the netlist's earliest path instead, for early
+   analysis (``read_liberty -min``). The reset ports are moved like any other
+   input, so their arcs hold the 7.5 ns bound without the clock latency
+   credit. ``scan_out[7]`` from ``reg_clk`` has no hold check in ``func`` and
+   keeps its late table in the early model.
+
+At the hand-off constraints' drivers and loads the fitted models therefore
+match the netlist by construction, and the comparison there shows only that
+the files carry the fit. ``make handoff-check-model`` now also compares both
+sides away from that point, with every output at 80 fF (against 20 and 40 fF)
+and every data input driven by ``sg13g2_buf_1`` (against ``sg13g2_buf_4``),
+where the model's tables and scalar constraints must carry the netlist's
+timing themselves. It fails if either point is outside 25 ps.
+
+On the v9e layout
+~~~~~~~~~~~~~~~~~
+
+``make handoff-views`` wrote the fitted models and early models from the
+hand-off views of run v9e, and ``make handoff-check-model`` compared them::
+
+    point    view         port paths  outside 25 ps
+    handoff  func_slow           715       0
+    handoff  func_typical        715       0
+    handoff  func_fast           715       0
+    handoff  shift_slow          714       0
+    handoff  shift_fast          714       0
+
+    moved    view         path          ports  inside        worst  port
+    moved    func_slow    input hold      185     114      -164 ps  attr_data[114]
+    moved    func_slow    input setup     187      85      +207 ps  attr_data[114]
+    moved    func_slow    output hold     171     171       +11 ps  scan_out[2]
+    moved    func_slow    output setup    172     134       +31 ps  scan_out[3]
+    moved    func_typical input setup     187     130      +106 ps  attr_data[114]
+    moved    func_typical output setup    172     172       +17 ps  scan_out[6]
+    moved    func_fast    input setup     187     160       +59 ps  attr_data[114]
+    moved    func_fast    output hold     171     171       -16 ps  scan_out[6]
+    moved    shift_slow   input setup     185      84      +207 ps  attr_data[114]
+    moved    shift_fast   input setup     185     158       +59 ps  attr_data[114]
+
+The outputs follow the load within 31 ps at slow and 19 ps at fast, hold
+included. The inputs do not follow the weaker driver: ``write_timing_model``
+gives every input constraint as a single value, with no dependence on the
+input transition, and a ``sg13g2_buf_1`` into the long port wires of the
+attribute bus slows the netlist's paths by up to 0.21 ns more than the
+model's lumped pin capacitance accounts for (setup optimistic, hold
+pessimistic by about the same amount). The check therefore fails at the moved
+point, on the inputs only.
+
+Use the models with drivers like the hand-off constraints' ``sg13g2_buf_4``
+or stronger, and the early models for hold. Where a weaker driver feeds the
+attribute, scan or register ports, time those ports with the netlist and the
+parasitics. A model with input constraints by transition was not made.
+
+``make handoff-bad`` now also feeds the fit a netlist side cut to its first
+100 port paths, and the fit stopped as it should::
+
+    handoff_model_fit: FAIL: 1036 tables without a path on both sides: attr_data[122] hold rise from clk, ...

@@ -21,8 +21,15 @@ if {[catch {write_port_sdc $::env(HANDOFF_SDC) $port_sdc [expr {$side eq "netlis
 }
 
 # Read the libraries of the corner
+# The model's side reads the early model for early analysis, as a top does.
 foreach library $::env(HANDOFF_LIBS) {
     read_liberty $library
+}
+if {$side eq "model"} {
+    if {![info exists ::env(HANDOFF_EARLY_LIB)] || ![file exists $::env(HANDOFF_EARLY_LIB)]} {
+        fail "no early model (HANDOFF_EARLY_LIB)"
+    }
+    read_liberty -min $::env(HANDOFF_EARLY_LIB)
 }
 
 # Read the netlist, or the model inside a wrapper of the block's ports
@@ -30,33 +37,38 @@ if {$side eq "netlist"} {
     read_verilog $::env(HANDOFF_NETLIST)
     link_design vshader
 } else {
-    set channel [open $::env(HANDOFF_NETLIST)]
-    set declarations {}
-    set names {}
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
-            lappend declarations "  $direction $range$name;"
-            lappend names $name
-        } elseif {[regexp {^\s*(wire|sg13g2_|RM_|\\)} $line]} {
-            break
-        }
-    }
-    close $channel
-    set wrapper [file rootname $::env(CHECK_RESULT)]_wrapper.v
-    set channel [open $wrapper w]
-    puts $channel "module vshader_model_top ([join $names {, }]);"
-    puts $channel [join $declarations \n]
-    puts $channel "  vshader u_model ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
-    puts $channel "endmodule"
-    close $channel
-    read_verilog $wrapper
-    link_design vshader_model_top
+    read_model_wrapper $::env(HANDOFF_NETLIST) [file rootname $::env(CHECK_RESULT)]_wrapper.v
 }
 if {[catch {read_sdc $port_sdc} message]} {
     fail "$port_sdc: $message"
 }
 if {$side eq "netlist"} {
     read_spef $::env(HANDOFF_SPEF)
+}
+
+# Move the operating point, if asked
+# The model's arcs are fitted to the netlist at the hand-off constraints' loads and drivers. With
+# CHECK_LOAD (pF on every output) and CHECK_DRIVER (a library buffer on every data input) both sides
+# are timed away from that point, where the model's tables and its scalar constraints must carry it.
+if {[info exists ::env(CHECK_LOAD)] != [info exists ::env(CHECK_DRIVER)]} {
+    fail "CHECK_LOAD and CHECK_DRIVER go together"
+}
+if {[info exists ::env(CHECK_LOAD)]} {
+    set_load $::env(CHECK_LOAD) [all_outputs]
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach pin [$clock sources] {
+            dict set sources [get_full_name $pin] 1
+        }
+    }
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {![dict exists $sources [get_full_name $port]]} {
+            lappend data_inputs $port
+        }
+    }
+    set_driving_cell -lib_cell $::env(CHECK_DRIVER) -pin X $data_inputs
+    puts "handoff_model_check: $side: outputs at $::env(CHECK_LOAD) pF, [llength $data_inputs] data inputs driven by $::env(CHECK_DRIVER)"
 }
 sta::set_recovery_removal_checks_enabled 1
 

@@ -72,7 +72,7 @@ therefore keeps the ECO of v9e, and the table still describes v9e.
 | four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
 | reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.074 ns recovery (slow) and +0.376 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
 | hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` on the views of run v9e (record *Hand-off constraints*) |
-| hand-off timing models | port arcs within 25 ps of the netlist | fails: setup arcs within 25 ps on 160 of 187 inputs and 171 of 172 outputs at `func` slow; output hold, the reset ports and `scan_out[7]` not modelled, to be timed on the netlist | `make handoff-check-model` on the views of run v9e (record *Timing model*) |
+| hand-off timing models | port arcs within 25 ps of the netlist | fails: at the hand-off constraints' drivers and loads, where the arcs are fitted, 0 of 3,573 port paths outside 25 ps in the five views; with every output at 80 fF and every input driven by `sg13g2_buf_1`, outputs within 31 ps (hold included, early models) but inputs up to 0.21 ns off at slow, since the input constraints do not depend on the transition | `make handoff-check-model` on the views of run v9e (record *Timing model*) |
 | floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan` |
 | signal nets within their zones | none joins two zones below the columns | 1 signal net (`net7308`) joins two zones; 62 clock nets do, which the plan allows | `make check-zones` |
 | bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run |
