@@ -201,17 +201,12 @@ proc buffer_trunk_sinks {} {
     eco_log "buffered $count registers on trunk nets"
 }
 
-# Delay the earliest clock sinks
-# Skew counts over every register and SRAM clock pin of clk. Each leaf net whose earliest sink
-# arrives more than the target ahead of the latest one gets buffers in front of its sinks, one per
-# step of delay that it lacks, up to a number of stages. A net that lacks more points at a late
-# sink, which the log names, and which more delay elsewhere would only chase toward the
-# insertion limit.
-proc delay_early_sinks {round} {
+# The register and SRAM clock pins of clk
+# Returns {net iterm pin arrival} for each clock pin of a register or SRAM on a clock net, with its
+# latest arrival; tree buffers, clock gates and antenna diodes are left out.
+proc clk_register_sinks {} {
     set core_clock [get_clocks clk]
-    set leaf_sinks [dict create]
-    set latest 0.0
-    set latest_pin ""
+    set sinks {}
     foreach net [sta::find_all_clk_nets] {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
@@ -225,13 +220,29 @@ proc delay_early_sinks {round} {
             if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} {
                 continue
             }
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival > $latest} {
-                set latest $arrival
-                set latest_pin [get_full_name $pin]
-            }
-            dict lappend leaf_sinks [$net getName] [list $pin $arrival $iterm]
+            lappend sinks [list $net $iterm $pin [get_property $pin arrival_max_rise]]
         }
+    }
+    return $sinks
+}
+
+# Delay the earliest clock sinks
+# Skew counts over every register and SRAM clock pin of clk. Each leaf net whose earliest sink
+# arrives more than the target ahead of the latest one gets buffers in front of its sinks, one per
+# step of delay that it lacks, up to a number of stages. A net that lacks more points at a late
+# sink, which the log names, and which more delay elsewhere would only chase toward the
+# insertion limit.
+proc delay_early_sinks {round} {
+    set leaf_sinks [dict create]
+    set latest 0.0
+    set latest_pin ""
+    foreach sink [clk_register_sinks] {
+        lassign $sink net iterm pin arrival
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        dict lappend leaf_sinks [$net getName] [list $pin $arrival $iterm]
     }
     eco_log [format "round %d: latest clk sink %s at %.3f ns" $round $latest_pin $latest]
     set delayed_nets 0
@@ -271,29 +282,10 @@ proc delay_early_sinks {round} {
 # and skew stay as they are. On the v9 layout the scalar operand flops missed by up to 0.70 ns with
 # over 5.9 ns of slack on their outputs, and their clocks arrived 0.15 ns before the latest sink.
 proc delay_capture_sinks {round} {
-    set core_clock [get_clocks clk]
     set margin $::env(ECO_SETUP_MARGIN)
     set step $::env(ECO_SKEW_STEP)
-    set sinks {}
-    set latest 0.0
-    foreach net [sta::find_all_clk_nets] {
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv)_[0-9]+$|^sg13g2_s?lgcp_|antenna} [$master getName]]} {
-                continue
-            }
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq "" || ![get_property $pin is_register_clock]} {
-                continue
-            }
-            if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} {
-                continue
-            }
-            set arrival [get_property $pin arrival_max_rise]
-            set latest [expr {max($latest, $arrival)}]
-            lappend sinks [list $net $iterm $pin $arrival]
-        }
-    }
+    set sinks [clk_register_sinks]
+    set latest [tcl::mathfunc::max 0.0 {*}[lmap sink $sinks {lindex $sink 3}]]
     set groups [dict create]
     foreach sink $sinks {
         lassign $sink net iterm pin arrival
