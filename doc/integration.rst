@@ -174,8 +174,8 @@ clock-to-output arcs hold the earliest paths: read it for early analysis
 paths. The arcs of both are fitted to the netlist's port paths at the
 hand-off constraints' drivers (``sg13g2_buf_4``) and loads, with the
 derates. The input constraints do not depend on the input transition: with
-a ``sg13g2_buf_1`` on every input they were up to 0.21 ns optimistic for
-setup at slow (record *Timing model*). Drive the ports as strongly as the
+a ``sg13g2_buf_1`` on every input they were up to 0.29 ns optimistic for
+setup at slow (record *Timing model*, run clean12). Drive the ports as strongly as the
 hand-off constraints assume, or time the ports and the block as a whole with
 the netlist and the parasitics.
 
@@ -396,6 +396,10 @@ by ``sg13g2_buf_1``).
 Status
 ------
 
+The block is not signed off. The figures are those of run clean12, a whole
+``make signoff`` from a clean checkout, whose final database the hand-off
+views of release 1.0 come from.
+
 .. list-table::
    :header-rows: 1
 
@@ -403,29 +407,32 @@ Status
      - result
      - run
    * - setup, slow corner
-     - -0.416 ns in the functional mode, 181 of 11,450 endpoints, all inside
-       the block, TNS -23.72 ns. Scan shift +16.39 ns.
-     - whole sign-off run
+     - -0.307 ns in the functional mode, 43 of 11,449 endpoints, all inside
+       the block, TNS -5.53 ns. Scan shift +15.45 ns.
+     - whole sign-off run clean12
    * - hold
-     - +0.211 ns slow, +0.169 ns typical, +0.043 ns fast, in both modes
-     - whole sign-off run
+     - +0.183 ns slow, +0.158 ns typical, +0.028 ns fast, in both modes
+     - whole sign-off run clean12
    * - data transition, 0.9 ns
-     - 67 pins over at the slow corner, worst 1.09 ns. One SRAM output over
-       its capacitance limit (67.4 fF against 64 fF).
-     - whole sign-off run
+     - 4 pins over at the slow corner, worst 0.971 ns. No capacitance or
+       fanout miss.
+     - whole sign-off run clean12
    * - clock transition, 0.5 ns
-     - worst 0.477 ns slow, 0.327 ns fast. Sign-off's 150 ps at the typical
-       corner is missed on 9 of 5,138 pins, worst 287 ps.
-     - ``make check-clock-slew``, and sign-off's clocks check
+     - worst 0.264 ns slow, 0.158 ns fast. Sign-off's 150 ps at the typical
+       corner is met, worst 35.8 ps.
+     - ``make check-clock-slew``, and sign-off's clocks check, run clean12
+   * - clock insertion delay and skew
+     - 2.754 ns and 0.386 ns at slow
+     - ``make check-clock-latency``, run clean12
    * - clock trunks on Metal4 and Metal5 at double width
-     - 1,033 of 1,089 trunk nets clean, 56 with Metal2 or Metal3 segments at
+     - 833 of 903 trunk nets clean, 70 with Metal2 or Metal3 segments at
        0.20 um
-     - ``make report-trunks``
+     - ``make report-trunks``, run clean12
    * - DRC, LVS
      - clean. The kit's extra DRC rules were not run.
-     - whole sign-off run
+     - whole sign-off run clean12
    * - static IR drop
-     - within 2% on both rails, see Power
-     - whole sign-off run
+     - within 2% on both rails (VDD 0.17%, VSS 0.12%), see Power
+     - whole sign-off run clean12
 
 The open items stand in ``signoff/pending``, each with its figure.

@@ -141,3 +141,91 @@ overflow 86, and the congestion pass's global route then stopped::
 e10e's routed database in a session of its own with one chain removal (run
 e11a), had routed through. The flow returned to the ECO of v9e (3590317), and
 no clean ``make signoff`` of the current flow has finished.
+
+The fifth run (clean12) started from a clone of d27c361, the first commit
+whose routing stage estimates the routed wires with the layer capacitance
+fitted to the extraction (``flow/layer_rc.tcl``), with 11 threads and an
+empty build folder. Before its ECO stage the clone was brought forward to
+0c4d210, which changes only the timing ECO's script (the one-round ECO of
+3e3b12e and a shared procedure of 0c4d210), the hand-off scripts and the
+documents; no stage before the ECO has any of them as an input. Its stages
+took::
+
+    start                              00:34:49
+    routed database (5_route.odb)      03:17:29   2 h 43 min
+      of which detailed routing with its antenna rounds 1 h 59 min,
+      global routing and its repair 15 min, detailed placement and
+      repair 16 min, the clock tree 8 min
+    timing ECO (7_eco.odb)             05:10:04   1 h 53 min
+    final database and GDS             05:15:05   5 min
+    sign-off run                       05:31:49   17 min
+    project checks                     05:43:52   12 min
+    whole make                                    5 h 09 min
+
+Global routing and its repair gave probe g11's figures exactly (wirelength
+5,177,073 um, overflow 0, setup -0.210 ns and TNS -4.7 ns after the repair
+on the global routes). The detailed router went 27,095, 9,037, 8,455, 799,
+275, 102, 67, 16, 15, 15, 14, 4, 1, 1, 0; the antenna rounds found 15, 1 and
+0 nets. The ECO read -0.796 ns (TNS -28.42 ns) on the extraction of the
+routed wires, as g11 (v9: -0.925 ns, TNS -48.43 ns), and its figures were
+those of run e12 on g11's layout pass for pass: 39 registers on trunk nets
+buffered, 174 delay buffers on 124 leaf nets, 25 groups of capture flops
+delayed, the repair ending at -0.011 ns on estimates with hold +0.080 ns at
+fast, five scan outputs buffered, the constant clock's root split 8 of 16,
+2,261 cells legalized, 6,472 edited nets, global route overflow 127 and then
+0 after 5,949 nets were rerouted, and detailed routing 20,049, 3,777, 3,374,
+1,062, 560, 302, 78, 33, 28, 26, 26 and 0 violations. An extraction of that
+routed database before antenna repair, in a session of its own
+(``adjust_rc`` 1.12 as sign-off), read -0.291 ns and TNS -5.00 ns, with the
+four slew pins that sign-off later reported already over 0.9 ns; the worst path runs from
+``u_operand.a_select_op[0]`` to ``u_operand.scalar_operand[0]``, 7.1 ns of
+logic launched at 2.626 ns and captured at 2.364 ns.
+Two antenna rounds followed (70 nets, then 1, then 0), and the ECO's own
+report on the extraction of its final routes, read in the same session with
+the extraction factor reset, was -0.307 ns and TNS -5.55 ns at slow, hold
++0.183 ns slow and +0.016 ns fast with the hold between the two clocks timed
+as in shift, and 4 slew pins over. The sign-off run then gave::
+
+    SIGNOFF OPEN vshader (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.30717 ns (at least 0), u_operand.a_select_op[0]$_DFF_PN0_/Q to u_operand.scalar_operand[0]$_DFF_P_/D; 43 of 11449 endpoints miss, by 5.533 ns in all
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst _145446_/A 0.9712 ns (at most 0.9), fanout10757/A 0.9708 ns (at most 0.9)
+    PASS  lvs          11 of 11 items passed, 924 s
+    PASS  drc          3 of 3 items passed, 999 s
+
+The ECO's last report therefore equals sign-off's setup figure to the
+picosecond, now that each extraction resets ``adjust_rc``. Worst slack by mode
+and corner, from the sign-off run's timing files::
+
+    mode   corner  setup (ns)  hold (ns)
+    func   slow      -0.307     +0.183
+    func   typ       +1.549     +0.158
+    func   fast      +2.247     +0.028
+    shift  slow     +15.449     +0.183
+    shift  typ      +17.042     +0.158
+    shift  fast     +17.812     +0.028
+
+Run e12, the same ECO on g11's routed layout with 4 threads, gave the same
+figures through its detailed routing (107 minutes there, 54 here) and was
+stopped in its first antenna round, when it could no longer finish ahead of
+this run.
+
+The project's checks on the same layout, which the make ran after the
+command: scan shift 17 of 17, four-state 13 of 13, clock slew worst 0.264 ns
+slow and 0.158 ns fast in both modes, insertion delay 2.754 ns and skew
+0.386 ns at slow, reset recovery and removal met at every timed clear pin
+(worst recovery +2.062 ns slow, removal +0.366 ns fast), TopMetal2 spacing
+pass, floorplan 107 of 107. Two failed, and the make failed at its end as it
+should::
+
+    833 passed, 70 failed
+    check_zones: FAIL signal net net5356 has pins in zones 14 8
+    signoff: the command ended SIGNOFF OPEN
+    signoff: own checks failed: report-trunks check-zones
+
+``make handoff-views`` then built the hand-off views from the same final
+database (record *Timing model* for the models).
+
+This is the first ``make signoff`` from a clean checkout that ran to its
+end with the project's checks (the first clean run, at the top of this
+record, stopped before them). It took 5 hours 9 minutes on 11 threads, with
+run e12 on 4 threads beside it for the first 2 hours 40 minutes.

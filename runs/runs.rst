@@ -439,6 +439,26 @@ count after its extra iterations.
      - not read
      - not read
      - *A second round of the timing ECO on extracted wires*
+   * - e12: the one-round ECO of 3e3b12e on g11's routed layout (4 threads)
+     - ECO to detailed routing (0 violations after 107 minutes), stopped in its first antenna round to free the cores
+     - -0.796 on g11's extracted routed wires before the ECO; -0.011 at the end of its repair (estimate)
+     - -28.42 before; -0.01 at the end of its repair (estimate)
+     - +0.080 fast after its hold repair (estimate)
+     - 127, then 0 after 5,949 nets were rerouted round the congested gcells
+     - 0 router violations; 70 nets over the antenna ratio before antenna repair
+     - not read
+     - not read
+     - *Sign-off from a clean checkout*
+   * - clean12: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of d27c361, brought to 0c4d210 before its ECO stage (11 threads)
+     - sign-off: SIGNOFF OPEN, 27 passed, slack and electrical open
+     - -0.307 (43 of 11,449 endpoints); +1.549 typical, +2.247 fast; before the ECO -0.796 on the extracted routed wires
+     - -5.53
+     - +0.028 fast, +0.158 typical, +0.183 slow, both modes
+     - 0 in the routing stage; 127, then 0 in the ECO
+     - 0 router violations, 0 antenna, DRC and LVS pass
+     - 967,433
+     - 62,442 (175,490 fill cells besides)
+     - *Sign-off from a clean checkout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -205,3 +205,26 @@ parasitics. A model with input constraints by transition was not made.
 100 port paths, and the fit stopped as it should::
 
     handoff_model_fit: FAIL: 1036 tables without a path on both sides: attr_data[122] hold rise from clk, ...
+
+On the layout of run clean12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-views`` and ``make handoff-check-model`` ran in the clean build of run clean12 on
+its final layout (the views of release 1.0). At the hand-off constraints' drivers and loads all
+five views passed with 0 of 3,573 port paths outside 25 ps, as the fit makes them. At the moved
+point the pattern of v9e came again::
+
+    view         path          ports  inside        worst  port
+    func_slow    input hold      185     118      -179 ps  attr_data[107]
+    func_slow    input setup     187      84      +292 ps  scan_in[1]
+    func_slow    output hold     171     171       +10 ps  attr_ready
+    func_slow    output setup    172     137       +30 ps  scan_out[7]
+    func_typical input setup     187     134      +150 ps  scan_in[1]
+    func_typical output setup    172     172       +15 ps  scan_out[0]
+    func_fast    input setup     187     160       +70 ps  scan_in[1]
+    func_fast    output hold     171     171       -16 ps  scan_out[0]
+    shift_slow   input setup     185      83      +292 ps  scan_in[1]
+    shift_fast   input setup     185     158       +70 ps  scan_in[1]
+
+The outputs stay within 30 ps, early models included; the inputs with a ``sg13g2_buf_1`` driver
+miss by up to 0.29 ns at slow (``scan_in[1]``), so ``make handoff-check-model`` fails.

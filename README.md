@@ -17,82 +17,94 @@ datapath in the middle.
 
 ## Status
 
-The design is not signed off. The table describes run v9e: the routed layout
-of run v9 (the flow of commit 6c38dca, which clean rebuilds of the committed
-flow reproduced pass for pass through routing) with the timing ECO of commit
-83b2f42, judged by a whole `make signoff SIGNOFF_ARGS=--record` on that build.
-The command ended in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna,
-parasitics, IR drop and clocks among them, and slack and electrical open. Of
-the project's own checks, the trunk report and the zone check fail. Every miss
-stands in `signoff/pending`. Unless a row says otherwise, the figures come from
-that run (recorded in `runs/signoff.csv`) and from the project's own checks on
-the same layout.
+The design is not signed off. The table describes run clean12: a whole
+`make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
+folder, started on commit d27c361 and brought to 0c4d210 before its ECO stage
+(the commits between change only the timing ECO's script, the hand-off scripts
+and documents, none of them an input of an earlier stage). The command ended
+in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR
+drop and clocks among them, and slack and electrical open. Every miss stands
+in `signoff/pending`. Unless a row says otherwise, the figures come from that
+run (recorded in `runs/signoff.csv`) and from the project's own checks that
+the same make ran on its final layout (record *Sign-off from a clean
+checkout*).
 
-The layout is routed with no global routing overflow and the trunk rule in
-force, and the flow's repairs keep 30% slew and capacitance margins. Before the
-timing ECO the routed layout read setup -0.925 ns at slow. The ECO now buffers
-on the extracted wires and routes its edited nets without detours (record
-*Buffering and congestion in the timing ECO*). Setup at slow went from
--2.273 ns after the previous ECO to -0.700 ns, hold is met at every corner, and
-no pin is over the slew or capacitance limits. The worst paths run through a
-chain of ten `sg13g2_buf_1` cells that the ECO's second setup repair strung
-after it had removed two such chains. Four `scan_out` ports hang on the Q nets
-of their chains' last flops with no output buffer.
-
-A later ECO (run v10c, record *Rebuffer chains and capture clocks in the timing
-ECO*) removed the chains after each repair, delayed the clocks of capture flops
-whose launches had slack, buffered the four `scan_out` ports and split the
-over-fanout clock buffer. Its sign-off read -0.581 ns, but it broke the skew
-limit (0.660 ns) and the 150 ps clock-pin slew at typical on one flop, and left
-four slew and one capacitance pin over. An ECO that also bounded those clock
-delays, buffered the registers on trunk nets and repaired a second time on the
-extraction of its own detailed routes ran in the clean rebuild clean11 (record
-*A second round of the timing ECO on extracted wires*): its first round read
--0.584 ns on its extracted routed wires, and its second round stopped on a
-global router error (GRT-0183) before detailed routing. The same record shows
-that the platform's Metal5 capacitance is less than half of what the extraction
-gives on this layout, which every repair on estimates inherits. The flow
-therefore keeps the ECO of v9e, and the table still describes v9e.
+Two changes made the difference against the previous table (run v9e, setup
+-0.700 ns). The routing stage now estimates routed wires with each layer's
+capacitance fitted to this layout's extraction, in which Metal5 has 2.1 times
+the platform's value (`flow/layer_rc.tcl`); the routed layout then read
+-0.796 ns before the ECO instead of -0.925 ns. The timing ECO is the first
+round of the ECO that run clean11 tried, which removes the rebuffer chains
+after each setup repair, delays the clocks of capture flops whose launches
+have slack, buffers the registers on trunk nets and the scan outputs, and
+splits the over-fanout clock buffer; its second round, which stopped on a
+global router error in clean11, is left out. Setup at slow is -0.307 ns on
+43 of 11,449 endpoints, and four pins are 0.07 ns over the 0.9 ns slew limit
+at slow.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.700 ns in `func`, 88 of 11,449 endpoints, TNS -25.93 ns; `func` +1.594 ns typical and +2.267 ns fast; `shift` +15.45 ns | whole sign-off run |
-| hold, slow and fast | no negative slack | met: +0.034 ns fast, +0.159 ns typical, +0.195 ns slow, in both modes | whole sign-off run |
-| data transition | 0.9 ns | met at every corner, worst 0.866 ns at slow; SRAM outputs within 64 fF (worst 58.62 fF); one clock buffer over the fanout limit (16 against 8); four `scan_out` ports without a port buffer | whole sign-off run |
-| clock transition | 0.5 ns at every clock pin | worst 0.180 ns slow, 0.143 ns fast, in both modes; sign-off's 150 ps at typical met (worst 119 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.764 ns and 0.463 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics; typical and fast in doc/integration.rst |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 753 of 796 trunk nets clean, 43 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout |
-| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage and 2 in the ECO's route of its edited nets | whole sign-off run; runs v9 and v9e |
-| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run |
-| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes) | whole sign-off run |
-| static IR drop | within 2% per rail | VDD 0.17% (2.03 mV), VSS 0.11% (1.35 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run |
-| power, transform workload | reported | 54.7 mW (clock 27.2 mW, macros 4.6 mW, leakage 0.016 mW) | whole sign-off run |
-| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS |
-| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout |
-| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop` |
-| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.074 ns recovery (slow) and +0.376 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics (record *Reset recovery and removal*) |
-| hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` on the views of run v9e (record *Hand-off constraints*) |
-| hand-off timing models | port arcs within 25 ps of the netlist | fails: at the hand-off constraints' drivers and loads, where the arcs are fitted, 0 of 3,573 port paths outside 25 ps in the five views; with every output at 80 fF and every input driven by `sg13g2_buf_1`, outputs within 31 ps (hold included, early models) but inputs up to 0.21 ns off at slow, since the input constraints do not depend on the transition | `make handoff-check-model` on the views of run v9e (record *Timing model*) |
-| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan` |
-| signal nets within their zones | none joins two zones below the columns | 1 signal net (`net7308`) joins two zones; 62 clock nets do, which the plan allows | `make check-zones` |
-| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run |
-| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run |
-| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run (bench run `workload`) |
-| bench runs | all pass | 16 of 16 | whole sign-off run |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.307 ns in `func`, 43 of 11,449 endpoints, TNS -5.53 ns, `u_operand.a_select_op[0]` to `u_operand.scalar_operand[0]`; `func` +1.549 ns typical and +2.247 ns fast; `shift` +15.449, +17.042 and +17.812 ns | whole sign-off run clean12 |
+| hold, slow and fast | no negative slack | met: +0.028 ns fast, +0.158 ns typical, +0.183 ns slow, in both modes | whole sign-off run clean12 |
+| data transition | 0.9 ns | fails at slow on 4 pins in both modes, worst 0.971 ns (`_145446_/A`, `fanout10757/A`, `u_input_buffer.attribute[70]` SCD and `u_input_buffer.attribute[109]` Q); met at typical and fast; no capacitance or fanout miss; every `scan_out` port has its own buffer | whole sign-off run clean12 |
+| clock transition | 0.5 ns at every clock pin | worst 0.264 ns slow, 0.158 ns fast, in both modes; sign-off's 150 ps at typical met (worst 35.8 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean12 |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.754 ns and 0.386 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean12; typical and fast in doc/integration.rst (run v9e) |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 833 of 903 trunk nets clean, 70 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean12 |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 0 in the ECO's route of its edited nets after its congestion pass (127 before it) | whole sign-off run clean12 |
+| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean12 |
+| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 237,932 instances, 62,877 nets, 365 ports compared) | whole sign-off run clean12 |
+| static IR drop | within 2% per rail | VDD 0.17% (2.06 mV), VSS 0.12% (1.42 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean12 |
+| power, transform workload | reported | 56.1 mW (clock 28.6 mW, macros 4.6 mW, leakage 0.016 mW) at typical | whole sign-off run clean12 |
+| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean12 |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean12 |
+| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean12 |
+| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.062 ns recovery (slow) and +0.366 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics, run clean12 (record *Reset recovery and removal*) |
+| hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` on the views of run clean12 (record *Hand-off constraints*) |
+| hand-off timing models | port arcs within 25 ps of the netlist | fails: at the hand-off constraints' drivers and loads, where the arcs are fitted, 0 of 3,573 port paths outside 25 ps in the five views; with every output at 80 fF and every data input driven by `sg13g2_buf_1`, outputs within 30 ps (hold included, early models) but inputs up to 0.29 ns off at slow, since the input constraints do not depend on the transition | `make handoff-check-model` on the views of run clean12 (record *Timing model*) |
+| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean12 |
+| signal nets within their zones | none joins two zones below the columns | 1 signal net (`net5356`) joins zones 14 and 8; 63 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean12 |
+| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean12 |
+| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean12 |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean12 (bench run `workload`) |
+| bench runs | all pass | 16 of 16 | whole sign-off run clean12 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean12 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean12 |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 62,346 after the ECO, 960,658 um2 of standard cells; planned size corrected in the specification | whole sign-off run |
+| placed instances | about 32,000 planned, at most 64,000 | 62,442 after the ECO (175,490 fill cells besides), 967,433 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean12; count on its final database |
 
-No `make signoff` from a clean checkout of the current flow has finished. Four
-clean rebuilds (of commits 6c38dca, c985901, 7fee12b and ee01f19) gave exactly
-the figures of run v9 at every stage they reached; two were stopped in routing
-after about 2.5 to 3 hours, and the fourth, brought to a newer ECO before its
-ECO stage, ended on the global router's error in that ECO after 3 hours
-52 minutes (record *Sign-off from a clean checkout*), so the table comes from
-the stage-by-stage build. Run v9e is v9's routed layout with the
-ECO of 83b2f42 run on it, which is what `make eco` does on a clean build of
-83b2f42. No release has been made.
+The whole make took 5 hours 9 minutes on 11 threads. It failed at its end,
+as it must while anything is open: the command ended SIGNOFF OPEN, and of the
+project's checks the trunk report and the zone check failed. The earlier
+clean rebuilds (of commits 6c38dca, c985901, 7fee12b and ee01f19) reproduced
+the stage-by-stage builds wherever they reached, and clean12's routing
+stage reproduced probe g11 (record *Sign-off from a clean checkout*).
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section, tagged `v1.0`. Its flow is
+that of commit 0c4d210, rebuilt in run clean12: `make signoff` from a clean checkout, then
+`make handoff-views` on its final database. **The block is not signed off.**
+`signoff run --release` was not run, because slack and electrical are open.
+The hand-off views are built by `make handoff` from the committed files and
+are not committed; in clean12 they were:
+
+| file | size (bytes) |
+|---|---|
+| `vshader.gds` | 76,070,874 |
+| `vshader.lef` | 78,360 |
+| `vshader.v` | 6,952,797 |
+| `vshader_slow.spef`, `vshader_typical.spef`, `vshader_fast.spef` | 66,908,444, 66,921,495, 66,951,034 |
+| `vshader_func_slow.sdc` and the other five of `func` and `shift` | 3,424 to 5,163 each |
+| `vshader_func_slow.lib` and the other four models, each with its `_early.lib` | 283,869 to 284,447 each |
+| `vshader_scan.rst`, `vshader_scan_order.txt` | 1,639, 193,721 |
+| `grade_change.tcl`, `grade_change.rst` | 1,106, 2,400 |
+| `vshader_trunks.txt` | 248,705 |
+
+Figures of the release: setup -0.307 ns at slow in `func` (43 endpoints),
+hold met everywhere (+0.028 ns fast), 4 slew pins at 0.971 ns against 0.9 ns
+at slow, 70 of 903 trunk nets with Metal2 or Metal3 pieces, one signal net
+across two zones; DRC, LVS, antenna, IR drop, clocks and every other check of
+the command pass. The open items stand in `signoff/pending`.
 
 ## Using the repository
 
