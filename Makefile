@@ -131,7 +131,7 @@ route: cts
 # their kept wires, in a flow variant of its own.
 include flow/eco.mk
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
-ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/rebuffer_chains.tcl flow/cts_trunks.tcl flow/grt_layers.tcl flow/layer_rc.tcl flow/drt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
+ECO_INPUTS = flow/eco.tcl flow/eco_common.tcl flow/eco.mk flow/rebuffer_chains.tcl flow/cts_trunks.tcl flow/grt_layers.tcl flow/layer_rc.tcl flow/drt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
 	flow/drt_readback.tcl flow/zones.tcl flow/signal_zones.tcl $(SDC_INPUTS)
 
 .PHONY: eco
