@@ -245,47 +245,10 @@ legalize_changes 1 $cells_before
 
 # Take the new buffers' nets into each zone through its mouth
 source $::env(HOOK_DIR)/signal_zones.tcl
+legalize_changes 1 $cells_before
 
 # Move antenna diodes into a zone of their net
-# The routing stage's antenna repair can legalize a diode into a channel that no other pin of its net
-# is in (on the v9 layout a diode of net7308, whose net runs above the columns, sat in zone 14), and
-# the net's wire then reaches down into it. Such a diode goes beside its net's nearest other pin.
-set moved_diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
-    }
-    set diode_pin [$inst findITerm A]
-    set net [$diode_pin getNet]
-    set zone [pin_zone $diode_pin]
-    if {$net eq "NULL" || $zone < 0} {
-        continue
-    }
-    lassign [$diode_pin getAvgXY] found x y
-    set target {}
-    set nearest 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst || [$iterm getInst] eq "NULL"} {
-            continue
-        }
-        if {[pin_zone $iterm] == $zone} {
-            set target {}
-            break
-        }
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$target eq "" || $distance < $nearest} {
-            set target [list $pin_x $pin_y]
-            set nearest $distance
-        }
-    }
-    if {$target ne ""} {
-        $inst setLocation {*}$target
-        incr moved_diodes
-    }
-}
-eco_log "moved $moved_diodes antenna diodes into a zone of their net"
-legalize_changes 1 $cells_before
+move_zone_diodes "round 1"
 
 # Route the first round's edits
 free_edited_nets 1 $cells_before $chain_nets

@@ -249,6 +249,110 @@ proc delay_capture_sinks {round} {
 }
 
 
+# Move antenna diodes into a zone of their net
+# Antenna repair can legalize a diode into a channel that no other pin of its net is in (on the v9
+# layout a diode of net7308, whose net runs above the columns, sat in zone 14; on run clean12 the
+# ECO's own antenna repair put two diodes of net5356 there), and the net's wire then reaches down
+# into it. Such a diode goes beside its net's nearest pin other than a diode. While the legalizer
+# runs, hard placement blockages cover the area below the columns' top outside that pin's zone, and
+# every other cell is locked, so the diode stays in the zone. Returns the nets of the moved diodes.
+proc move_zone_diodes {label} {
+    uplevel #0 {source $::env(HOOK_DIR)/zones.tcl}
+    set by_zone [dict create]
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        set diode_pin [$inst findITerm A]
+        set net [$diode_pin getNet]
+        set zone [pin_zone $diode_pin]
+        if {$net eq "NULL" || $zone < 0} {
+            continue
+        }
+        lassign [$diode_pin getAvgXY] found x y
+        set target ""
+        set nearest 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            if {[pin_zone $iterm] == $zone} {
+                set target ""
+                break
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$target eq "" || $distance < $nearest} {
+                set target $iterm
+                set nearest $distance
+            }
+        }
+        if {$target ne ""} {
+            lassign [$target getAvgXY] found pin_x pin_y
+            $inst setLocation $pin_x $pin_y
+            dict lappend by_zone [pin_zone $target] $inst
+            dict set nets [$net getName] $net
+        }
+    }
+    set core [$::block getCoreArea]
+    set bottom [$core yMin]
+    dict for {zone insts} $by_zone {
+        set spans {}
+        if {$zone < 0} {
+            lappend spans [list [$core xMin] [$core xMax]]
+        } else {
+            lassign [zone_span $zone] left right
+            lappend spans [list [$core xMin] $left] [list $right [$core xMax]]
+        }
+        set blockages {}
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x1 > $x0} {
+                lappend blockages [odb::dbBlockage_create $::block $x0 $bottom $x1 $::column_top]
+            }
+        }
+        set moving [dict create]
+        foreach inst $insts {
+            dict set moving [$inst getName] 1
+        }
+        foreach inst [$::block getInsts] {
+            if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$::block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    check_placement -verbose
+    set left_out 0
+    foreach insts [dict values $by_zone] {
+        foreach inst $insts {
+            set diode_pin [$inst findITerm A]
+            set zone [pin_zone $diode_pin]
+            if {$zone < 0} {
+                continue
+            }
+            set shared 0
+            foreach iterm [[$diode_pin getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" && [pin_zone $iterm] == $zone} {
+                    set shared 1
+                }
+            }
+            incr left_out [expr {!$shared}]
+        }
+    }
+    eco_log "$label: moved [llength [concat {*}[dict values $by_zone]]] antenna diodes into a zone of their net, $left_out still outside"
+    return [dict values $nets]
+}
+
 # Legalize only what the repair added or changed
 # Every other cell is locked in place, so that untouched nets keep their length.
 proc legalize_changes {round cells_before} {
@@ -420,6 +524,16 @@ proc finish_eco {} {
             $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {
         incr antenna_round
         repair_antennas -allow_congestion
+        set diode_nets [move_zone_diodes "antenna round $antenna_round"]
+        if {[llength $diode_nets] > 0} {
+            foreach net $diode_nets {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            set report $::work_dir/${::stem}_congestion_antenna_$antenna_round.rpt
+            eco_log "antenna round $antenna_round: global route of the moved diodes' nets: overflow [route_free_nets $report]"
+        }
         detailed_route -output_drc $::work_dir/${::stem}_drc_$antenna_round.rpt -verbose 1
         eco_log "antenna round $antenna_round routed"
     }
