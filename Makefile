@@ -140,13 +140,26 @@ eco: route
 		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) \
 		ECO_INPUT_DB=$(abspath $(RESULTS)/5_route.odb) ECO_OUTPUT_DB=$(abspath $(ECO_RESULTS)/7_eco.odb))
 
+# Timing fix on the ECO's routed database
+# Sizing, slew and hold repair on the extraction of the ECO's final routes, with only the changed
+# cells' nets and the clock trunks routed again.
+include flow/eco_fix.mk
+ECO_FIX_INPUTS = flow/eco_fix.tcl flow/eco_fix.mk $(ECO_INPUTS)
+
+.PHONY: eco-fix
+eco-fix: eco
+	$(call stage,eco_fix,$(ECO_FIX_INPUTS) $(STAMPS)/eco,$(ECO_RESULTS)/7_eco_fix.odb,\
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix \
+		$(ECO_SETTINGS) $(ECO_FIX_SETTINGS) \
+		ECO_INPUT_DB=$(abspath $(ECO_RESULTS)/7_eco.odb) ECO_OUTPUT_DB=$(abspath $(ECO_RESULTS)/7_eco_fix.odb))
+
 # Final database, netlist, parasitics and GDS
-# The flow's finishing steps run in the ECO variant on the ECO's database.
-final: eco
-	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
+# The flow's finishing steps run in the ECO variant on the timing fix's database.
+final: eco-fix
+	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco_fix,$(ECO_RESULTS)/6_final.gds,\
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		ECO_DB=$(ECO_RESULTS)/7_eco.odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
+		ECO_DB=$(ECO_RESULTS)/7_eco_fix.odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
 			$(OPENROAD) -no_init -no_splash -exit flow/eco_names.tcl && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
