@@ -141,10 +141,10 @@ eco: route
 		ECO_INPUT_DB=$(abspath $(RESULTS)/5_route.odb) ECO_OUTPUT_DB=$(abspath $(ECO_RESULTS)/7_eco.odb))
 
 # Timing fix on the ECO's routed database
-# Sizing, slew and hold repair on the extraction of the ECO's final routes, with only the changed
-# cells' nets and the clock trunks routed again.
+# Slew, setup and hold repair on the extraction of the ECO's final routes, with only the changed
+# cells' nets routed again and the result searched for open nets.
 include flow/eco_fix.mk
-ECO_FIX_INPUTS = flow/eco_fix.tcl flow/eco_fix.mk $(ECO_INPUTS)
+ECO_FIX_INPUTS = flow/eco_fix.tcl flow/eco_fix.mk scripts/spef_opens.py $(ECO_INPUTS)
 
 .PHONY: eco-fix
 eco-fix: eco

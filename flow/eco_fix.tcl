@@ -4,9 +4,9 @@
 # several thousand more nets again, which no estimate sees. On run clean12 its final extraction gave
 # 43 setup misses (worst -0.307 ns, mostly through buf_2 and buf_4 fanout buffers that drive over
 # 200 fF of routed wire) and 4 pins over the slew limit. This stage repairs them on the extraction of
-# the ECO's final routes: it sizes cells up without adding any, so that every other wire stays as
-# routed and the extraction stays true for it, buffers the drivers still over the slew limit,
-# repairs hold, and routes again only the nets of the changed cells and the clock trunks.
+# the ECO's final routes: electrical repair, a buffer beside each slow driver on the setup paths,
+# sizing, capture clock delays and hold repair. Only the nets of the changed cells are routed again,
+# so that every other wire stays as routed and its extraction stays true.
 
 source $::env(HOOK_DIR)/eco_common.tcl
 
@@ -22,10 +22,43 @@ set cells_before [note_cells]
 repair_design -slew_margin $::env(ECO_ROUTE_MARGIN) -cap_margin $::env(ECO_ROUTE_MARGIN) -verbose
 eco_report "after electrical repair"
 
+# Buffer the slow drivers on the setup paths
+# On the ECO's routed layout of run r13 the worst path ran through a sg13g2_nand3_1 and a
+# sg13g2_nor3_2 that drove about 60 fF of routed wire each, at 0.8 and 0.7 ns of slew and 1.6 ns
+# together, and sizing alone left the path at -0.229 ns by estimate. A sg13g2_buf_8 beside each
+# driver whose output slew on a path within the margin is over ECO_FIX_DRIVER_SLEW takes its wire.
+proc buffer_slow_drivers {round} {
+    set drivers [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_FIX_SETUP_MARGIN)] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_FIX_DRIVER_SLEW)} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+                continue
+            }
+            dict set drivers [get_full_name $pin] $iterm
+        }
+    }
+    dict for {name iterm} $drivers {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+            -buffer_name eco${round}_path_buffer -net_name eco${round}_path_net
+        eco_log "round $round: buffered $name"
+    }
+    eco_log "round $round: buffered [dict size $drivers] slow drivers on setup paths"
+}
+buffer_slow_drivers 2
+eco_report "after buffering the slow drivers"
+
 # Size up on the setup paths
-# No buffering, cloning or buffer removal: those add or remove nets that would have to be judged
-# by estimate. A resized cell's nets are judged by estimate during the repair, and by extraction
-# once routed.
+# The resizer neither buffers, clones nor removes buffers here: on the routed layout it would string
+# chains of weak buffers that it judges by estimate (see flow/eco.tcl). A resized cell's nets are
+# judged by estimate during the repair, and by extraction once routed.
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
 eco_report "after setup sizing"
@@ -52,11 +85,86 @@ move_zone_diodes "round 1"
 source $::env(HOOK_DIR)/signal_zones.tcl
 legalize_changes 1 $cells_before
 
-# Route the changed cells' nets and the clock trunks again
-free_edited_nets 1 $cells_before {}
+# Route the changed cells' nets again
+# The trunks keep their wires. Freed as in the ECO, with some 1,300 other nets, they made the global
+# route overflow (68 on clean12's ECO layout), the congestion pass then routed 5,177 more nets anew,
+# and the layout that the repair had put at +0.011 ns by estimate read -0.395 ns once extracted
+# (probe f1). The detailed router can leave a trunk open when it goes on from its kept wires
+# (record *Open clock trunks after the timing ECO*), so the routed result is searched for open nets.
+proc free_changed_nets {cells_before} {
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    eco_log "removed the wires of [dict size $nets] nets of changed cells"
+}
+
+# Search the extraction of a corner for open nets
+# Returns the open nets' names; scripts/spef_opens.py exits 1 when it finds one.
+proc open_nets {spef} {
+    set list $::work_dir/${::stem}_open_nets.txt
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    set status [catch {exec $python $::env(PROJECT_DIR)/scripts/spef_opens.py $spef $list} output options]
+    puts $output
+    if {$status && [lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"} {
+        error "spef_opens.py did not run: $output"
+    }
+    if {$status && [lindex [dict get $options -errorcode] 2] != 1} {
+        error "spef_opens.py failed on $spef"
+    }
+    set file [open $list]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    return [lsearch -all -inline -not $names ""]
+}
+
+# Route the open nets again, up to twice
+proc route_open_nets {round} {
+    for {set pass 1} {1} {incr pass} {
+        extract_corners open_$pass
+        set names [open_nets $::work_dir/${::stem}_open_${pass}_slow.spef]
+        eco_log "round $round, search $pass: [llength $names] open nets"
+        if {[llength $names] == 0} {
+            return
+        }
+        if {$pass > 2} {
+            error "open nets after two more routes: [lrange $names 0 9]"
+        }
+        foreach name $names {
+            set net [$::block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        eco_log "round $round, search $pass: global route of the open nets: overflow [route_free_nets \
+            $::work_dir/${::stem}_congestion_open_$pass.rpt]"
+        detailed_route -output_drc $::work_dir/${::stem}_drc_open_$pass.rpt -verbose 1
+    }
+}
+
+free_changed_nets $cells_before
 route_edited_nets 1
 write_db $work_dir/${stem}_grt.odb
 source $::env(HOOK_DIR)/drt_layers.tcl
 route_in_detail 1
+route_open_nets 1
 
 finish_eco
+
+# No net may be open in the final extraction
+set final_opens [open_nets $work_dir/${stem}_final_slow.spef]
+if {[llength $final_opens] > 0} {
+    error "open nets in the final extraction: [lrange $final_opens 0 9]"
+}

@@ -49,6 +49,7 @@ step xprop-bad make check-xprop-bad
 step scan make check-scan SCAN_DB="$PLACED"
 step scan-bad make check-scan-bad SCAN_DB="$PLACED"
 step tm2-bad make check-tm2-bad
+step spef-opens-bad make check-spef-opens-bad
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

@@ -12,7 +12,8 @@ SRAM_DIR = $(KIT_DIR)/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS = $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-tm2 check-tm2-bad check-zones check-zones-bad
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-tm2 check-tm2-bad check-zones check-zones-bad \
+	check-spef-opens-bad
 
 # Scan shift simulation of the placed netlist
 SCAN_DB ?= $(RESULTS)/3_place.odb
@@ -117,3 +118,12 @@ check-zones-bad:
 		| tee $(CHECKS_DIR)/zones/zone_break.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q 'check_zones: FAIL signal net' $(CHECKS_DIR)/zones/zone_break.log
 	@echo "check-zones-bad: the check failed as expected"
+
+# Show that the open net search of the timing fix passes a joined net and finds an open one
+# The two hand-written files differ in one resistor, which in the open one leaves a sink apart.
+check-spef-opens-bad:
+	@mkdir -p $(CHECKS_DIR)/spef
+	$(PYTHON_EXE) scripts/spef_opens.py tests/cases/spef_joined.spef $(CHECKS_DIR)/spef/joined.txt
+	$(PYTHON_EXE) scripts/spef_opens.py tests/cases/spef_open.spef $(CHECKS_DIR)/spef/open.txt; test $$? -eq 1
+	grep -qx trunk_a $(CHECKS_DIR)/spef/open.txt
+	@echo "check-spef-opens-bad: the search found the open net as expected"
