@@ -52,16 +52,19 @@ proc buffer_slow_drivers {round} {
     }
     eco_log "round $round: buffered [dict size $drivers] slow drivers on setup paths"
 }
-buffer_slow_drivers 2
-eco_report "after buffering the slow drivers"
 
-# Size up on the setup paths
+# Buffer the slow drivers and size up on the setup paths, in turns
+# Sizing makes other paths the worst, with their own slow drivers: on run r13's ECO layout the first
+# turn left a sg13g2_a221oi_1 at 0.87 ns of slew on the worst path.
 # The resizer neither buffers, clones nor removes buffers here: on the routed layout it would string
 # chains of weak buffers that it judges by estimate (see flow/eco.tcl). A resized cell's nets are
 # judged by estimate during the repair, and by extraction once routed.
-repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
-eco_report "after setup sizing"
+for {set turn 1} {$turn <= $::env(ECO_FIX_TURNS)} {incr turn} {
+    buffer_slow_drivers 2
+    repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
+    eco_report "turn $turn, after buffering the slow drivers and sizing"
+}
 
 # Delay the clock of capture flops that still miss setup
 delay_capture_sinks 2
@@ -154,8 +157,13 @@ proc route_open_nets {round} {
     }
 }
 
+# Global route of the freed nets, without the ECO's congestion pass
+# The layer cuts come on top of the kept wires here too. On run r13's ECO layout the 717 freed nets
+# left 17 gcells one track over capacity, in Metal2 to Metal5 at the west column edges, and the
+# congestion pass then freed 4,504 more nets round them. Such single-track overflow is left to the
+# detailed router, which cleared the 8 that probe f1 left.
 free_changed_nets $cells_before
-route_edited_nets 1
+eco_log "round 1: global route of the changed cells' nets: overflow [route_free_nets $work_dir/${stem}_congestion_1.rpt]"
 write_db $work_dir/${stem}_grt.odb
 source $::env(HOOK_DIR)/drt_layers.tcl
 route_in_detail 1
