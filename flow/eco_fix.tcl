@@ -88,34 +88,15 @@ move_zone_diodes "round 1"
 source $::env(HOOK_DIR)/signal_zones.tcl
 legalize_changes 1 $cells_before
 
-# Route the changed cells' nets again
-# The trunks keep their wires. Freed as in the ECO, with some 1,300 other nets, they made the global
-# route overflow (68 on clean12's ECO layout), the congestion pass then routed 5,177 more nets anew,
-# and the layout that the repair had put at +0.011 ns by estimate read -0.395 ns once extracted
-# (probe f1). The detailed router can leave a trunk open when it goes on from its kept wires
-# (record *Open clock trunks after the timing ECO*), so the routed result is searched for open nets.
-proc free_changed_nets {cells_before} {
-    set nets [dict create]
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    eco_log "removed the wires of [dict size $nets] nets of changed cells"
-}
+# Route the changed cells' nets and the clock trunks again
+# The trunks lose their wires too, as in the ECO. Kept, 151 of them came out of the detailed route
+# open on run r13 (record *Open clock trunks after the timing ECO* gives the cause), and the global
+# route of the open trunks then stopped on GRT-0183. The routed result is still searched for open
+# nets.
 
 # Search the extraction of a corner for open nets
-# Returns the open nets' names; scripts/spef_opens.py exits 1 when it finds one.
+# Returns the open nets' names, with the parasitics' escaped dots unescaped as the database names
+# them; scripts/spef_opens.py exits 1 when it finds one.
 proc open_nets {spef} {
     set list $::work_dir/${::stem}_open_nets.txt
     set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
@@ -128,7 +109,7 @@ proc open_nets {spef} {
         error "spef_opens.py failed on $spef"
     }
     set file [open $list]
-    set names [split [string trim [read $file]] "\n"]
+    set names [split [string map {\\. .} [string trim [read $file]]] "\n"]
     close $file
     return [lsearch -all -inline -not $names ""]
 }
@@ -158,12 +139,15 @@ proc route_open_nets {round} {
 }
 
 # Global route of the freed nets, without the ECO's congestion pass
-# The layer cuts come on top of the kept wires here too. On run r13's ECO layout the 717 freed nets
-# left 17 gcells one track over capacity, in Metal2 to Metal5 at the west column edges, and the
-# congestion pass then freed 4,504 more nets round them. Such single-track overflow is left to the
-# detailed router, which cleared the 8 that probe f1 left.
-free_changed_nets $cells_before
-eco_log "round 1: global route of the changed cells' nets: overflow [route_free_nets $work_dir/${stem}_congestion_1.rpt]"
+# The layer cuts come on top of the kept wires here too. On run r13's ECO layout the 743 nets of
+# changed cells left 28 gcells one track over capacity, and on clean12's ECO layout the changed
+# cells' nets and the trunks left 68; the congestion pass then freed 5,177 more
+# nets round them, and the layout that the repair had put at +0.011 ns by estimate read -0.395 ns
+# once extracted (probe f1). Such single-track overflow is left to the detailed router, which
+# cleared the 8 that f1 still had after the pass.
+free_edited_nets 1 $cells_before {}
+eco_log "round 1: global route of the edited nets: overflow [route_free_nets $work_dir/${stem}_congestion_1.rpt]"
+uplevel #0 {source $::env(HOOK_DIR)/grt_trunks.tcl}
 write_db $work_dir/${stem}_grt.odb
 source $::env(HOOK_DIR)/drt_layers.tcl
 route_in_detail 1
