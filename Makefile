@@ -154,12 +154,14 @@ eco-fix: eco
 		ECO_INPUT_DB=$(abspath $(ECO_RESULTS)/7_eco.odb) ECO_OUTPUT_DB=$(abspath $(ECO_RESULTS)/7_eco_fix.odb))
 
 # Final database, netlist, parasitics and GDS
-# The flow's finishing steps run in the ECO variant on the timing fix's database.
-final: eco-fix
-	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco_fix,$(ECO_RESULTS)/6_final.gds,\
+# The flow's finishing steps run in the ECO variant on the ECO's database. The timing fix is not in
+# this chain: on run r13 its result read -0.955 ns against the ECO's -0.524 ns (record *Timing fix on
+# the ECO's routed layout*).
+final: eco
+	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		ECO_DB=$(ECO_RESULTS)/7_eco_fix.odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
+		ECO_DB=$(ECO_RESULTS)/7_eco.odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
 			$(OPENROAD) -no_init -no_splash -exit flow/eco_names.tcl && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
