@@ -31,6 +31,8 @@ Target                        What it does
 ``make cts``                  Clock tree, then repair with the SDC read again
 ``make route``                Global and detailed routing, antenna repair, fill cells
 ``make eco``                  Timing ECO on the routed database (see *Timing ECO*)
+``make eco-fix``              Timing fix on the ECO's routed database, outside the chain (see
+                              *Timing fix*)
 ``make final``                Final database, netlist, parasitics and GDS of the ECO's result
 ``make handoff``              Hand-off views into ``build/handoff``
 ``make pin-table``            Pin table of the final database into ``doc/pins.rst``
@@ -72,23 +74,26 @@ File                         Read by                                            
 ``place_repair.tcl``         ``POST_RESIZE_TCL``                                    Setup repair after placement
 ``detail_place_finish.tcl``  ``POST_DETAIL_PLACE_TCL``                              Zone buffers, added cells tied to VDD and VSS
 ``zones.tcl``                the zone scripts, the zone check                       Zones below the columns, by point, pin and net
-``signal_zones.tcl``         ``zone_buffers.tcl``, ``eco.tcl``                      A buffer in a zone's mouth for a net's loads in that zone
+``signal_zones.tcl``         ``zone_buffers.tcl``, ``eco.tcl``, ``eco_fix.tcl``     A buffer in a zone's mouth for a net's loads in that zone
 ``zone_buffers.tcl``         ``detail_place_finish.tcl``, ``post_cts.tcl``          Zone buffers, their sizing and legalization
 ``supply_connect.tcl``       ``detail_place_finish.tcl``, ``sram_release.tcl``      Added cells tied to VDD and VSS
 ``cts.mk``                   clock tree                                             Tree settings and the repair hook
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
-``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco.tcl``                  Capacity cut for routing: 50%, 30%, 5%, 0; TopMetal1 in range at no capacity
+``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco_common.tcl``           Capacity cut for routing: 50%, 30%, 5%, 0; TopMetal1 in range at no capacity
 ``layer_rc.tcl``             ``grt_layers.tcl``                                     Layer capacitance fitted to the extraction (Metal5 2.1 times the platform's)
 ``grt_finish.tcl``           ``POST_GLOBAL_ROUTE_TCL``                              Trunk rule back on every trunk
-``drt_layers.tcl``           ``PRE_DETAIL_ROUTE_TCL``, ``eco.tcl``                  No global route on TopMetal1; Metal5 the top layer again
-``grt_trunks.tcl``           ``grt_layers.tcl``, ``grt_finish.tcl``, ``eco.tcl``    Trunk rule on the nets above the leaf buffers
+``drt_layers.tcl``           ``PRE_DETAIL_ROUTE_TCL``, ``eco_common.tcl``           No global route on TopMetal1; Metal5 the top layer again
+``grt_trunks.tcl``           ``grt_layers.tcl``, ``grt_finish.tcl``, ECO stages      Trunk rule on the nets above the leaf buffers
 ``rebuffer_chains.tcl``      ``place_repair.tcl``, ``post_cts.tcl``                 Chains of ten or more rebuffer cells removed
 ``cts_trunks.tcl``           ``post_cts.tcl``, ``scripts/report_trunks.tcl``        Clock nets above the leaf buffers, traced from the clock pins
 ``lookup.tcl``               the hooks above                                        SRAMs by wrapper, clock roots, synchronizer stages
 ``eco.mk``                   ``make eco``                                           Skew targets and repair margins of the ECO
 ``eco.tcl``                  ``make eco``                                           Timing ECO on the routed database
-``drt_readback.tcl``         ``eco.tcl``                                            Extraction that keeps the routed wires
+``eco_common.tcl``           ``eco.tcl``, ``eco_fix.tcl``                           Reading, extraction, legalization, diode moves, routing, finish
+``eco_fix.mk``               ``make eco-fix``                                       Setup margin of the timing fix
+``eco_fix.tcl``              ``make eco-fix``                                       Sizing, slew and hold repair on the ECO's extracted routes
+``drt_readback.tcl``         ``eco.tcl``, ``eco_fix.tcl``                           Extraction that keeps the routed wires
 ``eco_names.tcl``            ``make final``                                         Nets that share a buffer's name renamed before the final steps
 ``handoff.mk``               ``make handoff``                                       Hand-off views and their checks
 ===========================  =====================================================  ===================================================================
@@ -411,9 +416,11 @@ The ECO then makes these edits, in this order:
 #. A second buffer of the same size beside every clock tree buffer that drives more than the
    library's fanout limit of 8, on the same input, taking the southern half of the loads.
 #. ``detailed_placement`` with every unchanged cell locked, so that only new and changed cells
-   move, then the zone buffers for the new nets. An antenna diode that stands in a zone where no
-   other pin of its net is goes beside its net's nearest other pin, and another such legalization
-   follows.
+   move, then the zone buffers for the new nets and another such legalization.
+#. An antenna diode that stands in a zone where no other pin of its net is goes beside its net's
+   nearest pin other than a diode. The diodes alone are then legalized, under hard placement
+   blockages over the area below the columns' top outside that pin's zone, so that the legalizer
+   cannot push a diode back into the zone it left.
 
 Hold between ``reg_clk`` and ``clk`` is timed in the ECO, although the functional constraints drop
 it. In scan shift both clock pins take the tester's edges, so the register port's held buses and
@@ -445,15 +452,54 @@ second round of the same repairs on the extraction of the first round's routes g
 flop's net at 2.30 ns of slew that no estimate showed (record *A second round of the timing ECO on
 extracted wires*). The ECO makes one round.
 
-After that the ECO repairs antennas for up to
-``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by another detailed route, and adds the fill
-cells.
+After that the ECO repairs antennas for up to ``ECO_ANTENNA_ROUNDS`` (3) rounds, each followed by
+another detailed route, and adds the fill cells. After each round's diodes are placed, any diode
+that stands in a zone where no other pin of its net is moves as above, and its net loses its wires
+and gets a new global route before the detailed route. On run clean12 the first antenna round put
+two diodes of ``net5356``, a net that runs above the columns, into zone 14, and the zone check
+failed on them.
 
 The ECO names its buffers and their nets with different prefixes. An earlier ECO named both from
 one counter, so that a net could share its name with a buffer, and ``make final`` still renames
 every such net (``eco_names.tcl``), because a parasitics reader takes a shared name's internal
 nodes for pins of the buffer, and Yosys stops reading the netlist. The run record *Timing ECO*
 gives the figures of the earlier versions.
+
+Timing fix
+----------
+
+``make eco-fix`` runs ``flow/eco_fix.tcl`` on the ECO's routed database, in the same flow variant,
+with the settings of ``flow/eco.mk`` and ``flow/eco_fix.mk``, and writes ``7_eco_fix.odb``. It is
+not in the chain that ``make final`` and ``make signoff`` follow, because on run r13 its result was
+worse than its input (record *Timing fix on the ECO's routed layout*). It shares the ECO's reading,
+extraction, legalization, routing and finishing steps (``flow/eco_common.tcl``).
+
+The stage repairs what the extraction of the ECO's final routes still shows:
+
+#. ``repair_design`` with the ECO's 20% slew and capacitance margins. In a session that starts from
+   a routed database, the first cell that ``repair_timing`` resized otherwise stopped the session
+   in the global router's callback (``GlobalRouter::addDirtyNet``).
+#. Three turns of: a ``sg13g2_buf_8`` beside every driver on a setup path within the 0.1 ns margin
+   whose output slew is over ``ECO_FIX_DRIVER_SLEW`` (0.5 ns), then ``repair_timing`` for setup
+   that only sizes cells up and swaps pins.
+#. The ECO's capture clock delays, its buffers for drivers still over a limit, and hold repair
+   with the 0.08 ns margin.
+#. Legalization of the changed cells alone, the ECO's diode moves and the zone buffers.
+
+The nets of the changed cells and the clock trunks lose their wires and get one global route,
+without the ECO's congestion pass, and the detailed router goes on from every other net's kept
+wires. The routed result is extracted and searched for open nets (``scripts/spef_opens.py``): a net
+is open when the resistors of its section in the parasitics do not join all its pins. An open net
+loses its wires and is routed again, up to twice, and the stage fails if a net is still open then
+or in its final extraction. ``make check-spef-opens-bad`` shows the search finding the open net in
+a hand-written case. With the trunks' wires kept, the search found 152 open clock nets on run r13.
+Antenna repair, fill and the final extraction follow as in the ECO.
+
+On run r13 the repair judged the ECO's layout, -0.524 ns, at +0.026 ns by estimate, and the
+extraction of the routed result read -0.955 ns with 27 slew pins: ``fanout13317`` (a
+``sg13g2_buf_2``) came to drive 455 fF, since the new routes of its net and others went round the
+gcells that the global route had left over capacity. As in the ECO, the nets routed anew are what no
+estimate sees.
 
 Hand-off
 --------

@@ -459,6 +459,36 @@ count after its extra iterations.
      - 967,433
      - 62,442 (175,490 fill cells besides)
      - *Sign-off from a clean checkout*
+   * - probe f1: first form of the timing fix on clean12's ECO database (sizing, trunks freed, congestion pass; 4 threads)
+     - timing fix, extracted
+     - -0.395 (+0.011 by the repair's estimate; -0.307 before)
+     - -7.30
+     - +0.049 fast
+     - 68, then 3 and 8 after the congestion pass (5,177 and 121 nets freed)
+     - 0 router violations
+     - not read
+     - not read
+     - *Timing fix on the ECO's routed layout*
+   * - r13: the ECO of 6c27bc3 on clean12's routing database (10 threads), then ``make signoff SIGNOFF_ARGS=--record`` in its folder
+     - sign-off: SIGNOFF OPEN, 27 passed, slack and electrical open
+     - -0.524; -0.011 at the end of the ECO's repair (estimate)
+     - -14.14
+     - +0.021 at worst
+     - 103, then 3 and 1 after the congestion passes
+     - 0 router violations, 0 antenna, DRC and LVS pass
+     - not read
+     - not read
+     - *Timing fix on the ECO's routed layout*
+   * - r13 fix: the timing fix's final form on r13's ECO database (trunks freed, no congestion pass)
+     - timing fix, extracted
+     - -0.955 (+0.026 by the repair's estimate; -0.524 before)
+     - -36.95
+     - +0.033 fast
+     - 25
+     - 0 router violations, 27 slew pins over 0.9 ns
+     - not read
+     - not read
+     - *Timing fix on the ECO's routed layout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
