@@ -470,9 +470,10 @@ Timing fix
 
 ``make eco-fix`` runs ``flow/eco_fix.tcl`` on the ECO's routed database, in the same flow variant,
 with the settings of ``flow/eco.mk`` and ``flow/eco_fix.mk``, and writes ``7_eco_fix.odb``. It is
-not in the chain that ``make final`` and ``make signoff`` follow, because on run r13 its result was
-worse than its input (record *Timing fix on the ECO's routed layout*). It shares the ECO's reading,
-extraction, legalization, routing and finishing steps (``flow/eco_common.tcl``).
+not in the chain that ``make final`` and ``make signoff`` follow, because in each of its three
+forms its result was worse than its input (record *Timing fix on the ECO's routed layout*). It
+shares the ECO's reading, extraction, legalization, routing and finishing steps
+(``flow/eco_common.tcl``).
 
 The stage repairs what the extraction of the ECO's final routes still shows:
 
@@ -486,20 +487,30 @@ The stage repairs what the extraction of the ECO's final routes still shows:
    with the 0.08 ns margin.
 #. Legalization of the changed cells alone, the ECO's diode moves and the zone buffers.
 
-The nets of the changed cells and the clock trunks lose their wires and get one global route,
-without the ECO's congestion pass, and the detailed router goes on from every other net's kept
-wires. The routed result is extracted and searched for open nets (``scripts/spef_opens.py``): a net
-is open when the resistors of its section in the parasitics do not join all its pins. An open net
-loses its wires and is routed again, up to twice, and the stage fails if a net is still open then
-or in its final extraction. ``make check-spef-opens-bad`` shows the search finding the open net in
-a hand-written case. With the trunks' wires kept, the search found 152 open clock nets on run r13.
-Antenna repair, fill and the final extraction follow as in the ECO.
+The nets of the changed cells lose their wires and get one global route, without the ECO's
+congestion pass, and the detailed router goes on from every other net's kept wires, the clock
+trunks' included. The routed result is extracted and searched for open nets
+(``scripts/spef_opens.py``): a net is open when the resistors of its section in the parasitics do
+not join all its pins. An open net loses its wires and is routed again in detail from the global
+route that the database keeps for it, up to three times, after the first route and after each
+antenna round, and the stage fails if a net is still open then or in its final extraction.
+``make check-spef-opens-bad`` shows the search finding the open net in a hand-written case. Fill
+and the final extraction follow as in the ECO.
 
-On run r13 the repair judged the ECO's layout, -0.524 ns, at +0.026 ns by estimate, and the
-extraction of the routed result read -0.955 ns with 27 slew pins: ``fanout13317`` (a
-``sg13g2_buf_2``) came to drive 455 fF, since the new routes of its net and others went round the
-gcells that the global route had left over capacity. As in the ECO, the nets routed anew are what no
-estimate sees.
+Three forms of the stage were tried on the ECO's layouts, and each ended worse than its input
+(record *Timing fix on the ECO's routed layout*):
+
+* probe f1, trunks freed and the ECO's congestion pass, on clean12's layout: +0.011 ns by
+  estimate, -0.395 ns extracted (-0.307 ns before);
+* run r13, trunks freed, no congestion pass: +0.026 ns by estimate, -0.955 ns extracted with 27
+  slew pins (-0.524 ns and 12 before); ``fanout13317`` (a ``sg13g2_buf_2``) came to drive 455 fF;
+* probe h3, the form above, on r13's layout: +0.026 ns by estimate; the detailed route left 152
+  trunks open, one more route from their global routes closed them all, and the result read
+  -0.696 ns with 10 slew pins. 91 of the nets routed anew had grown by over 10 fF against the
+  ECO's extraction, up to 155 fF.
+
+As in the ECO, the nets routed anew through a full layout take longer ways than any estimate
+sees.
 
 Hand-off
 --------

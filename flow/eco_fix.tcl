@@ -6,7 +6,9 @@
 # 200 fF of routed wire) and 4 pins over the slew limit. This stage repairs them on the extraction of
 # the ECO's final routes: electrical repair, a buffer beside each slow driver on the setup paths,
 # sizing, capture clock delays and hold repair. Only the nets of the changed cells are routed again,
-# so that every other wire stays as routed and its extraction stays true.
+# and the clock trunks keep their wires, so that every other wire stays as routed and its
+# extraction stays true. Trunks that the detailed router leaves open are routed again from their
+# own global routes.
 
 source $::env(HOOK_DIR)/eco_common.tcl
 
@@ -88,11 +90,34 @@ move_zone_diodes "round 1"
 source $::env(HOOK_DIR)/signal_zones.tcl
 legalize_changes 1 $cells_before
 
-# Route the changed cells' nets and the clock trunks again
-# The trunks lose their wires too, as in the ECO. Kept, 151 of them came out of the detailed route
-# open on run r13 (record *Open clock trunks after the timing ECO* gives the cause), and the global
-# route of the open trunks then stopped on GRT-0183. The routed result is still searched for open
-# nets.
+# Remove the wires of the changed cells' nets
+# Unlike the ECO, the trunks keep their wires. Freed with the changed cells' nets on run r13's ECO
+# layout, 1,646 nets in all, they took other tracks, and the result read -0.955 ns against -0.524
+# before. Kept, 151 of them came out of the detailed route open (record *Open clock trunks after the
+# timing ECO* gives the cause): they are found by extraction and routed again below.
+proc free_changed_nets {round cells_before} {
+    set touched [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set freed 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    eco_log "round $round: removed the wires of $freed of [dict size $touched] changed cells' nets, trunks kept"
+}
 
 # Search the extraction of a corner for open nets
 # Returns the open nets' names, with the parasitics' escaped dots unescaped as the database names
@@ -114,7 +139,10 @@ proc open_nets {spef} {
     return [lsearch -all -inline -not $names ""]
 }
 
-# Route the open nets again, up to twice
+# Route the open nets again in detail, up to three times
+# Their wires go, and the detailed router routes them from the global routes that the database keeps
+# for every net. A new global route of the open trunks stopped on run r13 (GRT-0183, heap underflow
+# during 3D maze routing on clknet_7_12_0_clk_regs).
 proc route_open_nets {round} {
     for {set pass 1} {1} {incr pass} {
         extract_corners open_$pass
@@ -123,8 +151,8 @@ proc route_open_nets {round} {
         if {[llength $names] == 0} {
             return
         }
-        if {$pass > 2} {
-            error "open nets after two more routes: [lrange $names 0 9]"
+        if {$pass > 3} {
+            error "open nets after three more routes: [lrange $names 0 9]"
         }
         foreach name $names {
             set net [$::block findNet $name]
@@ -132,8 +160,7 @@ proc route_open_nets {round} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        eco_log "round $round, search $pass: global route of the open nets: overflow [route_free_nets \
-            $::work_dir/${::stem}_congestion_open_$pass.rpt]"
+        eco_log "round $round, search $pass: detailed route of the open nets from their global routes"
         detailed_route -output_drc $::work_dir/${::stem}_drc_open_$pass.rpt -verbose 1
     }
 }
@@ -145,7 +172,7 @@ proc route_open_nets {round} {
 # nets round them, and the layout that the repair had put at +0.011 ns by estimate read -0.395 ns
 # once extracted (probe f1). Such single-track overflow is left to the detailed router, which
 # cleared the 8 that f1 still had after the pass.
-free_edited_nets 1 $cells_before {}
+free_changed_nets 1 $cells_before
 eco_log "round 1: global route of the edited nets: overflow [route_free_nets $work_dir/${stem}_congestion_1.rpt]"
 uplevel #0 {source $::env(HOOK_DIR)/grt_trunks.tcl}
 write_db $work_dir/${stem}_grt.odb
@@ -153,7 +180,33 @@ source $::env(HOOK_DIR)/drt_layers.tcl
 route_in_detail 1
 route_open_nets 1
 
-finish_eco
+# Repair antennas, searching for open nets after each round, then fill, extract and write
+set antenna_round 0
+while {[check_antennas -report_file $::work_dir/${::stem}_antennas_$antenna_round.rpt] && \
+        $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr antenna_round
+    repair_antennas -allow_congestion
+    set diode_nets [move_zone_diodes "antenna round $antenna_round"]
+    if {[llength $diode_nets] > 0} {
+        foreach net $diode_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        eco_log "antenna round $antenna_round: global route of the moved diodes' nets: overflow\
+            [route_free_nets $::work_dir/${::stem}_congestion_antenna_$antenna_round.rpt]"
+    }
+    detailed_route -output_drc $::work_dir/${::stem}_drc_$antenna_round.rpt -verbose 1
+    eco_log "antenna round $antenna_round routed"
+    route_open_nets antenna$antenna_round
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+extract_corners final
+eco_report "after, on the routed wires"
+write_db $::env(ECO_OUTPUT_DB)
+eco_log "wrote [file tail $::env(ECO_OUTPUT_DB)]"
 
 # No net may be open in the final extraction
 set final_opens [open_nets $work_dir/${stem}_final_slow.spef]

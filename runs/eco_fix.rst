@@ -80,8 +80,8 @@ The new global route of the open nets then stopped::
 So the trunks are freed with the changed cells' nets, as in the ECO, and the
 congestion pass stays out.
 
-Run r13: the final form
------------------------
+Run r13: trunks freed, no congestion pass
+-----------------------------------------
 
 With the trunks freed and no congestion pass, the stage freed 1,646 nets, the
 global route left 25 overflow, the detailed router cleared every violation,
@@ -105,3 +105,32 @@ electrical open: setup -0.524 ns at slow in ``func`` (TNS -14.14 ns), 12 slew
 pins over 0.9 ns (worst 1.072 ns), hold +0.021 ns at worst, the zone check
 passing (no signal net joins two zones below the columns) and 65 of 903 trunk
 nets failing the trunk report.
+
+Probe h3: trunks kept, open trunks routed again from their global routes
+------------------------------------------------------------------------
+
+Probe h3 ran the form now in ``flow/eco_fix.tcl`` (then as an overlay on the stage script of
+commit 1d57644) on r13's ECO database, with 4 threads. The trunks keep their wires; an open net
+loses its wires and the detailed router routes it again from the global route that the database
+keeps for every net, with no new global route. The repair matched r13's: 21 slow drivers buffered
+in two turns, +0.026 ns by estimate, 264 cells changed. Its log::
+
+    round 1: removed the wires of 743 of 819 edited nets (trunks kept)
+    round 1: global route of the edited nets: overflow 28
+    round 1, search 1: 152 open nets
+    round 1, search 2: 0 open nets
+    round antenna1, search 1: 0 open nets
+    after, on the routed wires: slow setup WNS -0.696 TNS -25.90, hold WNS 0.217 TNS 0.00 ns
+    after, on the routed wires: fast setup WNS 2.184 TNS 0.00, hold WNS 0.065 TNS 0.00 ns
+    after, on the routed wires: 10 slew and 0 capacitance violations
+
+So the open trunks are mended without the global router's error, and the clock keeps its routes,
+but the result is still worse than the ECO's -0.524 ns. Its worst path now runs from
+``u_operand.const_row[15]`` to ``u_operand.operand_b[13]``, through a ``sg13g2_and2_2`` on 156 fF
+and a ``sg13g2_a22oi_1`` at 0.57 ns of slew, launched at 2.719 ns and captured at 2.321 ns. A
+comparison of each net's total capacitance in the two slow extractions (r13's ECO against h3;
+a short script over the two parasitics files, not committed) found 2,046 nets changed by over
+1 fF, 91 grown by over 10 fF and 60 shrunk by as much; the largest growth was ``net6382``, from
+40.7 to 195.7 fF, then ``net9442`` from 93.4 to 223.2 fF. The nets routed anew through the full
+layout go round, and the repair's estimate, which takes a placed net's length, does not see it.
+This is the third form of the stage whose result was worse than its input.

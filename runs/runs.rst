@@ -489,6 +489,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Timing fix on the ECO's routed layout*
+   * - probe h3: the timing fix with the trunks kept and open trunks routed again from their global routes, on r13's ECO database (4 threads)
+     - timing fix, extracted
+     - -0.696 (+0.026 by the repair's estimate; -0.524 before)
+     - -25.90
+     - +0.065 fast
+     - 28
+     - 0 router violations, 152 open trunks after the first route and 0 after the second, 10 slew pins over 0.9 ns
+     - not read
+     - not read
+     - *Timing fix on the ECO's routed layout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
