@@ -96,7 +96,7 @@ legalize_changes 1 $cells_before
 # before. Kept, 151 of them came out of the detailed route open (record *Open clock trunks after the
 # timing ECO* gives the cause): they are found by extraction and routed again below.
 proc free_changed_nets {round cells_before} {
-    set touched [dict create]
+    set freed 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
@@ -104,19 +104,13 @@ proc free_changed_nets {round cells_before} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
             }
         }
     }
-    set freed 0
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
-    eco_log "round $round: removed the wires of $freed of [dict size $touched] changed cells' nets, trunks kept"
+    eco_log "round $round: removed the wires of $freed changed cells' nets, trunks kept"
 }
 
 # Search the extraction of a corner for open nets
