@@ -398,7 +398,11 @@ Status
 
 The block is not signed off. The figures are those of run clean12, a whole
 ``make signoff`` from a clean checkout, whose final database the hand-off
-views of release 1.0 come from.
+views of release 1.0 come from. A later clean run of the current flow,
+clean14, whose timing ECO also keeps antenna diodes in their net's zones,
+read -0.524 ns at slow with 12 pins over the slew limit (worst 1.072 ns);
+the README's status table gives its figures. No hand-off views were built
+from it.
 
 .. list-table::
    :header-rows: 1

@@ -229,3 +229,73 @@ This is the first ``make signoff`` from a clean checkout that ran to its
 end with the project's checks (the first clean run, at the top of this
 record, stopped before them). It took 5 hours 9 minutes on 11 threads, with
 run e12 on 4 threads beside it for the first 2 hours 40 minutes.
+
+Run clean14
+-----------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=11`` ran on a fresh clone of
+commit d8ed961 with an empty build folder, with 4-thread jobs beside it for
+part of the time (probe h3 for about 1 h 30 min, a CI run for about 25 min). Later commits change only the timing fix's
+script (``make eco-fix``, outside the chain), records and documents. Its
+stages ended at (from the stage stamps)::
+
+    start                              14:47
+    synthesis                          14:48
+    global placement                   14:51
+    detailed placement and repair      15:07
+    clock tree and repair              15:14
+    routed database (5_route.odb)      17:13   2 h 00 min
+    timing ECO (7_eco.odb)             18:22   1 h 10 min
+    final database and GDS             18:27
+    sign-off run and project checks    18:55   28 min
+    whole make                                 4 h 07 min
+
+The routing stage gave clean12's figures: the detailed router went 27,095,
+9,037, 8,455, 799, 275, 102, 67, 16, 15, 15, 14, 4, 1, 1 and 0 violations,
+and the ECO read -0.796 ns (TNS -28.42 ns) on its extraction. The ECO, which
+now moves antenna diodes outside their net's zones, moved 8 diodes after its
+edits and 2 in its first antenna round, legalized 2,261 cells, removed the
+wires of 5,628 edited nets, and its global route left 103 overflow, then 3
+and 1 after its congestion passes (5,280 and 430 nets rerouted). Its report
+on its final extraction::
+
+    after, on the routed wires: slow setup WNS -0.524 TNS -14.14, hold WNS 0.154 TNS 0.00 ns
+    after, on the routed wires: fast setup WNS 2.189 TNS 0.00, hold WNS 0.010 TNS 0.00 ns
+    after, on the routed wires: 12 slew and 0 capacitance violations
+
+These are run r13's figures, whose ECO of the same script had taken
+clean12's stages up to routing by content. The sign-off run gave::
+
+    SIGNOFF OPEN vshader (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.52401 ns (at least 0), u_operand.scale_op[1]$_DFF_PN0_/Q to u_operand.scalar_operand[0]$_DFF_P_/D; 67 of 11449 endpoints miss, by 14.15 ns in all
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst _145446_/A 1.072 ns (at most 0.9), fanout10757/A 1.072 ns (at most 0.9)
+    PASS  lvs          11 of 11 items passed, 898 s
+    PASS  drc          3 of 3 items passed, 965 s
+
+Worst slack by mode and corner, from the sign-off run's figures::
+
+    mode   corner  setup (ns)  hold (ns)
+    func   slow      -0.524     +0.154
+    func   typ       +1.566     +0.153
+    func   fast      +2.256     +0.021
+    shift  slow     +15.432     +0.154
+    shift  typ      +17.026     +0.153
+    shift  fast     +17.798     +0.021
+
+The project's checks on the same layout: scan shift 17 of 17, four-state 13
+of 13, clock slew worst 0.259 ns slow and 0.141 ns fast in both modes (the
+command's typical clock-pin slew 35.3 ps), insertion delay 2.810 ns and skew
+0.429 ns at slow, reset recovery and removal met at every timed clear pin
+(worst recovery +2.097 ns slow, removal +0.369 ns fast), TopMetal2 spacing
+pass, floorplan 107 of 107, and the zone check passing: no signal net joins
+two zones below the columns. The trunk report failed, and the make failed at
+its end as it should::
+
+    838 passed, 65 failed
+    check_zones: PASS
+    signoff: the command ended SIGNOFF OPEN
+    signoff: own checks failed: report-trunks
+
+The hand-off views were not built from this run. The picture
+``layout.png`` is of its final database (``make image`` with ``IMAGE_DB`` set
+to it).

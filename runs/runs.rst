@@ -499,6 +499,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Timing fix on the ECO's routed layout*
+   * - clean14: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of d8ed961 (11 threads, 4 h 07 min)
+     - sign-off: SIGNOFF OPEN, 27 passed, slack and electrical open
+     - -0.524 (67 of 11,449 endpoints); +1.566 typical, +2.256 fast; before the ECO -0.796 on the extracted routed wires
+     - -14.15
+     - +0.021 fast, +0.153 typical, +0.154 slow, both modes
+     - 0 in the routing stage; 103, then 3 and 1 in the ECO
+     - 0 router violations, 0 antenna, DRC and LVS pass
+     - 967,438
+     - 62,443 (175,493 fill cells besides)
+     - *Sign-off from a clean checkout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -17,67 +17,62 @@ datapath in the middle.
 
 ## Status
 
-The design is not signed off. The table describes run clean12: a whole
-`make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
-folder, started on commit d27c361 and brought to 0c4d210 before its ECO stage
-(the commits between change only the timing ECO's script, the hand-off scripts
-and documents, none of them an input of an earlier stage). The command ended
-in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR
-drop and clocks among them, and slack and electrical open. Every miss stands
-in `signoff/pending`. Unless a row says otherwise, the figures come from that
-run (recorded in `runs/signoff.csv`) and from the project's own checks that
-the same make ran on its final layout (record *Sign-off from a clean
-checkout*).
+The design is not signed off. The table describes run clean14: a whole
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit d8ed961 with
+an empty build folder (later commits change only the timing fix's script,
+which is outside the chain that `make signoff` follows, records and documents).
+The command ended in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna,
+parasitics, IR drop and clocks among them, and slack and electrical open.
+Every miss stands in `signoff/pending`. Unless a row says otherwise, the
+figures come from that run (recorded in `runs/signoff.csv`) and from the
+project's own checks that the same make ran on its final layout (record
+*Sign-off from a clean checkout*).
 
-Two changes made the difference against the previous table (run v9e, setup
--0.700 ns). The routing stage now estimates routed wires with each layer's
-capacitance fitted to this layout's extraction, in which Metal5 has 2.1 times
-the platform's value (`flow/layer_rc.tcl`); the routed layout then read
--0.796 ns before the ECO instead of -0.925 ns. The timing ECO is the first
-round of the ECO that run clean11 tried, which removes the rebuffer chains
-after each setup repair, delays the clocks of capture flops whose launches
-have slack, buffers the registers on trunk nets and the scan outputs, and
-splits the over-fanout clock buffer; its second round, which stopped on a
-global router error in clean11, is left out. Setup at slow is -0.307 ns on
-43 of 11,449 endpoints, and four pins are 0.07 ns over the 0.9 ns slew limit
-at slow.
+Against the previous table (run clean12, of commit 0c4d210, setup -0.307 ns),
+the timing ECO now moves antenna diodes that lie outside their net's zones
+beside the net's nearest other pin, so the zone check passes; the ECO's
+result changed with it, and setup at slow is -0.524 ns on 67 of 11,449
+endpoints, with 12 pins over the 0.9 ns slew limit at slow (worst 1.072 ns).
+A timing fix on the ECO's extracted routes (`make eco-fix`) was tried in three
+forms and each ended worse than its input, so it stays outside the chain
+(record *Timing fix on the ECO's routed layout*).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.307 ns in `func`, 43 of 11,449 endpoints, TNS -5.53 ns, `u_operand.a_select_op[0]` to `u_operand.scalar_operand[0]`; `func` +1.549 ns typical and +2.247 ns fast; `shift` +15.449, +17.042 and +17.812 ns | whole sign-off run clean12 |
-| hold, slow and fast | no negative slack | met: +0.028 ns fast, +0.158 ns typical, +0.183 ns slow, in both modes | whole sign-off run clean12 |
-| data transition | 0.9 ns | fails at slow on 4 pins in both modes, worst 0.971 ns (`_145446_/A`, `fanout10757/A`, `u_input_buffer.attribute[70]` SCD and `u_input_buffer.attribute[109]` Q); met at typical and fast; no capacitance or fanout miss; every `scan_out` port has its own buffer | whole sign-off run clean12 |
-| clock transition | 0.5 ns at every clock pin | worst 0.264 ns slow, 0.158 ns fast, in both modes; sign-off's 150 ps at typical met (worst 35.8 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean12 |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.754 ns and 0.386 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean12; typical and fast in doc/integration.rst (run v9e) |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 833 of 903 trunk nets clean, 70 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean12 |
-| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 0 in the ECO's route of its edited nets after its congestion pass (127 before it) | whole sign-off run clean12 |
-| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean12 |
-| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 237,932 instances, 62,877 nets, 365 ports compared) | whole sign-off run clean12 |
-| static IR drop | within 2% per rail | VDD 0.17% (2.06 mV), VSS 0.12% (1.42 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean12 |
-| power, transform workload | reported | 56.1 mW (clock 28.6 mW, macros 4.6 mW, leakage 0.016 mW) at typical | whole sign-off run clean12 |
-| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean12 |
-| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean12 |
-| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean12 |
-| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.062 ns recovery (slow) and +0.366 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics, run clean12 (record *Reset recovery and removal*) |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.524 ns in `func`, 67 of 11,449 endpoints, TNS -14.15 ns, `u_operand.scale_op[1]` to `u_operand.scalar_operand[0]`; `func` +1.566 ns typical and +2.256 ns fast; `shift` +15.432, +17.026 and +17.798 ns | whole sign-off run clean14 |
+| hold, slow and fast | no negative slack | met: +0.021 ns fast, +0.153 ns typical, +0.154 ns slow, in both modes | whole sign-off run clean14 |
+| data transition | 0.9 ns | fails at slow on 12 pins in both modes, worst 1.072 ns (`_145446_/A`, `fanout10757/A`, `u_input_buffer.attribute[70]` SCD and `u_input_buffer.attribute[109]` Q at 1.07 ns, eight more at 0.93 to 0.95 ns); met at typical and fast; no capacitance or fanout miss; every `scan_out` port has its own buffer | whole sign-off run clean14 |
+| clock transition | 0.5 ns at every clock pin | worst 0.259 ns slow, 0.141 ns fast, in both modes; sign-off's 150 ps at typical met (worst 35.3 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean14 |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.810 ns and 0.429 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean14; typical and fast in doc/integration.rst (run v9e) |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 838 of 903 trunk nets clean, 65 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean14 |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 1 in the ECO's route of its edited nets after its two congestion passes (103 before them), which the detailed router cleared | whole sign-off run clean14 |
+| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean14 |
+| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 237,936 instances, 62,877 nets, 365 ports compared) | whole sign-off run clean14 |
+| static IR drop | within 2% per rail | VDD 0.17% (2.06 mV), VSS 0.12% (1.41 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean14 |
+| power, transform workload | reported | 56.1 mW (clock 28.6 mW, macros 4.6 mW, leakage 0.016 mW) at typical | whole sign-off run clean14 |
+| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean14 |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean14 |
+| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean14 |
+| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.097 ns recovery (slow) and +0.369 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics, run clean14 (record *Reset recovery and removal*) |
 | hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` on the views of run clean12 (record *Hand-off constraints*) |
 | hand-off timing models | port arcs within 25 ps of the netlist | fails: at the hand-off constraints' drivers and loads, where the arcs are fitted, 0 of 3,573 port paths outside 25 ps in the five views; with every output at 80 fF and every data input driven by `sg13g2_buf_1`, outputs within 30 ps (hold included, early models) but inputs up to 0.29 ns off at slow, since the input constraints do not depend on the transition | `make handoff-check-model` on the views of run clean12 (record *Timing model*) |
-| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean12 |
-| signal nets within their zones | none joins two zones below the columns | 1 signal net (`net5356`) joins zones 14 and 8; 63 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean12 |
-| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean12 |
-| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean12 |
-| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean12 (bench run `workload`) |
-| bench runs | all pass | 16 of 16 | whole sign-off run clean12 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean12 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean12 |
+| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean14 |
+| signal nets within their zones | none joins two zones below the columns | met: no signal net does; 63 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean14 |
+| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean14 |
+| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean14 |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean14 (bench run `workload`) |
+| bench runs | all pass | 16 of 16 | whole sign-off run clean14 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean14 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean14 |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 62,442 after the ECO (175,490 fill cells besides), 967,433 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean12; count on its final database |
+| placed instances | about 32,000 planned, at most 64,000 | 62,443 after the ECO (175,493 fill cells besides), 967,438 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean14; count on its final database |
 
-The whole make took 5 hours 9 minutes on 11 threads. It failed at its end,
+The whole make took 4 hours 7 minutes on 11 threads. It failed at its end,
 as it must while anything is open: the command ended SIGNOFF OPEN, and of the
-project's checks the trunk report and the zone check failed. The earlier
-clean rebuilds (of commits 6c38dca, c985901, 7fee12b and ee01f19) reproduced
-the stage-by-stage builds wherever they reached, and clean12's routing
-stage reproduced probe g11 (record *Sign-off from a clean checkout*).
+project's checks the trunk report failed. Its ECO reproduced that of run r13,
+which had taken clean12's stages up to routing by content, to the last
+figure, and the earlier clean rebuilds reproduced the stage-by-stage builds
+wherever they reached (record *Sign-off from a clean checkout*).
 
 ## Release 1.0
 
