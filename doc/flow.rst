@@ -510,7 +510,9 @@ Three forms of the stage were tried on the ECO's layouts, and each ended worse t
   ECO's extraction, up to 155 fF.
 
 As in the ECO, the nets routed anew through a full layout take longer ways than any estimate
-sees.
+sees. With the electrical repair alone (probe h4: no sizing turns, capture clock step or hold
+repair, 47 changed cells), the result on clean14's ECO layout read -0.428 ns with no slew pin
+over the limit, against -0.524 ns and 12 before; that form has not been through sign-off.
 
 Hand-off
 --------

@@ -134,3 +134,29 @@ a short script over the two parasitics files, not committed) found 2,046 nets ch
 40.7 to 195.7 fF, then ``net9442`` from 93.4 to 223.2 fF. The nets routed anew through the full
 layout go round, and the repair's estimate, which takes a placed net's length, does not see it.
 This is the third form of the stage whose result was worse than its input.
+
+Probe h4: electrical repair alone
+---------------------------------
+
+Probe h4 ran the stage of commit 1bb9566 on clean14's ECO database (8 threads) with
+``ECO_FIX_TURNS=0`` and, by an overlay of the script, without the capture
+clock step and the hold repair, so that only the electrical repair and the
+buffers for drivers still over a limit were left. The repair cleared the 12
+slew pins by estimate with setup unchanged, and 47 cells changed. Its log::
+
+    round 1: removed the wires of 245 changed cells' nets, trunks kept
+    round 1: global route of the edited nets: overflow 4
+    round 1, search 1: 152 open nets
+    round 1, search 2: 0 open nets
+    round antenna1, search 1: 0 open nets
+    after, on the routed wires: slow setup WNS -0.428 TNS -11.43, hold WNS 0.158 TNS 0.00 ns
+    after, on the routed wires: fast setup WNS 2.183 TNS 0.00, hold WNS 0.012 TNS 0.00 ns
+    after, on the routed wires: 0 slew and 0 capacitance violations
+
+This is the first form of the stage whose result is better than its input
+(-0.524 ns, TNS -14.14 ns and 12 slew pins by the ECO's own final report).
+The detailed route again left 152 trunks open, the same count as in h3 with
+three times as many changed nets, so the opens do not follow the edits'
+number; one more route of the open trunks from their global routes closed
+them. The probe's database was not put through sign-off, and the stage in
+this form is not in the chain: both wait for a run of their own.

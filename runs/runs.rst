@@ -509,6 +509,16 @@ count after its extra iterations.
      - 967,438
      - 62,443 (175,493 fill cells besides)
      - *Sign-off from a clean checkout*
+   * - probe h4: the timing fix with electrical repair alone (no sizing turns, capture clock step or hold repair) on clean14's ECO database (8 threads)
+     - timing fix, extracted
+     - -0.428 (-0.524 before)
+     - -11.43
+     - +0.012 fast
+     - 4
+     - 0 router violations, 152 open trunks after the first route and 0 after the second, 0 slew pins over 0.9 ns
+     - not read
+     - not read
+     - *Timing fix on the ECO's routed layout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
