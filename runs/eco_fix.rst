@@ -138,7 +138,7 @@ This is the third form of the stage whose result was worse than its input.
 Probe h4: electrical repair alone
 ---------------------------------
 
-Probe h4 ran the stage of commit 1bb9566 on clean14's ECO database (8 threads) with
+Probe h4 ran the stage of commit 7c1a702 on clean14's ECO database (8 threads) with
 ``ECO_FIX_TURNS=0`` and, by an overlay of the script, without the capture
 clock step and the hold repair, so that only the electrical repair and the
 buffers for drivers still over a limit were left. The repair cleared the 12
