@@ -24,7 +24,7 @@ REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/vshader/base
 STAMPS = $(FLOW_DIR)/stamps
 
 # Stage inputs
-COMMON_INPUTS = flow/config.mk
+COMMON_INPUTS = flow/config.mk flow/reset_arcs.tcl
 SYNTH_INPUTS = $(COMMON_INPUTS) flow/synth.mk $(RTL_FILES)
 SDC_INPUTS = constraints/vshader_func.sdc constraints/grade_change.tcl
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk flow/core_size.mk flow/make_tracks.tcl \
@@ -132,7 +132,7 @@ route: cts
 include flow/eco.mk
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/vshader/eco
 ECO_INPUTS = flow/eco.tcl flow/eco_common.tcl flow/eco.mk flow/rebuffer_chains.tcl flow/cts_trunks.tcl flow/grt_layers.tcl flow/layer_rc.tcl flow/drt_layers.tcl flow/grt_trunks.tcl flow/fastroute.tcl \
-	flow/drt_readback.tcl flow/zones.tcl flow/signal_zones.tcl $(SDC_INPUTS)
+	flow/drt_readback.tcl flow/zones.tcl flow/signal_zones.tcl flow/reset_arcs.tcl $(SDC_INPUTS)
 
 .PHONY: eco
 eco: route

@@ -13,13 +13,21 @@ set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
 # Test controls
-# Sign-off holds test_mode and scan_en low in this mode. The flow reads this file with both free, so
-# that its hold repair also covers the scan shift paths and its setup repair times them at 7.5 ns.
+# Hold test mode off. It only bypasses the reset synchronizers and is static in every mode, so no
+# path starts at it; left free, it would start reset paths through the clear pins that no mode has.
+set_case_analysis 0 [get_ports test_mode]
+# Sign-off also holds scan_en low in this mode. The flow reads this file with scan_en free, so that
+# its hold repair also covers the scan shift paths and its setup repair times them at 7.5 ns.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Hold the test controls off outside test.
-    set_case_analysis 0 [get_ports test_mode]
+    # Hold scan enable off outside test.
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# Reset assertion
+# A cleared flop's output is timed from its clear pin, so that a reset's assertion is a path from
+# the synchronizer's clk edge through the clear pins to the SRAM pins, the clock-gate enables, the
+# flops without a clear and the output ports. OpenSTA leaves these arcs out unless this is set.
+set ::sta_preset_clear_arcs_enabled 1
 
 # Derates by corner
 # The flow has one derate set for both of its corners, so it takes the envelope, which is the slow

@@ -22,6 +22,12 @@ set_case_analysis 1 [get_ports rst_n]
 # Hold the register port reset inactive likewise.
 set_case_analysis 1 [get_ports reg_rst_n]
 
+# Reset assertion
+# A cleared flop's output is timed from its clear pin, so that a reset's assertion is a path from
+# the synchronizer's clk edge through the clear pins to the SRAM pins, the clock-gate enables, the
+# flops without a clear and the output ports. OpenSTA leaves these arcs out unless this is set.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Derates by corner
 set role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {

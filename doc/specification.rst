@@ -525,8 +525,7 @@ Hold and drain
 The ``HOLD`` bit stops the shader between draws. When it is set, the writer
 accepts beats up to and including the next beat with ``attr_last``, and then
 holds ``attr_ready`` low. If no draw is open (no beat has been accepted since
-the last ``attr_last``, the last reset or the release of ``HOLD``), it stops
-at once. The shader finishes every accepted vertex and the streamer sends
+the last ``attr_last`` or the last reset), it stops at once. The shader finishes every accepted vertex and the streamer sends
 every result. ``DRAINED`` is then set. Code, ``IN_COUNT`` and ``OUT_COUNT``
 can be written only while ``DRAINED`` is set, so a program change never
 meets a vertex that is still in the block. ``HOLD`` is set by reset, so the

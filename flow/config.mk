@@ -27,6 +27,8 @@ export CORNERS = slow fast
 # after synthesis.
 export SDC_FILE = $(PROJECT_DIR)/constraints/vshader_func.sdc
 export VSHADER_SDC = $(SDC_FILE)
+# Each stage enables the clear-to-output arcs before it loads the design, as the SDC does.
+export PLATFORM_TCL = $(HOOK_DIR)/reset_arcs.tcl
 
 # Routing layers
 # Metal1 carries the cells' pins and rails, so signals route on Metal2 to Metal5.

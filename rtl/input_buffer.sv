@@ -54,7 +54,6 @@ module input_buffer (
   logic         spare_valid_next;
   logic         draw_open;
   logic         draw_open_next;
-  logic         hold_q;
 
   logic         write_buffer;
   logic [3:0]   write_vertex;
@@ -69,8 +68,6 @@ module input_buffer (
   always_comb begin
     if (accept) begin
       draw_open_next = !attr_last;
-    end else if (hold_q && !hold) begin
-      draw_open_next = 1'b0;
     end else begin
       draw_open_next = draw_open;
     end
@@ -83,7 +80,6 @@ module input_buffer (
       spare_valid <= 1'b0;
       spare_last <= 1'b0;
       draw_open <= 1'b0;
-      hold_q <= 1'b1;
       attr_ready <= 1'b0;
     end else begin
       if (head_free) begin
@@ -95,7 +91,6 @@ module input_buffer (
       end
       spare_valid <= spare_valid_next;
       draw_open <= draw_open_next;
-      hold_q <= hold;
       attr_ready <= !spare_valid_next && !(hold && !draw_open_next);
     end
   end
