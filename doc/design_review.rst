@@ -161,12 +161,15 @@ Later cases
        register word to an SRAM. The flops behind the enable and the
        address clear at different times, so a wrong row is written.
      - serious
-     - Both resets are synchronized on assertion as well as release, so
-       every SRAM input changes only on a clock edge, as a path that static
-       timing checks. An access launched before the reset completes.
+     - Both resets are synchronized on assertion as well as release. Every
+       SRAM input then changes a clear-to-output delay after a clock edge,
+       and the SDC enables the clear-to-output arcs, so static timing checks
+       that change as a path from the synchronizer. An access launched
+       before the reset completes.
      - runs ``reset_core`` and ``reset_both`` (code and constants are kept
-       through a reset during register writes), and recovery and removal at
-       sign-off
+       through a reset during register writes), recovery and removal, and
+       the paths from each synchronizer through the clear pins, at sign-off
+       and in ``make check-reset-timing``
    * - 15
      - A later instruction writes the temporary that a pending ``RCP`` will
        write, and the late scalar result then overwrites the newer value.

@@ -128,8 +128,11 @@ Ports
      - scan chain outputs, low in the RTL
 
 Every output comes from a flop. ``attr_ready``, ``vtx_valid``, ``vtx_data``
-and ``vtx_last`` change only on ``clk`` edges, and ``reg_ack`` and
-``reg_rdata`` only on ``reg_clk`` edges, also when a reset asserts.
+and ``vtx_last`` change only after ``clk`` edges, and ``reg_ack`` and
+``reg_rdata`` only after ``reg_clk`` edges. When a reset asserts, the reset
+synchronizer's clock edge clears the output flops through their clear pins,
+and that change is timed from the edge against the same output delay as any
+other.
 
 Streams
 -------
@@ -150,8 +153,8 @@ vertex of a draw carries ``vtx_last``.
 
 ``attr_ready`` is low while the core is in reset, while ``HOLD`` stops the
 writer, and when both input buffers are full. With ``vtx_ready`` held high,
-the workload of the specification's section Throughput keeps one vertex every
-8 cycles at most.
+the workload of the specification's section Throughput (``IN_COUNT`` 8,
+``OUT_COUNT`` 5) keeps one vertex every 8 cycles at most.
 
 Register port
 -------------
@@ -171,10 +174,18 @@ The register port uses a four-phase handshake on ``reg_clk``.
    samples ``reg_req`` low.
 
 You raise ``reg_req`` for the next access only after ``reg_ack`` has fallen.
-An access takes about 4 ``reg_clk`` cycles and 6 ``clk`` cycles, more when a
-constant access waits for the constant SRAM. The block can take a request a
-few cycles after ``reg_ack`` falls, and holds a new request pending until
-then.
+The block takes a request on the first ``reg_clk`` edge at which it sees
+``reg_req``. The core sees it within 2 ``clk`` cycles and needs 2 more for a
+register and 5 for a code or constant word. A constant access never waits for
+the constant SRAM, because the sequencer gives up its turn. The acknowledge
+reaches ``reg_ack`` on the third ``reg_clk`` edge after the core raises it.
+At the rated clocks, 7 ``clk`` cycles fit in 3 ``reg_clk`` cycles, so
+``reg_ack`` rises at most 6 ``reg_clk`` cycles after you raise ``reg_req``.
+The first access after a core reset can take up to 8, because the core waits
+7 ``clk`` cycles after the reset before it takes a request. The block can
+take a request a few cycles after ``reg_ack`` falls, and holds a new request
+pending until then. ``reg_clk`` can stop between accesses, once ``reg_ack``
+has fallen.
 
 Address map
 ~~~~~~~~~~~
@@ -208,7 +219,7 @@ Addresses are word addresses of 32 bits.
    * - 0x401
      - ``STATUS``
      - read only
-     - 0x0
+     - 0x1
      - bit 0 ``DRAINED``, bit 1 copy of the sticky ``ERROR`` bit
    * - 0x402
      - ``ERROR``
@@ -238,8 +249,8 @@ The sticky error bit is set, and the access does nothing else, by
 
 * a code read or write while ``DRAINED`` is clear (a read returns 0),
 * a write of ``IN_COUNT`` or ``OUT_COUNT`` while ``DRAINED`` is clear,
-* a write of ``IN_COUNT`` outside 1 to 16, or of ``OUT_COUNT`` outside 1 to
-  8.
+* a write of ``IN_COUNT`` whose 32-bit value is outside 1 to 16, or of
+  ``OUT_COUNT`` outside 1 to 8.
 
 A write to ``STATUS`` or to an unmapped address is ignored without an error.
 

@@ -26,8 +26,8 @@ to 8 output attributes into one of two output buffers. A streamer sends each
 finished output buffer on the vertex stream, one attribute per beat, in input
 order.
 
-The transform workload (an 8-instruction program on 8 input attributes)
-retires one vertex every 8 cycles, which is 16.7 million vertices per second
+The transform workload (an 8-instruction program on 8 input attributes and
+5 output attributes) retires one vertex every 8 cycles, which is 16.7 million vertices per second
 at 133.3 MHz. Each slot issues every second cycle, so a slot takes 16 cycles
 for the 8 instructions and the two slots together retire a vertex every 8
 cycles.
@@ -489,18 +489,29 @@ idle and tries again on each of its turns. It starts its program at address
 Throughput
 ~~~~~~~~~~
 
-With ``IN_COUNT`` = 8 the writer needs 128 cycles for a batch of 16 vertices,
-and the shader with the 8-instruction workload also needs 128 cycles. The two
-buffers hide each other's work only if no cycle is lost at a handoff. The
-workload run measures the figure ``vertex_cycles``: the cycles from the last
-beat of vertex 31 to the last beat of vertex 287, divided by 256, with
-``vtx_ready`` held high. It must be 8.00 at most.
+The workload has ``IN_COUNT`` 8 and ``OUT_COUNT`` 5. Its program is four DP4
+into x, y, z and w of output 0 with constant rows 0 to 3, and four MOVs of
+inputs 1 to 4 to outputs 1 to 4. ``attr_valid`` and ``vtx_ready`` are held
+high. The writer needs 128 cycles for a batch of 16 vertices, and the shader
+also needs 128 cycles. The two buffers hide each other's work only if no
+cycle is lost at a handoff. The workload run measures the figure
+``vertex_cycles``: the cycles from the last beat of vertex 31 to the last
+beat of vertex 287, divided by 256. It must be 8.00 at most.
+
+The figure holds for an 8-instruction program with ``OUT_COUNT`` up to 7. At
+``OUT_COUNT`` 8 the vertex stream has to carry a beat in every cycle. An
+output buffer is held by the shader from its first vertex's start to its last
+write-back and then by the streamer for 64 cycles, so the two output buffers
+can't hide each other's work. An 8-instruction program that writes outputs 0
+to 7 on 8 inputs then gives 8.50, and the vertex stream idles 8 cycles in
+every 16 vertices.
 
 Register port
 -------------
 
-The register port loads the code and the constants and holds the control
-registers. It runs on ``reg_clk`` (50 MHz), asynchronous to ``clk``. The
+The register port loads the code and the constants and gives access to the
+control registers. Its host side runs on ``reg_clk`` (50 MHz), asynchronous
+to ``clk``, and the control registers are in the core domain. The
 addresses, registers and handshake are given in *Vertex shader interface*.
 
 The request and acknowledge levels cross the clock boundary through 2-flop
@@ -565,10 +576,12 @@ Resets
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
 are active low and asynchronous to their clocks. Each enters its domain
 through a ``reset_sync`` of two flops that synchronizes both its assertion
-and its release. All other flops of the domain then change only on that
-domain's clock edge, also when the reset asserts. An SRAM therefore never
-sees an address or an enable change between edges, and an access that was
-launched before the reset completes normally. The clocks must run during
+and its release. The synchronizer's output changes on a clock edge of the
+domain, and the flops that it clears change a clear-to-output delay later.
+These changes are timed from that edge through the clear pins to every SRAM
+pin, clock-gate enable, flop and output port, like any other path, so an SRAM
+never sees an address or an enable change inside its setup and hold window,
+and an access that was launched before the reset completes normally. The clocks must run during
 reset.
 
 .. list-table::
@@ -592,8 +605,9 @@ fourth covers the synchronizer's uncertain first stage. The handshake across
 the clock boundary needs no longer reset, because each domain clears only
 its own side.
 
-A core reset alone clears the slots, the buffers, both streams and the
-control registers, and sets ``HOLD``. It keeps the contents of the code and
+The control registers are in the core domain, so ``rst_n`` resets them and
+``reg_rst_n`` leaves them unchanged. A core reset alone clears the slots, the
+buffers, both streams and the control registers, and sets ``HOLD``. It keeps the contents of the code and
 constant SRAMs. While the core is in reset, ``attr_ready`` and ``vtx_valid``
 are low, and no register access completes. A register request that the
 core had not yet carried out is carried out after the core leaves reset. One
