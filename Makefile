@@ -110,6 +110,7 @@ include tests/scalar/scalar.mk
 include tests/checks.mk
 include tests/clock/clock.mk
 include tests/release/release.mk
+include tests/hold/hold.mk
 include tests/reset/reset.mk
 include tests/drt_readback/drt_readback.mk
 include doc/integration.mk

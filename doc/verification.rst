@@ -219,18 +219,25 @@ Runs
        counts written again, and every written word is read back.
      - specification, Resets; review finding 5
    * - ``drain``
-     - ``drain_a``, ``drain_b``
+     - ``drain_a``, ``drain_b``, ``hold_reopen``
      - ``HOLD`` set while the last draw of ``drain_a`` is open, with the
        source paused so that the draw is still open. A code write before
        ``DRAINED`` must be ignored and set the error bit. The draw must
        finish and leave completely with ``drain_a``'s ``OUT_COUNT``, no beat
        after ``attr_last`` may be taken although the source offers one, and
        ``DRAINED`` must not show before the last beat has left. ``drain_b``
-       is then loaded and run.
+       is then loaded and run. Last, ``hold_reopen`` starts a draw of 3
+       vertices, pauses the source after 6 beats, and writes ``CTRL`` to 1,
+       0 and 1 while no beat is taken. ``attr_ready`` must stay high after
+       the first write. The writer must then take the other 6 beats within
+       200 cycles and refuse the beat offered after ``attr_last`` for 20
+       cycles, and ``DRAINED`` must come within 10 us with every vertex beat
+       matching.
      - specification, Hold and drain; interface, Hold and drain
 
 Enter the runs in the bench's ``plusargs`` list as ``+test=NAME``, one
-entry each.
+entry each. ``+test=hold_reopen`` runs only the last part of ``drain``, so it
+has no entry of its own.
 
 Batch end trials
 ----------------
@@ -457,7 +464,7 @@ no tag for ``RSQ`` and requires it to fail. Neither target is in CI.
 Own checks
 ----------
 
-Five checks of the project's own stand beside the bench, and each has a
+Six checks of the project's own stand beside the bench, and each has a
 target that shows it failing on a bad input.
 
 .. list-table::
@@ -493,11 +500,27 @@ target that shows it failing on a bad input.
        must fire ``no_write_during_read`` and ``one_access_a`` or
        ``one_access_b`` during the batch end trials.
      - ``make check-early-release RELEASE_PATCH=``, on the unpatched RTL
+   * - ``make check-hold-reopen``
+     - The ``hold_reopen`` part of ``drain``, alone, on copies of the RTL
+       with ``TEMPS`` 4 and 8. It must end with ``BENCH PASS``.
+     - The same target, on copies patched with
+       ``tests/cases/hold_reopen.patch``, in which clearing ``HOLD`` closes
+       the open draw. There the run must report the beats not taken and
+       ``DRAINED`` not set, and end with ``BENCH FAIL``.
    * - ``make prove-scalar-tag``
      - Proof that every scalar result finds its tag at the head of the
        sequencer's queue, with a cover that the inputs reach it.
      - ``make prove-scalar-tag-bad``, on a sequencer that pushes no tag for
        ``RSQ``
+
+Sign-off does not allow the bench to set a parameter of the block, so
+``make check-hold-reopen`` builds the bench four times, each on its own copy
+of ``rtl/`` in ``build/hold_test``, with the default of ``TEMPS`` in
+``vshader`` set to 4 or 8. In one run of the target, the patched copies took 6 of the 12 beats and
+never set ``DRAINED`` at both ``TEMPS`` values, and the RTL took all 12,
+refused the extra beat and drained with every vertex beat matching. The
+target took 64 s with 4 Verilator threads, most of it the four builds, and
+runs in CI.
 
 On the placed design of the runs table's last run, ``check-scan`` measured
 chain 0 at 643 flops and chains 1 to 7 at 642, and passed both patterns

@@ -803,6 +803,16 @@ MAC  o1, i3, c14 ; scale 2 end
     return [first, second]
 
 
+def hold_reopen_case():
+    rng = random.Random(709)
+    constants = used_constants(rng, [2])
+    source = """\
+MOV  o0, i3
+ADD  o1, i1, c2 ; end
+"""
+    return Case("hold_reopen", 4, 2, source, constants, random_draws(rng, [3], 4))
+
+
 def all_cases():
     return ([workload_case(),
              random_case("random_1", 11, 6, 4, [3, 9, 5]),
@@ -810,7 +820,7 @@ def all_cases():
              random_case("random_3", 13, 2, 7, [2, 6, 3, 5]),
              swizzle_case(), loops_case(), loop_nests_case(), scalar_case(), addend_case(),
              saturate_case(), partial_case(), batches_case()]
-            + drain_cases())
+            + drain_cases() + [hold_reopen_case()])
 
 
 # Cycle estimate

@@ -40,6 +40,7 @@ step scalar make test-scalar
 step lock signoff lock
 step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step early-release make check-early-release
+step hold-reopen make check-hold-reopen
 step place make place
 step early signoff_step build/signoff/ci-early --early "$PLACED"
 step floorplan make check-floorplan

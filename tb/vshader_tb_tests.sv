@@ -11,6 +11,9 @@ package vshader_tb_tests_pkg;
     localparam int LONG_STALL = 1000;
     localparam int SWEEP_STARTS = 20;
     localparam int SWEEP_ACCESS_EDGES = 10;
+    localparam int RESUME_LIMIT = 200;
+    localparam int EXTRA_CYCLES = 20;
+    localparam int DRAIN_LIMIT_US = 10;
 
     virtual vshader_tb_if vif;
     register_host host;
@@ -623,6 +626,102 @@ package vshader_tb_tests_pkg;
       release_case(20, 80);
       wait_case("drain_b", 200);
       hold_case("drain_b");
+
+      hold_reopen();
+    endtask
+
+    // HOLD cleared and set again inside an open draw
+    // The source pauses in the second vertex, so that no beat is taken while the CTRL writes pass. The writer
+    // must still take the rest of the draw up to attr_last, and nothing after it.
+    task automatic hold_reopen();
+      longint start;
+      int paused_at;
+      int offered;
+
+      load_case("hold_reopen");
+      program_case(1'b1);
+      paused_at = in_count + in_count / 2;
+
+      // Start the draw and pause the source inside the second vertex
+      start_sink(90);
+      start_source(0);
+      vif.source_stop = paused_at;
+      vif.hold_watch = 1'b0;
+      write_word(CTRL, 32'h0);
+      start = vif.cycle;
+      while (vif.source_position < paused_at) begin
+        @(posedge vif.clk);
+        if (vif.cycle - start > RESUME_LIMIT) begin
+          error($sformatf("hold_reopen: %0d of the first %0d attribute beats taken with HOLD clear",
+                          vif.source_position, paused_at));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+      repeat (4) @(posedge vif.clk);
+      if (vif.source_position != paused_at) begin
+        error($sformatf("hold_reopen: %0d attribute beats taken, the source pauses at %0d", vif.source_position,
+                        paused_at));
+      end
+
+      // Set HOLD with the draw open
+      write_word(CTRL, 32'h1);
+      repeat (3) begin
+        @(negedge vif.clk);
+        if (!vif.attr_ready) error("hold_reopen: attr_ready low with HOLD set and the draw open");
+      end
+      host.expect_read(STATUS, 32'h0, 32'h1, "hold_reopen: STATUS with HOLD set and the draw open");
+
+      // Clear HOLD and set it again with no beat between
+      write_word(CTRL, 32'h0);
+      write_word(CTRL, 32'h1);
+      if (vif.source_position != paused_at) begin
+        error($sformatf("hold_reopen: a beat was taken between the CTRL writes (%0d taken, paused at %0d)",
+                        vif.source_position, paused_at));
+      end
+      note($sformatf("hold_reopen: HOLD cleared and set again with %0d of %0d attribute beats taken",
+                     vif.source_position, in_beats));
+
+      // Resume the draw and offer one more beat after attr_last
+      vif.source_stop = in_beats;
+      vif.source_extra = 1'b1;
+      start = vif.cycle;
+      while (!source_done() && vif.cycle - start < RESUME_LIMIT) begin
+        @(posedge vif.clk);
+      end
+      if (!source_done()) begin
+        error($sformatf("hold_reopen: %0d of %0d attribute beats taken in the %0d clk cycles after HOLD was set again",
+                        vif.source_position, in_beats, RESUME_LIMIT));
+      end else begin
+        @(negedge vif.clk);
+        vif.hold_watch = 1'b1;
+        offered = 0;
+        repeat (EXTRA_CYCLES) begin
+          if (vif.attr_valid && vif.attr_ready) error("hold_reopen: attr_ready high for the beat after attr_last");
+          offered += int'(vif.attr_valid);
+          @(negedge vif.clk);
+        end
+        if (offered == 0) error("hold_reopen: the source offered no beat after attr_last");
+        note($sformatf("hold_reopen: every beat up to attr_last taken, the next one refused for %0d cycles", offered));
+      end
+
+      // Wait for the drain and check every vertex beat
+      wait_drained("hold_reopen", DRAIN_LIMIT_US);
+      if (!sink_done() || vif.sink_mismatches > 0) begin
+        error($sformatf("hold_reopen: %0d of %0d vertex beats out, %0d mismatching", vif.sink_position, out_beats,
+                        vif.sink_mismatches));
+      end else begin
+        note($sformatf("hold_reopen: drained with all %0d vertex beats out and matching", out_beats));
+      end
+      stop_source();
+      vif.sink_expecting = 1'b0;
+    endtask
+
+    // Reopened draw alone
+    task automatic test_hold_reopen();
+      vif.watchdog_us = 100.0;
+      wait_drained("after reset");
+      hold_reopen();
     endtask
 
     // Reset steps
@@ -1113,6 +1212,7 @@ package vshader_tb_tests_pkg;
         "reset_reg":    test_reset_reg();
         "reset_both":   test_reset_both();
         "drain":        test_drain();
+        "hold_reopen":  test_hold_reopen();
         default:        error($sformatf("unknown test '%s'", test));
       endcase
 
