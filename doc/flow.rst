@@ -79,6 +79,7 @@ File                         Read by                                            
 ``supply_connect.tcl``       ``detail_place_finish.tcl``, ``sram_release.tcl``      Added cells tied to VDD and VSS
 ``cts.mk``                   clock tree                                             Tree settings and the repair hook
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
+``reset_arcs.tcl``           ``PLATFORM_TCL``                                       Clear-to-output arcs timed in every stage
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
 ``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco_common.tcl``           Capacity cut for routing: 50%, 30%, 5%, 0; TopMetal1 in range at no capacity
 ``layer_rc.tcl``             ``grt_layers.tcl``                                     Layer capacitance fitted to the extraction (Metal5 2.1 times the platform's)
@@ -128,8 +129,10 @@ Attribute stream  3.4 ns each way                             25% of the period
 Vertex stream     3.75 ns each way, 40 fF                     25% of the period
 Register port     8 ns each way on ``reg_clk``                25% of the period
 Scan data         25% of the period                           25% of the period
-Test controls     0 at sign-off, free in the flow             1 by case analysis
-Resets            7.5 ns bound into the synchronizers         1 by case analysis
+Test controls     ``test_mode`` 0; ``scan_en`` 0 at sign-off  1 by case analysis
+                  and free in the flow
+Resets            7.5 ns bound into the synchronizers,        1 by case analysis
+                  assertion timed through the clear pins
 Crossings         7.5 ns bound, hold dropped                  timed as one clock
 ================  ==========================================  ============================
 
@@ -138,10 +141,17 @@ the SDC must be read again once the tree is built. ``post_cts.tcl`` does that wi
 ``::clock_tree_built`` set, from the path in ``VSHADER_SDC``, because ORFS drops ``SDC_FILE`` after
 synthesis.
 
-The flow reads only the functional SDC, with ``scan_en`` and ``test_mode`` left free. The timer then
-sees the scan path into every flop beside its functional path, so hold repair covers the shift
-paths, which are the shortest in the design, and setup repair times them at 7.5 ns, which is
-stricter than the 40 ns of shift. Sign-off's functional mode holds both controls at 0.
+The flow reads only the functional SDC, with ``scan_en`` left free. The timer then sees the scan
+path into every flop beside its functional path, so hold repair covers the shift paths, which are
+the shortest in the design, and setup repair times them at 7.5 ns, which is stricter than the 40 ns
+of shift. Sign-off's functional mode holds ``scan_en`` at 0. ``test_mode`` is held at 0 in the
+flow too, because it only bypasses the reset synchronizers and no mode changes it.
+
+Both SDCs set ``sta_preset_clear_arcs_enabled``, so that the timer follows a cleared flop's
+clear-to-output arc and times a reset's assertion from the synchronizer's clock edge through the
+clear pins to the SRAM pins, clock-gate enables, flops and output ports. The SDC that ORFS writes
+between stages keeps no Tcl variable, so ``reset_arcs.tcl`` sets it again in every stage
+(``PLATFORM_TCL``), before the design is loaded.
 
 The SDC picks its derates by ``SIGNOFF_ROLE``. The flow has one derate set for both of its corners,
 so it takes the slow set, which is the envelope of the two. Its late clock cell derate (1.1025)

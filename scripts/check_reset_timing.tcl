@@ -1,4 +1,4 @@
-# Reset recovery and removal check
+# Reset timing check
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
@@ -222,9 +222,53 @@ if {[info exists ::env(RESET_CHECK_SCENE)]} {
         set worst_recovery [format %.3f [lindex $timed_recovery 0 0]]
         set worst_removal [format %.3f [lindex $timed_removal 0 0]]
     }
-    puts [format "SCENE %s %s pins %d timed %d held %d active %d untimed %d stray %d recovery %s removal %s" \
+
+    # Collect the paths from each synchronizer through the clear pins
+    # A path from a launch of the recovery checks that ends anywhere but a clear or preset pin
+    # passes through a cleared flop's clear-to-output arc: to an SRAM pin, a clock-gate enable, a
+    # flop's data pin or an output port.
+    set through_setup {}
+    set through_hold {}
+    set through_ends [dict create]
+    dict for {launch count} $launches {
+        foreach delay {max min} {
+            foreach end [sta::find_timing_paths -from [get_pins $launch] -path_delay $delay \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+                set name [get_full_name [$end pin]]
+                if {[dict exists $checked $name]} {
+                    continue
+                }
+                dict set through_ends $name 1
+                set entry [list [expr {[$end slack] * 1e9}] $launch $name]
+                if {$delay eq "max"} {
+                    lappend through_setup $entry
+                } else {
+                    lappend through_hold $entry
+                }
+            }
+        }
+    }
+    set through_setup [lsort -real -increasing -index 0 $through_setup]
+    set through_hold [lsort -real -increasing -index 0 $through_hold]
+    puts "Worst setup through the clear pins"
+    foreach entry [lrange $through_setup 0 [expr {$shown - 1}]] {
+        puts [format "  %.3f ns  %s -> %s" {*}$entry]
+    }
+    puts "Worst hold through the clear pins"
+    foreach entry [lrange $through_hold 0 [expr {$shown - 1}]] {
+        puts [format "  %.3f ns  %s -> %s" {*}$entry]
+    }
+    set worst_setup none
+    set worst_hold none
+    if {[llength $through_setup] > 0} {
+        set worst_setup [format %.3f [lindex $through_setup 0 0]]
+    }
+    if {[llength $through_hold] > 0} {
+        set worst_hold [format %.3f [lindex $through_hold 0 0]]
+    }
+    puts [format "SCENE %s %s pins %d timed %d held %d active %d untimed %d stray %d recovery %s removal %s through %d setup %s hold %s" \
         $mode $corner [llength $pins] [llength $timed_recovery] $held $active $untimed $stray \
-        $worst_recovery $worst_removal]
+        $worst_recovery $worst_removal [dict size $through_ends] $worst_setup $worst_hold]
     exit 0
 }
 
@@ -234,7 +278,7 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "0 passed, 1 failed"
     exit 1
 }
-puts "Reset recovery and removal on $::env(CHECK_DB)"
+puts "Reset recovery, removal and assertion paths on $::env(CHECK_DB)"
 set passed 0
 set failed 0
 foreach mode $modes {
@@ -258,7 +302,8 @@ foreach mode $modes {
             incr failed
             continue
         }
-        lassign $result - - - - pins - timed - held - active - untimed - stray - recovery - removal
+        lassign $result - - - - pins - timed - held - active - untimed - stray - recovery - removal \
+            - through - setup - hold
         set figures "$pins pins, $timed timed, $held held inactive"
         set misses {}
         if {$pins == 0} {
@@ -286,6 +331,24 @@ foreach mode $modes {
             }
             if {$removal < 0} {
                 lappend misses "negative removal slack"
+            }
+
+            # A timed reset must reach on through its clear pins, or the assertion goes untimed
+            append figures ", $through endpoints through the clear pins"
+            if {$through == 0} {
+                lappend misses "no path through the clear pins"
+            } else {
+                append figures ", worst setup $setup ns, hold $hold ns"
+                if {$setup eq "none" || $hold eq "none"} {
+                    lappend misses "no setup or no hold check through the clear pins"
+                } else {
+                    if {$setup < 0} {
+                        lappend misses "negative setup slack through the clear pins"
+                    }
+                    if {$hold < 0} {
+                        lappend misses "negative hold slack through the clear pins"
+                    }
+                }
             }
         }
         if {[llength $misses] > 0} {

@@ -159,6 +159,14 @@ if {[catch {$reader eval [list source $source_sdc]} message]} {
     fail "$::env(PROJECT_SDC): $message"
 }
 
+# Keep the timer setting that times a reset's assertion
+# The project file sets it with a plain Tcl set, which the reader above does not record.
+if {[$reader eval {info exists ::sta_preset_clear_arcs_enabled}]} {
+    set enabled [$reader eval {set ::sta_preset_clear_arcs_enabled}]
+    lappend output "" "# Reset assertion, timed through the clear pins (OpenSTA)"
+    lappend output "set ::sta_preset_clear_arcs_enabled $enabled"
+}
+
 # Propagate the clocks of the built tree
 lappend output "" "# Clocks of the built tree, timed on chip variation"
 lappend output "set_propagated_clock \[all_clocks\]"

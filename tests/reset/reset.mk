@@ -7,7 +7,8 @@ RESET_CHECKS = $(FLOW_DIR)/reset
 
 .PHONY: check-reset-timing check-reset-timing-bad
 
-# Recovery and removal at every clear and preset pin, in both modes at every corner
+# Recovery and removal at every clear and preset pin, and the paths on through them, in both modes
+# at every corner
 check-reset-timing:
 	CHECK_DB=$(RESET_DB) CHECK_SPEF=$(RESET_SPEF) \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_reset_timing.tcl
@@ -16,8 +17,9 @@ check-reset-timing:
 # Each bad input is a constraint read after the mode's own SDC. In func at the slow corner, a false
 # path leaves the sequencer's clear pins untimed, and extra clock uncertainty takes the recovery
 # margin of the core reset and the removal margin of the register port reset. In shift, test_mode is
-# released, so the synchronizers' scan data reaches the clear pins. A missing parasitics file must
-# fail as well.
+# released, so the synchronizers' scan data reaches the clear pins. With the clear-to-output arcs
+# off, func at slow has no path on through the clear pins. A missing parasitics file must fail as
+# well.
 check-reset-timing-bad:
 	@mkdir -p $(RESET_CHECKS)/cases
 	printf '%s\n' 'set_false_path -to [get_pins u_sequencer.code_word*/RESET_B]' \
@@ -43,6 +45,13 @@ check-reset-timing-bad:
 		| tee $(RESET_CHECKS)/cases/test_mode_low.log; test $${PIPESTATUS[0]} -ne 0
 	grep -q '^FAIL  shift slow: [1-9][0-9]* not held inactive during shift' $(RESET_CHECKS)/cases/test_mode_low.log
 	grep -qx '0 passed, 1 failed' $(RESET_CHECKS)/cases/test_mode_low.log
+	printf '%s\n' 'set ::sta_preset_clear_arcs_enabled 0' > $(RESET_CHECKS)/cases/no_clear_arcs.sdc
+	CHECK_DB=$(RESET_DB) CHECK_SPEF=$(RESET_SPEF) CHECK_MODES=func CHECK_CORNERS=slow \
+		CHECK_EXTRA_SDC=$(abspath $(RESET_CHECKS)/cases/no_clear_arcs.sdc) \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_reset_timing.tcl \
+		| tee $(RESET_CHECKS)/cases/no_clear_arcs.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q '^FAIL  func slow: no path through the clear pins' $(RESET_CHECKS)/cases/no_clear_arcs.log
+	grep -qx '0 passed, 1 failed' $(RESET_CHECKS)/cases/no_clear_arcs.log
 	CHECK_DB=$(RESET_DB) CHECK_SPEF=$(RESET_CHECKS)/cases/missing_CORNER.spef CHECK_MODES=shift \
 		CHECK_CORNERS=fast $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_reset_timing.tcl \
 		| tee $(RESET_CHECKS)/cases/missing.log; test $${PIPESTATUS[0]} -ne 0
