@@ -167,9 +167,12 @@ Later cases
        that change as a path from the synchronizer. An access launched
        before the reset completes.
      - runs ``reset_core`` and ``reset_both`` (code and constants are kept
-       through a reset during register writes), recovery and removal, and
-       the paths from each synchronizer through the clear pins, at sign-off
-       and in ``make check-reset-timing``
+       through a reset during register writes); sign-off's timing, which
+       checks recovery and removal at the clear pins and, since the SDC
+       enables the clear-to-output arcs, setup and hold of the paths on
+       through them; and ``make check-reset-timing``, which reports both
+       for each mode and corner. At the slow corner these paths miss setup
+       in the current layout (README, Status)
    * - 15
      - A later instruction writes the temporary that a pending ``RCP`` will
        write, and the late scalar result then overwrites the newer value.

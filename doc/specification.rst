@@ -498,13 +498,13 @@ cycle is lost at a handoff. The workload run measures the figure
 ``vertex_cycles``: the cycles from the last beat of vertex 31 to the last
 beat of vertex 287, divided by 256. It must be 8.00 at most.
 
-The figure holds for an 8-instruction program with ``OUT_COUNT`` up to 7. At
+The figure holds for an 8-instruction program on 8 inputs with
+``OUT_COUNT`` up to 7 in which no instruction stalls (Interlock). At
 ``OUT_COUNT`` 8 the vertex stream has to carry a beat in every cycle. An
 output buffer is held by the shader from its first vertex's start to its last
 write-back and then by the streamer for 64 cycles, so the two output buffers
-can't hide each other's work. An 8-instruction program that writes outputs 0
-to 7 on 8 inputs then gives 8.50, and the vertex stream idles 8 cycles in
-every 16 vertices.
+can't hide each other's work. Such a program that writes outputs 0 to 7 then
+gives 8.50, and the vertex stream idles 8 cycles in every 16 vertices.
 
 Register port
 -------------
@@ -579,10 +579,12 @@ through a ``reset_sync`` of two flops that synchronizes both its assertion
 and its release. The synchronizer's output changes on a clock edge of the
 domain, and the flops that it clears change a clear-to-output delay later.
 These changes are timed from that edge through the clear pins to every SRAM
-pin, clock-gate enable, flop and output port, like any other path, so an SRAM
-never sees an address or an enable change inside its setup and hold window,
-and an access that was launched before the reset completes normally. The clocks must run during
-reset.
+pin, clock-gate enable, flop and output port, like any other path. Where
+those paths meet setup and hold, an SRAM never sees an address or an enable
+change inside its setup and hold window, and an access that was launched
+before the reset completes normally. At the slow corner the current layout
+misses setup on some of them, SRAM pins and output ports among them (README,
+Status). The clocks must run during reset.
 
 .. list-table::
    :header-rows: 1
