@@ -158,6 +158,7 @@ if {[info exists ::env(RESET_CHECK_SCENE)]} {
     # Sort each pin into timed, held inactive, held active or untimed
     set timed_recovery {}
     set timed_removal {}
+    set timed_pins {}
     set held 0
     set active 0
     set untimed 0
@@ -185,6 +186,7 @@ if {[info exists ::env(RESET_CHECK_SCENE)]} {
             incr untimed
             continue
         }
+        lappend timed_pins $pin
         lappend timed_recovery [list [expr {[dict get $recovery $name] * 1e9}] $name]
         lappend timed_removal [list [expr {[dict get $removal $name] * 1e9}] $name]
     }
@@ -224,16 +226,20 @@ if {[info exists ::env(RESET_CHECK_SCENE)]} {
     }
 
     # Collect the paths from each synchronizer through the clear pins
-    # A path from a launch of the recovery checks that ends anywhere but a clear or preset pin
-    # passes through a cleared flop's clear-to-output arc: to an SRAM pin, a clock-gate enable, a
-    # flop's data pin or an output port.
+    # Each path starts at a launch of the recovery checks, passes a timed clear or preset pin and
+    # leaves it through the cleared flop's clear-to-output arc, to an SRAM pin, a clock-gate enable,
+    # a flop's data pin or an output port. A path from the launch that passes no clear pin, such as
+    # the synchronizer's scan data to the next flop of its chain, is not one of them.
     set through_setup {}
     set through_hold {}
     set through_ends [dict create]
     dict for {launch count} $launches {
         foreach delay {max min} {
-            foreach end [sta::find_timing_paths -from [get_pins $launch] -path_delay $delay \
-                -group_path_count 1000000 -endpoint_path_count 1] {
+            if {[llength $timed_pins] == 0} {
+                continue
+            }
+            foreach end [sta::find_timing_paths -from [get_pins $launch] -through $timed_pins \
+                -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
                 set name [get_full_name [$end pin]]
                 if {[dict exists $checked $name]} {
                     continue

@@ -31,7 +31,7 @@ check-reset-timing-bad:
 	grep -q '^FAIL  func slow: [1-9][0-9]* untimed' $(RESET_CHECKS)/cases/untimed.log
 	grep -qx '0 passed, 1 failed' $(RESET_CHECKS)/cases/untimed.log
 	printf '%s\n' 'set_clock_uncertainty -setup 4.0 [get_clocks clk]' \
-		'set_clock_uncertainty -hold 1.0 [get_clocks reg_clk]' > $(RESET_CHECKS)/cases/late.sdc
+		'set_clock_uncertainty -hold 2.0 [get_clocks reg_clk]' > $(RESET_CHECKS)/cases/late.sdc
 	CHECK_DB=$(RESET_DB) CHECK_SPEF=$(RESET_SPEF) CHECK_MODES=func CHECK_CORNERS=slow \
 		CHECK_EXTRA_SDC=$(abspath $(RESET_CHECKS)/cases/late.sdc) \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_reset_timing.tcl \
