@@ -398,11 +398,13 @@ Status
 
 The block is not signed off. The figures are those of run clean12, a whole
 ``make signoff`` from a clean checkout, whose final database the hand-off
-views of release 1.0 come from. A later clean run of the current flow,
-clean14, whose timing ECO also keeps antenna diodes in their net's zones,
-read -0.524 ns at slow with 12 pins over the slew limit (worst 1.072 ns);
-the README's status table gives its figures. No hand-off views were built
-from it.
+views of release 1.0 come from. Run clean12 did not time a reset's
+assertion through the clear pins. The latest clean run, clean15, times it in
+the flow and at sign-off, and those paths miss setup at slow: 2,729 of 11,447
+endpoints at worst -1.889 ns, and 94 of 172 output ports (``vtx_data`` bits
+and ``vtx_last``) at worst -0.924 ns, with SRAM enable and address pins among
+the misses. The README's status table gives its figures. No hand-off views
+were built from it.
 
 .. list-table::
    :header-rows: 1

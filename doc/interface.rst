@@ -132,7 +132,9 @@ and ``vtx_last`` change only after ``clk`` edges, and ``reg_ack`` and
 ``reg_rdata`` only after ``reg_clk`` edges. When a reset asserts, the reset
 synchronizer's clock edge clears the output flops through their clear pins,
 and that change is timed from the edge against the same output delay as any
-other.
+other. At the slow corner the current layout misses that output delay on
+``vtx_data`` and ``vtx_last`` bits when a core reset asserts (README,
+Status).
 
 Streams
 -------

@@ -299,3 +299,101 @@ its end as it should::
 The hand-off views were not built from this run. The picture
 ``layout.png`` is of its final database (``make image`` with ``IMAGE_DB`` set
 to it).
+
+Run clean15
+-----------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=11`` ran on a fresh clone of
+commit 8ab638e (the draw flag that HOLD's release no longer closes, and the
+timer setting ``sta_preset_clear_arcs_enabled`` at 1 in both SDCs and in the
+flow's timing sessions) with an empty build folder. A stop of the machine
+ended it during the timing ECO. The same make was started again in the same
+clone after it was moved to commit 609a290, whose changes (the reset timing
+check, its bad input, the hand-off SDC script and documents) leave every
+stage input the same, so make kept synthesis to routing by content and ran
+the ECO, the final steps, the sign-off command and the project's checks.
+Its stages ended at (from the stage files)::
+
+    start                              05:13
+    synthesis                          05:14
+    global placement                   05:17
+    detailed placement and repair      05:48
+    clock tree and repair              06:08
+    global route                       06:22
+    routed database (5_route.odb)      07:30   2 h 17 min
+    stop during the ECO                about 08:06
+    make started again                 09:42
+    timing ECO (7_eco.odb)             10:56   1 h 14 min
+    final database and GDS             10:59
+    sign-off command                   11:07
+    project checks                     11:13
+
+With the clear-to-output arcs timed, the placement repair started at -8.154
+ns and the ECO read -2.073 ns (TNS -1,541.6 ns) on its extraction, and -1.088
+ns hold at slow. The detailed router went 28,814, 10,795, 10,106, 1,339, 398,
+181, 108, 70, 51, 31, 24, 24, 2, 1, 1, 1 and 0 violations. The ECO legalized
+3,785 cells, moved 4 antenna diodes, removed the wires of 9,373 of 10,723
+edited nets, and its global route left 444 overflow, then 0 after its first
+congestion pass (7,684 nets rerouted). Its report on its final extraction::
+
+    after, on the routed wires: slow setup WNS -1.889 TNS -1627.19, hold WNS 0.069 TNS 0.00 ns
+    after, on the routed wires: fast setup WNS 1.801 TNS 0.00, hold WNS 0.002 TNS 0.00 ns
+    after, on the routed wires: 39 slew and 0 capacitance violations
+
+The sign-off run gave::
+
+    SIGNOFF OPEN vshader (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail slew/func/slow_1p08V_125C: 39 pins over; worst wire6734/A 1.41 ns (at most 0.9), _122600_/Y 1.41 ns (at most 0.9)
+    fail output_setup/func/slow_1p08V_125C: -0.92441 ns (at least 0), u_core_reset.stage2$_DFF_P_/Q to vtx_data[1]; 94 of 172 endpoints miss, by 28.4 ns in all
+    fail setup/func/slow_1p08V_125C: -1.8894 ns (at least 0), u_core_reset.stage2$_DFF_P_/Q to u_operand.operand_b[27]$_SDFF_PP0_/D; 2729 of 11447 endpoints miss, by 1597 ns in all
+    PASS  lvs          11 of 11 items passed, 476 s
+    PASS  drc          3 of 3 items passed, 476 s
+
+Worst slack by mode and corner, from the sign-off run's figures::
+
+    mode   corner  setup (ns)  hold (ns)
+    func   slow      -1.889     +0.069
+    func   typ       +0.958     +0.080
+    func   fast      +1.862     +0.012
+    shift  slow     +15.646     +0.069
+    shift  typ      +17.176     +0.080
+    shift  fast     +17.908     +0.013
+
+In ``func`` the worst setup path and the worst output path at every corner
+start at the core reset synchronizer and pass a clear pin. The record *Reset
+recovery, removal and assertion* gives these paths by kind and their cause:
+the reset reaches the clear pins through a buffer tree about 3.4 ns deep at
+slow, so a cleared flop's output changes about 2 ns later in the cycle than a
+clock launch of the same flop would. A scratch STA session (not committed) on
+the sign-off database and slow parasitics, with the same SDC and the clear-to-
+output arcs set to 0, left 195 endpoints under zero slack, worst -1.148 ns
+(``vtx_ready`` to ``u_output_buffer.vtx_data[119]``), against clean14's
+-0.524 ns at sign-off; on the reset paths the session reads up to 0.18 ns
+worse than sign-off (record *Reset recovery, removal and assertion*). The flow's setup repairs had the reset paths among their worst
+endpoints and could not close them; how much of the other paths' loss came
+from that was not analysed.
+
+The project's checks on the same layout: scan shift 17 of 17, four-state 13
+of 13, clock slew worst 0.425 ns slow and 0.157 ns fast in both modes (the
+command's typical clock-pin slew 110.83 ps), insertion delay 2.799 ns and
+skew 0.400 ns at slow, TopMetal2 spacing pass, floorplan 107 of 107, and the
+zone check passing (0 signal nets, 81 clock nets joining two zones below the
+columns). The reset timing check failed in ``func`` at slow, on the paths
+through the clear pins, and the trunk report failed::
+
+    FAIL  func slow: negative setup slack through the clear pins; ... worst setup -2.068 ns, hold 0.279 ns
+    5 passed, 1 failed
+    1005 passed, 84 failed
+    signoff: the command ended SIGNOFF OPEN
+    signoff: own checks failed: check-reset-timing report-trunks
+
+The reset timing check above is the version of commit 609a290, which also
+counted two scan data paths from the synchronizers as paths through the
+clear pins; the record *Reset recovery, removal and assertion* gives the
+figures of the corrected check on the same database. A count on the final
+database gives 63,969 instances besides 165,186 fill cells (229,155 in all,
+as LVS compared them). The sign-off command reported 1,004,628 um2 of
+standard cells and 64.39 mW on the transform workload at typical (clock
+36.75 mW). The hand-off views were not built from
+this run. The picture ``layout.png`` is of its final database (``make
+image`` with ``IMAGE_DB`` set to it).

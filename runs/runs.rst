@@ -519,6 +519,16 @@ count after its extra iterations.
      - not read
      - not read
      - *Timing fix on the ECO's routed layout*
+   * - clean15: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 8ab638e up to routing, then the ECO, final steps and sign-off after a stop on 609a290, whose stage inputs are the same (11 threads); the reset's assertion timed through the clear pins
+     - sign-off: SIGNOFF OPEN, 27 passed, slack and electrical open
+     - -1.889 (2,729 of 11,447 endpoints), from ``u_core_reset.stage2`` through a clear pin; output ports -0.924 (94 of 172); +0.958 typical, +1.862 fast; before the ECO -2.073 on the extracted routed wires
+     - -1,597
+     - +0.012 fast, +0.080 typical, +0.069 slow, both modes
+     - 0 in the routing stage; 444, then 0 in the ECO
+     - 0 router violations, 0 antenna, DRC and LVS pass
+     - 1,004,628
+     - 63,969 (165,186 fill cells besides)
+     - *Sign-off from a clean checkout*, *Reset recovery, removal and assertion*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

@@ -17,62 +17,73 @@ datapath in the middle.
 
 ## Status
 
-The design is not signed off. The table describes run clean14: a whole
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit d8ed961 with
-an empty build folder (later commits change only the timing fix's script,
-which is outside the chain that `make signoff` follows, records and documents).
-The command ended in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna,
-parasitics, IR drop and clocks among them, and slack and electrical open.
-Every miss stands in `signoff/pending`. Unless a row says otherwise, the
-figures come from that run (recorded in `runs/signoff.csv`) and from the
-project's own checks that the same make ran on its final layout (record
-*Sign-off from a clean checkout*).
+The design is not signed off. The table describes run clean15: a whole
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8ab638e
+with an empty build folder, up to the routed database; a stop of the machine
+ended it during the timing ECO, and the same make, started again in the same
+clone at commit 609a290, whose stage inputs are the same, ran the ECO, the
+final steps, the sign-off command and the project's checks. The command ended
+in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR drop
+and clocks among them, and slack and electrical open. Every miss stands in
+`signoff/pending`. Unless a row says otherwise, the figures come from that run
+(recorded in `runs/signoff.csv`) and from the project's own checks that the
+same make ran on its final layout (record *Sign-off from a clean checkout*).
 
-Against the previous table (run clean12, of commit 0c4d210, setup -0.307 ns),
-the timing ECO now moves antenna diodes that lie outside their net's zones
-beside the net's nearest other pin, so the zone check passes; the ECO's
-result changed with it, and setup at slow is -0.524 ns on 67 of 11,449
-endpoints, with 12 pins over the 0.9 ns slew limit at slow (worst 1.072 ns).
-A timing fix on the ECO's extracted routes (`make eco-fix`) was tried in three
-forms and each ended worse than its input, so it stays outside the chain
-(record *Timing fix on the ECO's routed layout*).
+This layout is the first in which the flow and sign-off time a reset's
+assertion from the synchronizer through the clear pins. At the slow corner
+those paths miss setup. Sign-off finds 2,729 of 11,447 endpoints missing in
+`func`, worst -1.889 ns, and 94 of 172 output ports, worst -0.924 ns, the
+worst of each on a path from the core reset synchronizer through a clear pin.
+A scratch STA session on the same database sorted the paths from the
+synchronizers that miss: 2,912, all from the core reset, on 2,748 flop pins,
+95 output ports, 36 SRAM enable and address pins and 33 clock-gate enables.
+A cleared flop's output changes about 2 ns later than a clock launch would,
+because the reset reaches its 1,420 clear pins through a
+buffer tree about 3.4 ns deep (record *Reset recovery, removal and
+assertion*). The other paths got worse too: with the clear-to-output arcs off,
+the same scratch session finds 195 endpoints missing, worst -1.148 ns, against
+sign-off's -0.524 ns in run clean14 of commit d8ed961 (on the reset paths the
+session reads up to 0.18 ns worse than sign-off). The timing fix on the ECO's extracted
+routes (`make eco-fix`, outside the chain) was last run on the layout of
+commit d8ed961 (run clean14), where each of its three forms ended worse than
+its input (record *Timing fix on the ECO's routed layout*); it was not run on
+this layout.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | -0.524 ns in `func`, 67 of 11,449 endpoints, TNS -14.15 ns, `u_operand.scale_op[1]` to `u_operand.scalar_operand[0]`; `func` +1.566 ns typical and +2.256 ns fast; `shift` +15.432, +17.026 and +17.798 ns | whole sign-off run clean14 |
-| hold, slow and fast | no negative slack | met: +0.021 ns fast, +0.153 ns typical, +0.154 ns slow, in both modes | whole sign-off run clean14 |
-| data transition | 0.9 ns | fails at slow on 12 pins in both modes, worst 1.072 ns (`_145446_/A`, `fanout10757/A`, `u_input_buffer.attribute[70]` SCD and `u_input_buffer.attribute[109]` Q at 1.07 ns, eight more at 0.93 to 0.95 ns); met at typical and fast; no capacitance or fanout miss; every `scan_out` port has its own buffer | whole sign-off run clean14 |
-| clock transition | 0.5 ns at every clock pin | worst 0.259 ns slow, 0.141 ns fast, in both modes; sign-off's 150 ps at typical met (worst 35.3 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean14 |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.810 ns and 0.429 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean14; typical and fast in doc/integration.rst (run v9e) |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 838 of 903 trunk nets clean, 65 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean14 |
-| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 1 in the ECO's route of its edited nets after its two congestion passes (103 before them), which the detailed router cleared | whole sign-off run clean14 |
-| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean14 |
-| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 237,936 instances, 62,877 nets, 365 ports compared) | whole sign-off run clean14 |
-| static IR drop | within 2% per rail | VDD 0.17% (2.06 mV), VSS 0.12% (1.41 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean14 |
-| power, transform workload | reported | 56.1 mW (clock 28.6 mW, macros 4.6 mW, leakage 0.016 mW) at typical | whole sign-off run clean14 |
-| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean14 |
-| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean14 |
-| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean14 |
-| reset recovery and removal | no negative slack at any clear pin | 1,455 timed pins in `func`, worst +2.097 ns recovery (slow) and +0.369 ns removal (fast); all 5,138 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics, run clean14 (record *Reset recovery and removal*) |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | fails: -1.889 ns in `func`, 2,729 of 11,447 endpoints, TNS -1,597 ns, `u_core_reset.stage2` through the clear pin of `u_operand.b_select_op[22]` to `u_operand.operand_b[27]`; `func` +0.958 ns typical and +1.862 ns fast; `shift` +15.646, +17.176 and +17.908 ns | whole sign-off run clean15 |
+| output ports, slow corner | no negative slack against the port budgets | fails: -0.924 ns in `func`, 94 of 172 ports (`vtx_data` bits and `vtx_last`), worst from `u_core_reset.stage2` through the clear pin of the port's flop | whole sign-off run clean15 |
+| reset assertion through the clear pins | no negative slack from a synchronizer's output | fails at slow in `func`: 6,552 endpoints, worst setup -2.068 ns (`u_operand.operand_b[27]`), hold +1.261 ns; typical +0.953 and +0.759 ns, fast +1.890 and +0.457 ns; none in `shift`, where both resets are held inactive | `make check-reset-timing` of this commit with the sign-off's parasitics, on the final layout of run clean15 (record *Reset recovery, removal and assertion*) |
+| hold, slow and fast | no negative slack | met: +0.012 ns fast, +0.080 ns typical, +0.069 ns slow, in both modes | whole sign-off run clean15 |
+| data transition | 0.9 ns | fails at slow on 39 pins in both modes, worst 1.41 ns (`wire6734/A`, `_122600_/Y`); met at typical and fast; no capacitance or fanout miss; every `scan_out` port has its own buffer | whole sign-off run clean15 |
+| clock transition | 0.5 ns at every clock pin | worst 0.425 ns slow, 0.157 ns fast, in both modes; sign-off's 150 ps at typical met (worst 110.83 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean15 |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.799 ns and 0.400 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean15; typical and fast in doc/integration.rst (run v9e) |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 1,005 of 1,089 trunk nets clean, 84 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean15 |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 444 in the ECO's route of its edited nets, 0 after its first congestion pass | whole sign-off run clean15 |
+| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean15 |
+| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 229,155 instances, 64,361 nets, 365 ports compared) | whole sign-off run clean15 |
+| static IR drop | within 2% per rail | VDD 0.37% (4.42 mV), VSS 0.28% (3.31 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean15 |
+| power, transform workload | reported | 64.4 mW (clock 36.8 mW, macros 4.6 mW, leakage 0.018 mW) at typical | whole sign-off run clean15 |
+| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean15 |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean15 |
+| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean15 |
+| reset recovery and removal | no negative slack at any clear pin | 1,454 timed pins in `func`, worst +2.985 ns recovery (slow) and +0.334 ns removal (fast); all 5,137 held inactive in `shift` | `make check-reset-timing` of this commit with the sign-off's parasitics, on the final layout of run clean15 (record *Reset recovery, removal and assertion*) |
 | hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` on the views of run clean12 (record *Hand-off constraints*) |
 | hand-off timing models | port arcs within 25 ps of the netlist | fails: at the hand-off constraints' drivers and loads, where the arcs are fitted, 0 of 3,573 port paths outside 25 ps in the five views; with every output at 80 fF and every data input driven by `sg13g2_buf_1`, outputs within 30 ps (hold included, early models) but inputs up to 0.29 ns off at slow, since the input constraints do not depend on the transition | `make handoff-check-model` on the views of run clean12 (record *Timing model*) |
-| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean14 |
-| signal nets within their zones | none joins two zones below the columns | met: no signal net does; 63 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean14 |
-| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean14 |
-| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean14 |
-| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean14 (bench run `workload`) |
-| bench runs | all pass | 16 of 16 | whole sign-off run clean14 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean14 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean14 |
+| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean15 |
+| signal nets within their zones | none joins two zones below the columns | met: no signal net does; 81 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean15 |
+| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean15 |
+| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean15 |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean15 (bench run `workload`) |
+| bench runs | all pass | 16 of 16 | whole sign-off run clean15 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean15 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean15 |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 62,443 after the ECO (175,493 fill cells besides), 967,438 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean14; count on its final database |
+| placed instances | about 32,000 planned, at most 64,000 | 63,969 after the ECO (165,186 fill cells besides), 1,004,628 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean15; count on its final database |
 
-The whole make took 4 hours 7 minutes on 11 threads. It failed at its end,
-as it must while anything is open: the command ended SIGNOFF OPEN, and of the
-project's checks the trunk report failed. Its ECO reproduced that of run r13,
-which had taken clean12's stages up to routing by content, to the last
-figure, and the earlier clean rebuilds reproduced the stage-by-stage builds
-wherever they reached (record *Sign-off from a clean checkout*).
+The make failed at its end, as it must while anything is open: the command
+ended SIGNOFF OPEN, and of the project's checks the reset timing check and
+the trunk report failed. The hand-off views were not built from this run.
 
 ## Release 1.0
 
@@ -138,7 +149,7 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make signoff` | the whole flow from a clean checkout, `signoff`, and the project's checks on the final layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
-| `make check-reset-timing` | recovery and removal at every asynchronous clear pin, both modes, every corner |
+| `make check-reset-timing` | recovery and removal at every asynchronous clear pin, and setup and hold of the paths from each reset synchronizer through the clear pins, both modes, every corner |
 | `make check-zones` | the signal nets that join two zones below the SRAM columns (clock nets are counted only) |
 | `make check-early-release`, `make prove-scalar-tag` | the single-port assertions firing on an early buffer release, and the proof of the surviving control mutant (outside CI) |
 | `make image` | redraws `runs/layout.png` from the placed database |
