@@ -64,6 +64,12 @@ eco_log "read [file tail $::env(ECO_INPUT_DB)] with the functional constraints"
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
+# Judge the reset assertion paths against the flow's allowance (flow/reset_arcs.tcl)
+# It is set after the exceptions above are lifted, so that unset_path_exceptions does not meet its
+# long pin lists.
+source flow/reset_arcs.tcl
+reset_aim_apply
+
 # Extract the routed wires at each corner
 # The kit's extraction rules are nominal. The slow corner takes their capacitance times 1.12 and the
 # fast corner times 0.88, as sign-off does. adjust_rc scales the extracted values afresh on each

@@ -21,6 +21,7 @@ foreach port {clk reg_clk} {
 set ::clock_tree_built 1
 source $::env(VSHADER_SDC)
 set_propagated_clock [all_clocks]
+reset_aim_apply
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup and hold at both corners
