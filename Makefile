@@ -206,6 +206,7 @@ signoff: final
 		"check-clock-slew CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef" \
 		"check-clock-latency CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(CLOCK_SPEF_DIR)/CORNER.spef" \
 		"check-reset-timing RESET_DB=$(FINAL_DB)" \
+		"report-setup-no-clear RESET_DB=$(FINAL_DB)" \
 		"report-trunks TRUNK_DB=$(FINAL_DB)" \
 		"check-tm2 GDS=$(ECO_RESULTS)/6_final.gds" \
 		"check-floorplan CHECK_DB=$(FINAL_DB)" \

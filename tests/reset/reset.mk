@@ -5,7 +5,7 @@ RESET_DB ?= $(ECO_RESULTS)/6_final.odb
 RESET_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef
 RESET_CHECKS = $(FLOW_DIR)/reset
 
-.PHONY: check-reset-timing check-reset-timing-bad
+.PHONY: check-reset-timing check-reset-timing-bad report-setup-no-clear report-setup-no-clear-bad
 
 # Recovery and removal at every clear and preset pin, and the paths on through them, in both modes
 # at every corner
@@ -58,3 +58,25 @@ check-reset-timing-bad:
 	grep -q '^ERROR no parasitics file' $(RESET_CHECKS)/cases/missing.log
 	grep -qx '0 passed, 1 failed' $(RESET_CHECKS)/cases/missing.log
 	@echo "check-reset-timing-bad: the check failed on every bad input as expected"
+
+# Setup of the paths that pass no clear pin, in func at every corner, with sign-off's parasitics and
+# both cell Liberty sets
+report-setup-no-clear:
+	REPORT_DB=$(RESET_DB) REPORT_SPEF=$(RESET_SPEF) \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/report_setup_no_clear.tcl
+
+# Show that the report fails when the clear-to-output arcs are on again and on a missing parasitics file
+report-setup-no-clear-bad:
+	@mkdir -p $(RESET_CHECKS)/cases
+	printf '%s\n' 'set ::sta_preset_clear_arcs_enabled 1' > $(RESET_CHECKS)/cases/clear_arcs_on.sdc
+	REPORT_DB=$(RESET_DB) REPORT_SPEF=$(RESET_SPEF) REPORT_CORNERS=slow \
+		REPORT_EXTRA_SDC=$(abspath $(RESET_CHECKS)/cases/clear_arcs_on.sdc) \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/report_setup_no_clear.tcl \
+		| tee $(RESET_CHECKS)/cases/clear_arcs_on.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q '^ERROR a path through a clear pin is timed' $(RESET_CHECKS)/cases/clear_arcs_on.log
+	grep -qx 'report-setup-no-clear: 2 sessions failed' $(RESET_CHECKS)/cases/clear_arcs_on.log
+	REPORT_DB=$(RESET_DB) REPORT_SPEF=$(RESET_CHECKS)/cases/missing_CORNER.spef REPORT_CORNERS=fast \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/report_setup_no_clear.tcl \
+		| tee $(RESET_CHECKS)/cases/missing_report.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q '^ERROR no parasitics file' $(RESET_CHECKS)/cases/missing_report.log
+	@echo "report-setup-no-clear-bad: the report failed on both bad inputs as expected"
