@@ -181,8 +181,8 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 
 ## RTL freeze
 
-The RTL is frozen at commit `327cbac` ("Set TEMPS to 4 after the first placement
-count"), the last commit that changed `rtl/`. The placements, clock trees and
-routes since then called for no RTL change, and the core outline in
-`flow/core_size.mk` is fixed from this RTL's synthesis area. A later RTL change
-is an ECO, made as a patch in `eco/` with its own sign-off configuration.
+The RTL is that of commit `8ab638e` ("Writer keeps a draw open across a HOLD
+clear and set; ..."), the last commit that changed `rtl/`. An RTL change is laid
+out again by the whole flow from synthesis, not patched into the routed layout.
+The core outline in `flow/core_size.mk` stays fixed from the synthesis area of
+commit `327cbac`.
