@@ -79,7 +79,7 @@ File                         Read by                                            
 ``supply_connect.tcl``       ``detail_place_finish.tcl``, ``sram_release.tcl``      Added cells tied to VDD and VSS
 ``cts.mk``                   clock tree                                             Tree settings and the repair hook
 ``post_cts.tcl``             ``POST_CTS_TCL``                                       Root buffers, fresh SDC read, repair, zone buffers
-``reset_arcs.tcl``           ``PLATFORM_TCL``                                       Clear-to-output arcs timed in every stage
+``reset_arcs.tcl``           ``PLATFORM_TCL``, ``eco_common.tcl``                   Clear-to-output arcs timed; reset assertion allowance
 ``route.mk``                 global and detailed routing                            Iterations, fill cells, antenna repair, the routing hooks
 ``grt_layers.tcl``           ``PRE_GLOBAL_ROUTE_TCL``, ``eco_common.tcl``           Capacity cut for routing: 50%, 30%, 5%, 0; TopMetal1 in range at no capacity
 ``layer_rc.tcl``             ``grt_layers.tcl``                                     Layer capacitance fitted to the extraction (Metal5 2.1 times the platform's)
@@ -152,6 +152,21 @@ clear-to-output arc and times a reset's assertion from the synchronizer's clock 
 clear pins to the SRAM pins, clock-gate enables, flops and output ports. The SDC that ORFS writes
 between stages keeps no Tcl variable, so ``reset_arcs.tcl`` sets it again in every stage
 (``PLATFORM_TCL``), before the design is loaded.
+
+These paths miss setup at slow by about 2 ns in this design, since one synchronizer reaches the
+core's 1,420 cleared flops through a buffer tree (record *Reset recovery, removal and assertion*).
+Timed against the clock alone they would be the worst endpoints of every repair step. So that the
+repairs work on the other paths, ``reset_arcs.tcl`` gives each timing session of the flow an
+allowance for them: after every ``read_sdc`` (and in the ECO stages after their SDC), the ``clk``
+paths through a clear pin and on through the cleared cell's output get a maximum delay of the
+period plus 1.80 ns, or plus 0.85 ns to the ``vtx_*`` and ``attr_ready`` outputs. The repairs then
+treat such a path as met down to -1.80 ns (-0.85 ns at the outputs) and still work on any that is
+later. The allowances lie just inside the misses of these paths in run clean15 at sign-off
+(-1.889 ns at a flop, -0.924 ns at an output port), which a new layout must not exceed.
+Hold, recovery and removal are judged without them. The SDCs that the stages write leave these
+exceptions out, since ``write_sdc`` writes their pin lists empty once scan replacement has swapped
+the flops, and the next stage sets them again. Sign-off, the project's checks and the hand-off
+constraints read the project SDC, which has no such exception.
 
 The SDC picks its derates by ``SIGNOFF_ROLE``. The flow has one derate set for both of its corners,
 so it takes the slow set, which is the envelope of the two. Its late clock cell derate (1.1025)
