@@ -157,15 +157,17 @@ These paths miss setup at slow by about 2 ns in this design, since one synchroni
 core's 1,420 cleared flops through a buffer tree (record *Reset recovery, removal and assertion*).
 Timed against the clock alone they would be the worst endpoints of every repair step. So that the
 repairs work on the other paths, ``reset_arcs.tcl`` gives each timing session of the flow an
-allowance for them: after every ``read_sdc`` (and in the ECO stages after their SDC), the ``clk``
-paths through a clear pin and on through the cleared cell's output get a maximum delay of the
-period plus 1.80 ns, or plus 0.85 ns to the ``vtx_*`` and ``attr_ready`` outputs. The repairs then
-treat such a path as met down to -1.80 ns (-0.85 ns at the outputs) and still work on any that is
-later. The allowances lie just inside the misses of these paths in run clean15 at sign-off
-(-1.889 ns at a flop, -0.924 ns at an output port), which a new layout must not exceed.
-Hold, recovery and removal are judged without them. The SDCs that the stages write leave these
-exceptions out, since ``write_sdc`` writes their pin lists empty once scan replacement has swapped
-the flops, and the next stage sets them again. Sign-off, the project's checks and the hand-off
+allowance for them: after every ``read_sdc`` (and in the ECO stages after their SDC), the paths from
+the core reset synchronizer's clock pin to ``clk`` endpoints get a maximum delay of the period plus
+1.80 ns, or plus 0.85 ns to the ``vtx_*`` and ``attr_ready`` outputs. The repairs then treat such a
+path as met down to -1.80 ns (-0.85 ns at the outputs) and still work on any that is later. The
+allowances lie just inside the misses of these paths in run clean15 at sign-off (-1.889 ns at a
+flop, -0.924 ns at an output port), which a new layout must not exceed. Apart from the paths
+through the clear pins, the exceptions cover the recovery checks of the core's clear pins, which the
+flow therefore repairs only below -1.80 ns, and the synchronizer's scan data path. Hold and removal
+are judged without them. The SDCs that the stages write leave these exceptions out, since the
+floorplan stage's ``write_sdc`` writes an exception whose pins scan replacement has swapped with an
+empty list, and the next stage sets them again. Sign-off, the project's checks and the hand-off
 constraints read the project SDC, which has no such exception.
 
 The SDC picks its derates by ``SIGNOFF_ROLE``. The flow has one derate set for both of its corners,

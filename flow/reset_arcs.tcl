@@ -12,39 +12,39 @@ set ::sta_preset_clear_arcs_enabled 1
 # clock alone, they are the worst endpoints of every repair step, which then spends its passes on
 # them and leaves the other paths worse. So that the flow's repairs (not sign-off, which reads the
 # project SDC) judge these paths against a target that they can reach, each timing session of the
-# flow gives the core clock's paths through a clear pin and on through the cleared cell's output a
-# maximum delay of the clock period plus an allowance: the repairs still work on any such path that
-# is later than the allowance, and treat the rest as met. The allowances are the layout's listed
-# misses less about 0.05 ns: 1.889 ns at the flops, SRAM pins and clock-gate enables, 0.924 ns at the
-# output ports. Hold, recovery and removal are not affected.
+# flow gives the paths from the core reset synchronizer to clk endpoints a maximum delay of the clock
+# period plus an allowance: the repairs still work on any such path that is later than the allowance,
+# and treat the rest as met. Besides the paths through the clear pins, these are the recovery checks
+# of the clear pins and the synchronizer's scan data path, one endpoint. The allowances lie just
+# inside these paths' misses in run clean15 at sign-off, which a new layout must not exceed: 1.889 ns
+# at the flops, SRAM pins and clock-gate enables, 0.924 ns at the output ports. Hold and removal are
+# not affected.
+# (An exception through the 5,137 clear pins and the cleared cells' outputs, which would leave out the
+# recovery checks, stopped the clock tree stage's hook for over an hour, sorting its pin lists.)
 set ::reset_aim_allowance 1.80
 set ::reset_aim_port_allowance 0.85
 
 proc reset_aim_apply {args} {
     set clock [get_clocks -quiet clk]
-    set clear_pins [get_pins -quiet */RESET_B]
-    if {$clock eq "" || [llength $clear_pins] == 0} {
-        puts "Reset aim: no clock clk or no clear pin, no allowance set"
+    set synchronizer [get_pins -quiet {u_core_reset.stage2*/CLK}]
+    if {$clock eq "" || [llength $synchronizer] != 1} {
+        puts "Reset aim: no clock clk or not one core reset synchronizer, no allowance set"
         return
     }
-    set cleared_outputs [get_pins -of_objects [get_cells -of_objects $clear_pins] -filter "direction == output"]
     set ports [get_ports -quiet -filter "direction == output" {vtx_* attr_ready}]
     set period [get_property $clock period]
-    set_max_delay [expr {$period + $::reset_aim_allowance}] -from $clock \
-        -through $clear_pins -through $cleared_outputs -to $clock
+    set_max_delay [expr {$period + $::reset_aim_allowance}] -from $synchronizer -to $clock
     if {[llength $ports] > 0} {
-        set_max_delay [expr {$period + $::reset_aim_port_allowance}] -from $clock \
-            -through $clear_pins -through $cleared_outputs -to $ports
+        set_max_delay [expr {$period + $::reset_aim_port_allowance}] -from $synchronizer -to $ports
     }
-    puts "Reset aim: [llength $clear_pins] clear pins, allowance $::reset_aim_allowance ns, $::reset_aim_port_allowance ns at [llength $ports] output ports"
+    puts "Reset aim: from [get_full_name $synchronizer], allowance $::reset_aim_allowance ns, $::reset_aim_port_allowance ns at [llength $ports] output ports"
 }
 
 # Leave the allowance out of the SDC that a stage writes for the next
-# A later stage can delete some of the listed pins (scan replacement swaps the flops), and once every
-# pin of a list is gone the stage's write_sdc writes it empty, which stops the next read_sdc. So the
-# written file loses these exceptions, the only maximum delays with -through, and the next stage sets
-# the allowance again after its read. (unset_path_exceptions with these pin lists had not ended after
-# 10 minutes.)
+# Scan replacement swaps the flops in the floorplan stage, and the stage's write_sdc then wrote an
+# exception whose pins were gone with an empty list, which stopped the next read_sdc. So the written
+# file loses these exceptions, the only maximum delays that name the synchronizer or have an empty
+# -from, and the next stage sets the allowance again after its read.
 proc reset_aim_strip {command args} {
     set file [lindex $command end]
     if {![file exists $file]} {
@@ -60,7 +60,7 @@ proc reset_aim_strip {command args} {
         if {[llength $block] > 0 || [regexp {^set_max_delay\\$} $line]} {
             lappend block $line
             if {[string index $line end] ne "\\"} {
-                if {[lsearch -regexp $block {^\s*-through }] >= 0} {
+                if {[lsearch -regexp $block {u_core_reset\.stage2|^\s*-from \\?$}] >= 0} {
                     incr removed
                 } else {
                     lappend kept {*}$block
