@@ -156,8 +156,9 @@ eco-fix: eco
 
 # Final database, netlist, parasitics and GDS
 # The flow's finishing steps run in the ECO variant on the ECO's database. The timing fix is not in
-# this chain: on run r13 its result read -0.955 ns against the ECO's -0.524 ns (record *Timing fix on
-# the ECO's routed layout*).
+# this chain: of its forms, three ended worse than their input, and the one that ended better (probe
+# h4, electrical repair alone) has not been through sign-off (record *Timing fix on the ECO's routed
+# layout*).
 final: eco
 	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \

@@ -44,10 +44,12 @@ assertion*). The other paths got worse too: with the clear-to-output arcs off,
 the same scratch session finds 195 endpoints missing, worst -1.148 ns, against
 sign-off's -0.524 ns in run clean14 of commit d8ed961 (on the reset paths the
 session reads up to 0.18 ns worse than sign-off). The timing fix on the ECO's extracted
-routes (`make eco-fix`, outside the chain) was last run on the layout of
-commit d8ed961 (run clean14), where each of its three forms ended worse than
-its input (record *Timing fix on the ECO's routed layout*); it was not run on
-this layout.
+routes (`make eco-fix`, outside the chain) runs as of commit 7c1a702 on the
+layout of commit d8ed961 (run clean14). Three of its forms ended worse than
+their input there; a fourth, probe h4, with `ECO_FIX_TURNS=0` and the capture
+clock step and hold repair left out, read -0.428 ns and no slew pin against its
+input's -0.524 ns and 12, and was not put through sign-off (record *Timing fix
+on the ECO's routed layout*). It was not run on this layout.
 
 | target | required | measured | run |
 |---|---|---|---|
