@@ -159,12 +159,13 @@ Timed against the clock alone they would be the worst endpoints of every repair 
 repairs work on the other paths, ``reset_arcs.tcl`` gives each timing session of the flow an
 allowance for them: after every ``read_sdc`` (and in the ECO stages after their SDC), the paths from
 the core reset synchronizer's clock pin to ``clk`` endpoints get a maximum delay of the period plus
-1.80 ns, or plus 0.85 ns to the ``vtx_*`` and ``attr_ready`` outputs. The repairs then treat such a
-path as met down to -1.80 ns (-0.85 ns at the outputs) and still work on any that is later. The
-allowances lie just inside the misses of these paths in run clean15 at sign-off (-1.889 ns at a
-flop, -0.924 ns at an output port), which a new layout must not exceed. Apart from the paths
-through the clear pins, the exceptions cover the recovery checks of the core's clear pins, which the
-flow therefore repairs only below -1.80 ns, and the synchronizer's scan data path. Hold and removal
+1.30 ns, or plus 0.45 ns to the ``vtx_*`` and ``attr_ready`` outputs. The repairs then treat such a
+path as met down to -1.30 ns (-0.45 ns at the outputs) and still work on any that is later. A new
+layout must not leave these paths later at sign-off than run clean15 did (-1.889 ns at a flop,
+-0.924 ns at an output port); in that run the repairs' last estimate before routing read -1.316 ns,
+0.57 ns short of the sign-off figure, so each allowance lies about 0.5 ns inside its miss. Apart from
+the paths through the clear pins, the exceptions cover the recovery checks of the core's clear pins,
+which the flow therefore repairs only below -1.30 ns, and the synchronizer's scan data path. Hold and removal
 are judged without them. The SDCs that the stages write leave these exceptions out, since the
 floorplan stage's ``write_sdc`` writes an exception whose pins scan replacement has swapped with an
 empty list, and the next stage sets them again. Sign-off, the project's checks and the hand-off

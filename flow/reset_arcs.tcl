@@ -15,14 +15,15 @@ set ::sta_preset_clear_arcs_enabled 1
 # flow gives the paths from the core reset synchronizer to clk endpoints a maximum delay of the clock
 # period plus an allowance: the repairs still work on any such path that is later than the allowance,
 # and treat the rest as met. Besides the paths through the clear pins, these are the recovery checks
-# of the clear pins and the synchronizer's scan data path, one endpoint. The allowances lie just
-# inside these paths' misses in run clean15 at sign-off, which a new layout must not exceed: 1.889 ns
-# at the flops, SRAM pins and clock-gate enables, 0.924 ns at the output ports. Hold and removal are
-# not affected.
+# of the clear pins and the synchronizer's scan data path, one endpoint. A new layout must not leave
+# these paths later at sign-off than run clean15 did (-1.889 ns at a flop, -0.924 ns at an output
+# port), and there the repairs' last estimate before routing (-1.316 ns) was 0.57 ns short of the
+# sign-off figure, so each allowance lies about 0.5 ns inside its miss: 1.30 ns at the flops, SRAM
+# pins and clock-gate enables, 0.45 ns at the output ports. Hold and removal are not affected.
 # (An exception through the 5,137 clear pins and the cleared cells' outputs, which would leave out the
 # recovery checks, stopped the clock tree stage's hook for over an hour, sorting its pin lists.)
-set ::reset_aim_allowance 1.80
-set ::reset_aim_port_allowance 0.85
+set ::reset_aim_allowance 1.30
+set ::reset_aim_port_allowance 0.45
 
 proc reset_aim_apply {args} {
     set clock [get_clocks -quiet clk]
