@@ -163,13 +163,13 @@ the core reset synchronizer's clock pin to ``clk`` endpoints get a maximum delay
 path as met down to -1.30 ns (-0.45 ns at the outputs) and still work on any that is later. A new
 layout must not leave these paths later at sign-off than run clean15 did (-1.889 ns at a flop,
 -0.924 ns at an output port); in that run the repairs' last estimate before routing read -1.316 ns,
-0.57 ns short of the sign-off figure, so each allowance lies about 0.5 ns inside its miss. Apart from
-the paths through the clear pins, the exceptions cover the recovery checks of the core's clear pins,
-which the flow therefore repairs only below -1.30 ns, and the synchronizer's scan data path. Hold and removal
-are judged without them. The SDCs that the stages write leave these exceptions out, since the
-floorplan stage's ``write_sdc`` writes an exception whose pins scan replacement has swapped with an
-empty list, and the next stage sets them again. Sign-off, the project's checks and the hand-off
-constraints read the project SDC, which has no such exception.
+0.57 ns short of the sign-off figure, so each allowance lies about 0.5 ns inside its miss. Apart
+from the paths through the clear pins, the exceptions cover the recovery checks of the core's clear
+pins, which the flow therefore repairs only below -1.30 ns, and the synchronizer's scan data path.
+Hold and removal are judged without them. The SDCs that the stages write leave these exceptions out,
+since the floorplan stage's ``write_sdc`` writes an exception whose pins scan replacement has
+swapped with an empty list, and the next stage sets them again. Sign-off, the project's checks and
+the hand-off constraints read the project SDC, which has no such exception.
 
 The SDC picks its derates by ``SIGNOFF_ROLE``. The flow has one derate set for both of its corners,
 so it takes the slow set, which is the envelope of the two. Its late clock cell derate (1.1025)

@@ -121,6 +121,45 @@ fast     +5.597 / +5.647 ns     +0.334 / +0.345 ns     +1.890 / +1.862 ns (``vtx
 The setup figures differ by up to 0.18 ns; the cause was not analysed beyond the two Liberty
 revisions.
 
+Flow repairs and the reset assertion paths
+------------------------------------------
+
+Run clean15 timed these paths in every stage of the flow, and its repairs had them among their worst
+endpoints from placement on. To see what they cost the other paths, two probes ran the flow up to
+global route and were read after each stage in a scratch STA session (not committed): platform slow
+Liberty, the platform's wire values, the ``func`` SDC with the slow derates, wires estimated from
+placement, once with the clear-to-output arcs off (the other paths) and once with them on (all
+paths). Slacks are at slow in ns, with the number of endpoints under zero.
+
+* Probe p15: a clone of commit a77cf0d, the flow of run clean15 (arcs on, no allowance), up to the
+  clock tree with 4 threads and global route with 3.
+* Probe clean16: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 46b39ca, the
+  flow with the reset assertion allowance of 1.80 ns at the flops and 0.85 ns at the output ports
+  (12 threads). A stop of the machine ended it in detailed routing, so it has no sign-off figure.
+
+=========  ==========================  ================  ==========================  ================
+Stage      p15, other paths            p15, all paths    clean16, other paths        clean16, all
+=========  ==========================  ================  ==========================  ================
+Placement  -0.339 (7), TNS -1.4        -1.346 (2,065)    -0.530 (78), TNS -11.4      -2.387 (2,415)
+Tree       -0.964 (121), TNS -34.5     -1.018 (2,352)    -0.889 (885), TNS -116.4    -2.460 (2,572)
+Global     -0.963 (121), TNS -34.6     -1.199 (2,408)    -0.621 (202), TNS -26.4     -1.957 (2,515)
+route
+=========  ==========================  ================  ==========================  ================
+
+After global route p15 had 62,320 cells and clean16 61,711. The flow's own reports of clean16: the
+placement repair went from -6.354 ns (2,893 endpoints) to +0.006 ns; after the clock tree the repair
+went from -2.358 to -1.031 ns (worst ``vtx_data[101]``); after global route from -1.155 to -0.878 ns,
+TNS -229.75 ns, 5,185,994 um of wire. Those of p15: placement repair to -0.790 ns (``vtx_data[1]``),
+clock tree -0.999 and -0.954 ns, global route -1.316 ns (3,737 endpoints).
+
+With the larger allowance the other paths came out of global route 0.34 ns better than in the flow
+of clean15, and the reset paths 0.76 ns worse (-1.957 ns against -1.199 ns). In clean15 the sign-off
+figure on these paths (-1.889 ns) was 0.57 ns worse than the repairs' last estimate before routing
+(-1.316 ns), so clean16's reset paths were on course to end worse than clean15's at sign-off. The
+flow now gives them 1.30 ns at the flops and 0.45 ns at the output ports, about 0.5 ns inside
+clean15's sign-off figures, so that the repairs still bring them to about clean15's level and leave
+the rest of their work to the other paths (run clean17, record *Sign-off from a clean checkout*).
+
 Bad inputs
 ----------
 

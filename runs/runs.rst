@@ -529,6 +529,26 @@ count after its extra iterations.
      - 1,004,628
      - 63,969 (165,186 fill cells besides)
      - *Sign-off from a clean checkout*, *Reset recovery, removal and assertion*
+   * - probe p15: the flow of clean15 (a77cf0d, arcs on, no reset allowance) up to global route (4 and 3 threads), read in a scratch STA session
+     - global route, estimated
+     - -0.963 on the other paths (121 endpoints), -1.199 on all (2,408)
+     - -34.6 on the other paths
+     - not read
+     - not read
+     - not run
+     - not read
+     - 62,320
+     - *Reset recovery, removal and assertion*
+   * - probe clean16: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 46b39ca, reset allowance 1.80 ns and 0.85 ns (12 threads); a machine stop ended it in detailed routing
+     - global route, estimated
+     - -0.621 on the other paths (202 endpoints), -1.957 on all (2,515); the flow's own report -0.878
+     - -26.4 on the other paths; the flow's own report -229.75
+     - not read
+     - not read
+     - not run
+     - not read
+     - 61,711
+     - *Reset recovery, removal and assertion*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
