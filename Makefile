@@ -155,15 +155,18 @@ eco-fix: eco
 		ECO_INPUT_DB=$(abspath $(ECO_RESULTS)/7_eco.odb) ECO_OUTPUT_DB=$(abspath $(ECO_RESULTS)/7_eco_fix.odb))
 
 # Final database, netlist, parasitics and GDS
-# The flow's finishing steps run in the ECO variant on the ECO's database. The timing fix is not in
-# this chain: of its forms, three ended worse than their input, and the one that ended better (probe
-# h4, electrical repair alone) has not been through sign-off (record *Timing fix on the ECO's routed
-# layout*).
-final: eco
-	$(call stage,final,flow/eco_names.tcl $(STAMPS)/eco,$(ECO_RESULTS)/6_final.gds,\
+# The flow's finishing steps run in the ECO variant on the ECO's database, or with
+# FINAL_FROM=eco_fix on the timing fix's. The timing fix is not in the chain by default: of its
+# forms, three ended worse than their input on the layouts of runs r13 and clean14, and the one that
+# ended better (probe h4, electrical repair alone) had not been through sign-off (record *Timing fix
+# on the ECO's routed layout*).
+FINAL_FROM ?= eco
+
+final: $(subst _,-,$(FINAL_FROM))
+	$(call stage,final,flow/eco_names.tcl $(STAMPS)/$(FINAL_FROM),$(ECO_RESULTS)/6_final.gds,\
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		ECO_DB=$(ECO_RESULTS)/7_eco.odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
+		ECO_DB=$(ECO_RESULTS)/7_$(FINAL_FROM).odb NAMED_DB=$(ECO_RESULTS)/6_1_fill.odb \
 			$(OPENROAD) -no_init -no_splash -exit flow/eco_names.tcl && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 

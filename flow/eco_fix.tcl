@@ -4,7 +4,8 @@
 # several thousand more nets again, which no estimate sees. On run clean12 its final extraction gave
 # 43 setup misses (worst -0.307 ns, mostly through buf_2 and buf_4 fanout buffers that drive over
 # 200 fF of routed wire) and 4 pins over the slew limit. This stage repairs them on the extraction of
-# the ECO's final routes: electrical repair, a buffer beside each slow driver on the setup paths,
+# the ECO's final routes: electrical repair and a buffer for each driver still over a limit, and
+# with the settings of flow/eco_fix.mk also a buffer beside each slow driver on the setup paths,
 # sizing, capture clock delays and hold repair. Only the nets of the changed cells are routed again,
 # and the clock trunks keep their wires, so that every other wire stays as routed and its
 # extraction stays true. Trunks that the detailed router leaves open are routed again from their
@@ -68,17 +69,21 @@ for {set turn 1} {$turn <= $::env(ECO_FIX_TURNS)} {incr turn} {
     eco_report "turn $turn, after buffering the slow drivers and sizing"
 }
 
-# Delay the clock of capture flops that still miss setup
-delay_capture_sinks 2
-eco_report "after the capture clock delays"
+# Delay the clock of capture flops that still miss setup (ECO_FIX_CAPTURE_DELAYS at 1)
+if {$::env(ECO_FIX_CAPTURE_DELAYS)} {
+    delay_capture_sinks 2
+    eco_report "after the capture clock delays"
+}
 
 # Buffer the drivers over the slew or capacitance limit
 buffer_weak_drivers 2
 eco_report "after buffering the weak drivers"
 
-# Repair hold
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_report "after hold repair"
+# Repair hold (ECO_FIX_HOLD at 1)
+if {$::env(ECO_FIX_HOLD)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    eco_report "after hold repair"
+}
 report_check_types -max_slew -max_capacitance -violators
 
 legalize_changes 1 $cells_before
