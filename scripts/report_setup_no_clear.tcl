@@ -5,7 +5,8 @@
 # negative slack and the count of endpoints that miss, once with the flow platform's cell Liberty
 # (the one that sign-off reads) and once with the kit's (the one of make check-reset-timing). The
 # session fails on a missing input, on a driven net without parasitics, when a path through a clear
-# pin is still timed, and when no setup endpoint is found.
+# pin is still timed, and when no setup endpoint is found. The report fails when any corner has
+# negative slack, since the specification allows none.
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
@@ -146,6 +147,7 @@ if {![info exists ::env(REPORT_DB)] || ![file exists $::env(REPORT_DB)]} {
 puts "Setup of the paths that pass no clear pin, func, on $::env(REPORT_DB)"
 puts [format "%-8s %-9s %9s %7s %9s %11s" corner liberty endpoints misses worst TNS]
 set failed 0
+set missed 0
 foreach corner $corners {
     foreach library $libraries {
         set ::env(REPORT_SCENE) $corner:$library
@@ -173,10 +175,17 @@ foreach corner $corners {
         lassign $result - - - - endpoints - misses - worst - tns
         puts [format "%-8s %-9s %9d %7d %9.3f %11.2f" $corner $library $endpoints $misses $worst $tns]
         puts [join $paths \n]
+        if {$misses > 0} {
+            incr missed
+        }
     }
 }
 if {$failed > 0} {
     puts "report-setup-no-clear: $failed sessions failed"
     exit 1
 }
-puts "report-setup-no-clear: done"
+if {$missed > 0} {
+    puts "report-setup-no-clear: negative setup slack in $missed of [expr {[llength $corners] * [llength $libraries]}] sessions"
+    exit 1
+}
+puts "report-setup-no-clear: no negative setup slack"
