@@ -146,12 +146,14 @@ with a line `ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
 | `make sram-paths` | worst read and write slack of every SRAM at placement |
 | `make cts` | the clock tree and the repair after it |
 | `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, and the final database, netlist, parasitics and GDS |
+| `make eco-fix` | the timing fix on the ECO's extracted routes (electrical repair and buffers for drivers over a limit), outside the chain; with `FINAL_FROM=eco_fix`, `make final` and `make signoff` take its database |
 | `make handoff` | the hand-off views into `build/handoff`: GDS, abstract, timing models by mode and corner, scan netlist and chain description, SPEF and stand-alone SDC by corner, the grade change and the trunk report; `make handoff-check-sdc` and `make handoff-check-model` compare the constraints and the models with sign-off and the netlist |
 | `make pin-table` | the pin table of the integration notes, `doc/pins.rst`, from the final database |
 | `make signoff` | the whole flow from a clean checkout, `signoff`, and the project's checks on the final layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-clock-slew`, `make check-clock-latency`, `make report-trunks` | clock slew at every clock pin, insertion delay and skew, trunk layers and widths |
 | `make check-xprop`, `make check-scan`, `make check-tm2` | the four-state, scan shift and TopMetal2 spacing checks |
 | `make check-reset-timing` | recovery and removal at every asynchronous clear pin, and setup and hold of the paths from each reset synchronizer through the clear pins, both modes, every corner |
+| `make report-setup-no-clear` | setup in `func` at every corner of the paths that pass no clear pin, on the sign-off run's parasitics, with the platform's and the kit's cell Liberty; fails on negative slack |
 | `make check-zones` | the signal nets that join two zones below the SRAM columns (clock nets are counted only) |
 | `make check-early-release`, `make prove-scalar-tag` | the single-port assertions firing on an early buffer release, and the proof of the surviving control mutant (outside CI) |
 | `make image` | redraws `runs/layout.png` from the placed database |
