@@ -34,6 +34,7 @@ Target                        What it does
 ``make eco-fix``              Timing fix on the ECO's routed database, outside the chain (see
                               *Timing fix*)
 ``make final``                Final database, netlist, parasitics and GDS of the ECO's result
+                              (of the timing fix's with ``FINAL_FROM=eco_fix``)
 ``make handoff``              Hand-off views into ``build/handoff``
 ``make pin-table``            Pin table of the final database into ``doc/pins.rst``
 ``make signoff``              The flow, ``signoff`` and the project's checks on the final layout
@@ -92,8 +93,8 @@ File                         Read by                                            
 ``eco.mk``                   ``make eco``                                           Skew targets and repair margins of the ECO
 ``eco.tcl``                  ``make eco``                                           Timing ECO on the routed database
 ``eco_common.tcl``           ``eco.tcl``, ``eco_fix.tcl``                           Reading, extraction, legalization, diode moves, routing, finish
-``eco_fix.mk``               ``make eco-fix``                                       Setup margin of the timing fix
-``eco_fix.tcl``              ``make eco-fix``                                       Sizing, slew and hold repair on the ECO's extracted routes
+``eco_fix.mk``               ``make eco-fix``                                       Form and margins of the timing fix
+``eco_fix.tcl``              ``make eco-fix``                                       Slew repair, optional sizing and hold repair on the ECO's routes
 ``drt_readback.tcl``         ``eco.tcl``, ``eco_fix.tcl``                           Extraction that keeps the routed wires
 ``eco_names.tcl``            ``make final``                                         Nets that share a buffer's name renamed before the final steps
 ``handoff.mk``               ``make handoff``                                       Hand-off views and their checks
@@ -498,21 +499,21 @@ Timing fix
 
 ``make eco-fix`` runs ``flow/eco_fix.tcl`` on the ECO's routed database, in the same flow variant,
 with the settings of ``flow/eco.mk`` and ``flow/eco_fix.mk``, and writes ``7_eco_fix.odb``. It is
-not in the chain that ``make final`` and ``make signoff`` follow, because in each of its three
-forms its result was worse than its input (record *Timing fix on the ECO's routed layout*). It
-shares the ECO's reading, extraction, legalization, routing and finishing steps
-(``flow/eco_common.tcl``).
+not in the chain that ``make final`` and ``make signoff`` follow unless ``FINAL_FROM=eco_fix`` is
+given to them, which takes the final steps from its database. It shares the ECO's reading,
+extraction, legalization, routing and finishing steps (``flow/eco_common.tcl``).
 
 The stage repairs what the extraction of the ECO's final routes still shows:
 
 #. ``repair_design`` with the ECO's 20% slew and capacitance margins. In a session that starts from
    a routed database, the first cell that ``repair_timing`` resized otherwise stopped the session
    in the global router's callback (``GlobalRouter::addDirtyNet``).
-#. Three turns of: a ``sg13g2_buf_8`` beside every driver on a setup path within the 0.1 ns margin
-   whose output slew is over ``ECO_FIX_DRIVER_SLEW`` (0.5 ns), then ``repair_timing`` for setup
-   that only sizes cells up and swaps pins.
-#. The ECO's capture clock delays, its buffers for drivers still over a limit, and hold repair
-   with the 0.08 ns margin.
+#. Only if set in ``flow/eco_fix.mk`` or on make's command line (all off by default):
+   ``ECO_FIX_TURNS`` turns of a ``sg13g2_buf_8`` beside every driver on a setup path within the
+   0.1 ns margin whose output slew is over ``ECO_FIX_DRIVER_SLEW`` (0.5 ns), then
+   ``repair_timing`` for setup that only sizes cells up and swaps pins; the ECO's capture clock
+   delays (``ECO_FIX_CAPTURE_DELAYS=1``); hold repair with the 0.08 ns margin (``ECO_FIX_HOLD=1``).
+#. The ECO's buffers for drivers still over a limit.
 #. Legalization of the changed cells alone, the ECO's diode moves and the zone buffers.
 
 The nets of the changed cells lose their wires and get one global route, without the ECO's
@@ -525,8 +526,9 @@ antenna round, and the stage fails if a net is still open then or in its final e
 ``make check-spef-opens-bad`` shows the search finding the open net in a hand-written case. Fill
 and the final extraction follow as in the ECO.
 
-Three forms of the stage were tried on the ECO's layouts, and each ended worse than its input
-(record *Timing fix on the ECO's routed layout*):
+Four forms of the stage were tried on the ECO's layouts (record *Timing fix on the ECO's routed
+layout*). Three, with the sizing turns, capture clock delays and hold repair, ended worse than their
+input:
 
 * probe f1, trunks freed and the ECO's congestion pass, on clean12's layout: +0.011 ns by
   estimate, -0.395 ns extracted (-0.307 ns before);
@@ -538,9 +540,9 @@ Three forms of the stage were tried on the ECO's layouts, and each ended worse t
   ECO's extraction, up to 155 fF.
 
 As in the ECO, the nets routed anew through a full layout take longer ways than any estimate
-sees. With the electrical repair alone (probe h4: no sizing turns, capture clock step or hold
-repair, 47 changed cells), the result on clean14's ECO layout read -0.428 ns with no slew pin
-over the limit, against -0.524 ns and 12 before; that form has not been through sign-off.
+sees. The fourth form, the stage's default (probe h4: electrical repair and the buffers for
+drivers over a limit, 47 changed cells), read -0.428 ns with no slew pin over the limit on
+clean14's ECO layout, against -0.524 ns and 12 before.
 
 Hand-off
 --------
