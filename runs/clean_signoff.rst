@@ -397,3 +397,169 @@ standard cells and 64.39 mW on the transform workload at typical (clock
 36.75 mW). The hand-off views were not built from
 this run. The picture ``layout.png`` is of its final database (``make
 image`` with ``IMAGE_DB`` set to it).
+
+Run clean17
+-----------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` ran on a fresh clone of commit 30f906a with an
+empty build folder and nothing else running beside it for most of the time (a CI run at 3 threads
+for its first 25 minutes, scratch STA sessions at 1 or 2 threads). It is the first layout with the
+flow's reset assertion allowance (1.30 ns at the flops, 0.45 ns at the output ports); sign-off and
+the project's checks read the project SDC, which times a reset's assertion through the clear pins
+with no allowance. Its stages ended at (from the stage stamps)::
+
+    start                              06:22
+    synthesis                          06:23
+    global placement                   06:24
+    detailed placement and repair      06:35
+    clock tree and repair              07:03
+    global route                       07:14
+    routed database (5_route.odb)      08:32   1 h 29 min
+    timing ECO (7_eco.odb)             10:00   1 h 28 min
+    final database and GDS             10:03
+    sign-off command                   10:13
+    project checks                     10:23
+    whole make                                 4 h 01 min
+
+The flow's own reports: the placement repair went from -6.854 ns (3,397 endpoints) to +0.002 ns; the
+repair after the clock tree from -2.583 ns to -1.368 ns (worst ``vtx_data[75]``); the global route
+repair from -1.287 ns to -1.250 ns, 5,226,328 um of wire. The detailed router went 26,800, 10,157,
+9,758, 1,226, 401, 186, 170, 129, 99, 76, 27, 27, 3, 3 and 0 violations, then 6,290 to 0 and 908 to
+0 in its antenna rounds. The scratch session of the record *Reset recovery, removal and assertion*
+(section *Flow repairs and the reset assertion paths*) read, in ns with endpoints under zero:
+
+=========  ===========================  ================  ========
+Stage      other paths                  all paths         cells
+=========  ===========================  ================  ========
+Placement  -0.550 (87), TNS -11.5       -1.950 (2,249)    58,272
+Tree       -0.330 (29), TNS -3.2        -1.686 (2,352)    61,645
+Global     -0.329 (31), TNS -3.5        -1.712 (2,432)    61,816
+route
+=========  ===========================  ================  ========
+
+The ECO's first extraction of the routed database (its slow parasitics, read by
+``scripts/report_setup_no_clear.tcl`` and ``scripts/check_reset_timing.tcl`` on
+``5_route.odb`` at slow) gave -1.023 ns on the other paths (882 endpoints, TNS -138.10 ns) with the
+platform's Liberty, -1.208 ns (1,317) with the kit's, and -2.494 ns through the clear pins. The
+extracted wires cost the other paths 0.7 ns against the global route's estimate. The ECO read -1.242
+ns (TNS -460.02 ns) with the allowance, and -1.106 ns of hold at slow; it legalized 4,490 cells,
+moved 11 antenna diodes, removed the wires of 9,404 of 10,729 edited nets, and its global route left
+227 overflow, then 0 after its first congestion pass (5,412 nets rerouted). Its report on its final
+extraction::
+
+    after, on the routed wires: slow setup WNS -1.189 TNS -369.27, hold WNS -0.020 TNS -0.02 ns
+    after, on the routed wires: fast setup WNS 1.677 TNS 0.00, hold WNS -0.028 TNS -0.03 ns
+    after, on the routed wires: 54 slew and 0 capacitance violations
+
+The sign-off run gave::
+
+    SIGNOFF OPEN vshader (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    fail slew/func/slow_1p08V_125C: 54 pins over; worst _148273_/A2 1.459 ns (at most 0.9), _148319_/A2 1.458 ns (at most 0.9)
+    fail setup/func/slow_1p08V_125C: -2.3506 ns (at least 0), u_core_reset.stage2$_DFF_P_/Q to u_operand.operand_a[0]$_SDFF_PP1_/D; 3079 of 11447 endpoints miss, by 3268 ns in all
+    fail hold/func/slow_1p08V_125C: -0.019887 ns (at least 0), u_writeback.out_data[93]$_DFF_P_/Q to u_out_ram_b_hi.u_sram/A_DIN[29]; 1 of 11397 endpoints miss, by 0.01989 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.018012 ns (at least 0), u_writeback.out_data[93]$_DFF_P_/Q to u_out_ram_b_hi.u_sram/A_DIN[29]; 1 of 11397 endpoints miss, by 0.01801 ns in all
+    PASS  lvs          11 of 11 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 556 s
+
+The same hold miss stands in ``shift`` at slow and fast, and the slew misses in ``shift`` at slow.
+The lock check did not apply, because the clone had no lock folder beside it; ``signoff lock``
+passes in CI on the same limits file. The output ports met their budgets (clean15: -0.924 ns).
+Worst slack by mode and corner, from the sign-off run's figures::
+
+    mode   corner  setup (ns)  hold (ns)
+    func   slow      -2.351     -0.020
+    func   typ       +1.481     +0.024
+    func   fast      +2.194     -0.018
+    shift  slow     +15.537     -0.020
+    shift  typ      +17.108     +0.024
+    shift  fast     +17.862     -0.018
+
+``make report-setup-no-clear`` in the same make (the version of commit 30f906a, which reports and
+does not yet fail on negative slack) measured the paths that pass no clear pin::
+
+    corner   liberty   endpoints  misses     worst         TNS
+    slow     platform      11651      77    -0.306      -10.55
+      -0.306 ns  u_lane_w.sum_row[1]$_DFF_P_/Q -> u_lane_w.product[46]$_DFF_P_/D
+      -0.292 ns  u_operand.scale_op[1]$_DFF_PN0_/Q -> u_operand.operand_a[0]$_SDFF_PP1_/D
+      -0.282 ns  u_operand.const_row[15]$_DFF_P_/Q -> u_operand.operand_b[50]$_SDFF_PP0_/D
+    slow     kit           11651     120    -0.555      -22.10
+    typical  platform      11651       0     1.445        0.00
+    typical  kit           11651       0     1.371        0.00
+    fast     platform      11651       0     2.164        0.00
+    fast     kit           11651       0     2.108        0.00
+
+Its endpoints are every setup endpoint of ``func``, output ports included. The project's checks on
+the same layout: scan shift 17 of 17, four-state 13 of 13, clock slew worst 0.416 ns slow and 0.154
+ns fast in both modes, insertion delay 2.816 ns and skew 0.423 ns at slow, TopMetal2 spacing pass,
+floorplan 107 of 107, and the zone check passing (0 signal nets, 78 clock nets joining two zones
+below the columns). The reset timing check failed in ``func`` at slow (worst setup through the clear
+pins -2.550 ns at ``u_operand.operand_a[0]``, recovery +2.725 ns, removal +0.922 ns; typical and
+fast met), and the trunk report failed with 70 of 858 trunk nets::
+
+    788 passed, 70 failed
+    signoff: the command ended SIGNOFF OPEN
+    signoff: own checks failed: check-reset-timing report-trunks
+
+A count on the final database gives 63,488 instances besides 170,607 fill cells. The sign-off
+command reported 984,840 um2 of standard cells and 57.87 mW on the transform workload at typical.
+``make report-setup-no-clear-bad`` on this database and its parasitics failed on both bad inputs as
+it should (a path through a clear pin timed with the arcs on; no parasitics file). The hand-off
+views were not built from this run. The picture ``layout.png`` is of its final database (``make
+image`` with ``IMAGE_DB`` set to it).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Figures at slow in ``func`` unless named. Clean14 had the reset's assertion untimed, clean15 timed it
+in every flow stage with no allowance, clean17 with the allowance.
+
+=============================================  ====================  ====================  ====================
+Figure                                         clean14 (d8ed961)     clean15 (8ab638e)     clean17 (30f906a)
+=============================================  ====================  ====================  ====================
+Setup, paths that pass no clear pin            -0.524 ns, 67 of      -1.148 ns, 195        -0.306 ns, 77 of
+                                               11,449, TNS -14.15    (kit Liberty)         11,651, TNS -10.55;
+                                               (sign-off)                                  kit Liberty -0.555,
+                                                                                           120, TNS -22.10
+Setup through the clear pins, sign-off         not timed             -1.889 ns, 2,729      -2.351 ns, 3,079,
+                                                                     endpoints             TNS -3,268
+Setup through the clear pins, reset check      not timed             -2.068 ns             -2.550 ns
+Output ports                                   met                   -0.924 ns (94 of      met
+                                                                     172)
+Hold, worst of every mode and corner           +0.021 ns             +0.012 ns             -0.020 ns (1
+                                                                                           endpoint)
+Pins over the 0.9 ns data transition limit     12, worst 1.072 ns    39, worst 1.41 ns     54, worst 1.459 ns
+Trunk nets with Metal2 or Metal3 segments      65 of 903             84 of 1,089           70 of 858
+Instances (ceiling 64,000)                     62,443                63,969                63,488
+Power, transform workload, typical             56.1 mW               64.4 mW               57.9 mW
+=============================================  ====================  ====================  ====================
+
+Clean14's first figure is sign-off's own setup figure, since nothing passed a clear pin then;
+clean15's came from a scratch session with the kit's Liberty (its database is gone), and clean17's
+from ``make report-setup-no-clear``, whose platform row is read as sign-off reads the layout. To
+measure it again: ``make report-setup-no-clear RESET_DB=<final database>
+RESET_SPEF=<sign-off folder>/parasitics/CORNER.spef`` after ``make signoff``, which runs it with
+these defaults.
+
+With the allowance, the other paths came out better than clean14's in worst slack and TNS and the
+output ports met, but 10 more endpoints miss, the paths through the clear pins are 0.46 ns worse
+than clean15's, one hold path at an SRAM data pin misses by 20 ps, and transition and the trunk
+report are worse than clean14's. The layout does not meet the figures that it had to keep.
+
+Cause of the late reset at the clear pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch STA session (not committed) on the final database with the sign-off slow parasitics and
+the platform's Liberty traced the path through ``u_operand.scale_op[1]``'s clear pin, the launch of
+the worst setup path:
+
+* the synchronizer ``u_core_reset.stage2`` is clocked at 2.552 ns, the capture flop at 2.197 ns;
+* its output passes the ``test_mode`` gate (``sg13g2_nand2b_2``) and then 16 buffers in series
+  (``fanout*`` from the electrical repair, ``rebuffer*`` from the setup repairs, most of them
+  ``sg13g2_buf_16`` driving one or two loads), 1.95 ns from the gate to the clear pin;
+* the clear-to-output arc adds 0.28 ns, so the flop's output changes at 5.44 ns, against its own
+  clock edge at 2.197 ns.
+
+The reset reaches the 1,454 timed clear pins at 4.98 ns on average and 6.47 ns at the latest. The
+tree is built as the electrical repair splits a high-fanout net, about two loads a level, and the
+setup repairs then add buffers in series on its branches. A tree of eight loads a level would be
+four levels deep. This was found after the run and is not in the flow.

@@ -549,6 +549,16 @@ count after its extra iterations.
      - not read
      - 61,711
      - *Reset recovery, removal and assertion*
+   * - clean17: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 30f906a (12 threads, 4 h 01 min); reset assertion allowance 1.30 ns and 0.45 ns in the flow's repairs
+     - sign-off: SIGNOFF OPEN, 26 passed (lock not applicable in the clone), slack and electrical open
+     - -2.351 (3,079 of 11,447 endpoints), from ``u_core_reset.stage2`` through a clear pin; output ports met; paths that pass no clear pin -0.306 (77 endpoints, TNS -10.55); +1.481 typical, +2.194 fast; before the ECO -1.023 on the other paths and -2.494 through the clear pins, extracted
+     - -3,268
+     - -0.020 slow, -0.018 fast (1 endpoint, both modes), +0.024 typical
+     - 0 in the routing stage; 227, then 0 in the ECO
+     - 0 router violations, 0 antenna, DRC and LVS pass
+     - 984,838
+     - 63,488 (170,607 fill cells besides)
+     - *Sign-off from a clean checkout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,

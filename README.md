@@ -17,71 +17,63 @@ datapath in the middle.
 
 ## Status
 
-The design is not signed off. The table describes run clean15: a whole
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8ab638e
-with an empty build folder, up to the routed database; a stop of the machine
-ended it during the timing ECO, and the same make, started again in the same
-clone at commit 609a290, whose stage inputs are the same, ran the ECO, the
-final steps, the sign-off command and the project's checks. The command ended
-in SIGNOFF OPEN with 27 checks passing, DRC, LVS, antenna, parasitics, IR drop
-and clocks among them, and slack and electrical open. Every miss stands in
-`signoff/pending`. Unless a row says otherwise, the figures come from that run
-(recorded in `runs/signoff.csv`) and from the project's own checks that the
-same make ran on its final layout (record *Sign-off from a clean checkout*).
+The design is not signed off. The table describes run clean17: a whole
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 30f906a with
+an empty build folder. The command ended in SIGNOFF OPEN with 26 checks
+passing, DRC, LVS, antenna, parasitics, IR drop and clocks among them, and
+slack and electrical open; its lock check did not apply in that clone, which
+had no lock folder beside it, and `signoff lock` passes in CI. Every miss
+stands in `signoff/pending`. Unless a row says otherwise, the figures come
+from that run (recorded in `runs/signoff.csv`) and from the project's own
+checks that the same make ran on its final layout (record *Sign-off from a
+clean checkout*, section *Run clean17*, which compares it with runs clean14
+and clean15).
 
-This layout is the first in which the flow and sign-off time a reset's
-assertion from the synchronizer through the clear pins. At the slow corner
-those paths miss setup. Sign-off finds 2,729 of 11,447 endpoints missing in
-`func`, worst -1.889 ns, and 94 of 172 output ports, worst -0.924 ns, the
-worst of each on a path from the core reset synchronizer through a clear pin.
-A scratch STA session on the same database sorted the paths from the
-synchronizers that miss: 2,912, all from the core reset, on 2,748 flop pins,
-95 output ports, 36 SRAM enable and address pins and 33 clock-gate enables.
-A cleared flop's output changes about 2 ns later than a clock launch would,
-because the reset reaches its 1,420 clear pins through a
-buffer tree about 3.4 ns deep (record *Reset recovery, removal and
-assertion*). The other paths got worse too: with the clear-to-output arcs off,
-the same scratch session finds 195 endpoints missing, worst -1.148 ns, against
-sign-off's -0.524 ns in run clean14 of commit d8ed961 (on the reset paths the
-session reads up to 0.18 ns worse than sign-off). The timing fix on the ECO's extracted
-routes (`make eco-fix`, outside the chain) runs as of commit 7c1a702 on the
-layout of commit d8ed961 (run clean14). Three of its forms ended worse than
-their input there; a fourth, probe h4, with `ECO_FIX_TURNS=0` and the capture
-clock step and hold repair left out, read -0.428 ns and no slew pin against its
-input's -0.524 ns and 12, and was not put through sign-off (record *Timing fix
-on the ECO's routed layout*). It was not run on this layout.
+Sign-off and the reset timing check time a reset's assertion from the
+synchronizer through the clear pins. The flow's repairs judge the paths from
+the core reset synchronizer against an allowance of 1.30 ns (0.45 ns at the
+output ports), so that they work on the other paths (doc/flow.rst,
+*Constraints*). At the slow corner the paths through the clear pins miss setup by up
+to 2.351 ns: the reset reaches the clear pins through about 16 buffers in
+series, 1.95 ns from the synchronizer's gate to the worst path's clear pin.
+The paths that pass no clear pin miss by up to 0.306 ns. The timing fix on the
+ECO's extracted routes (`make eco-fix`, outside the chain, with
+`FINAL_FROM=eco_fix` for `make final` and `make signoff`) runs in the form of
+probe h4 by default as of this commit; run clean17's figures do not include
+it (record *Timing fix on the ECO's routed layout*).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | fails: -1.889 ns in `func`, 2,729 of 11,447 endpoints, TNS -1,597 ns, `u_core_reset.stage2` through the clear pin of `u_operand.b_select_op[22]` to `u_operand.operand_b[27]`; `func` +0.958 ns typical and +1.862 ns fast; `shift` +15.646, +17.176 and +17.908 ns | whole sign-off run clean15 |
-| output ports, slow corner | no negative slack against the port budgets | fails: -0.924 ns in `func`, 94 of 172 ports (`vtx_data` bits and `vtx_last`), worst from `u_core_reset.stage2` through the clear pin of the port's flop | whole sign-off run clean15 |
-| reset assertion through the clear pins | no negative slack from a synchronizer's output | fails at slow in `func`: 6,552 endpoints, worst setup -2.068 ns (`u_operand.operand_b[27]`), hold +1.261 ns; typical +0.953 and +0.759 ns, fast +1.890 and +0.457 ns; none in `shift`, where both resets are held inactive | `make check-reset-timing` of this commit with the sign-off's parasitics, on the final layout of run clean15 (record *Reset recovery, removal and assertion*) |
-| hold, slow and fast | no negative slack | met: +0.012 ns fast, +0.080 ns typical, +0.069 ns slow, in both modes | whole sign-off run clean15 |
-| data transition | 0.9 ns | fails at slow on 39 pins in both modes, worst 1.41 ns (`wire6734/A`, `_122600_/Y`); met at typical and fast; no capacitance or fanout miss; every `scan_out` port has its own buffer | whole sign-off run clean15 |
-| clock transition | 0.5 ns at every clock pin | worst 0.425 ns slow, 0.157 ns fast, in both modes; sign-off's 150 ps at typical met (worst 110.83 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean15 |
-| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.799 ns and 0.400 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean15; typical and fast in doc/integration.rst (run v9e) |
-| clock trunks | Metal4 and Metal5 at double width and spacing | 1,005 of 1,089 trunk nets clean, 84 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean15 |
-| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 444 in the ECO's route of its edited nets, 0 after its first congestion pass | whole sign-off run clean15 |
-| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean15 |
-| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 229,155 instances, 64,361 nets, 365 ports compared) | whole sign-off run clean15 |
-| static IR drop | within 2% per rail | VDD 0.37% (4.42 mV), VSS 0.28% (3.31 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean15 |
-| power, transform workload | reported | 64.4 mW (clock 36.8 mW, macros 4.6 mW, leakage 0.018 mW) at typical | whole sign-off run clean15 |
-| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean15 |
-| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean15 |
-| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean15 |
-| reset recovery and removal | no negative slack at any clear pin | 1,454 timed pins in `func`, worst +2.985 ns recovery (slow) and +0.334 ns removal (fast); all 5,137 held inactive in `shift` | `make check-reset-timing` of this commit with the sign-off's parasitics, on the final layout of run clean15 (record *Reset recovery, removal and assertion*) |
+| setup, slow corner with OCV and aging | 7.5 ns, no negative slack | fails: -2.351 ns in `func`, 3,079 of 11,447 endpoints, TNS -3,268 ns, `u_core_reset.stage2` through the clear pin of `u_operand.scale_op[1]` to `u_operand.operand_a[0]`; `func` +1.481 ns typical and +2.194 ns fast; `shift` +15.537, +17.108 and +17.862 ns | whole sign-off run clean17 |
+| setup of the paths that pass no clear pin | no negative slack | fails at slow: -0.306 ns, 77 of 11,651 endpoints (output ports included), TNS -10.55 ns, worst `u_lane_w.sum_row[1]` to `u_lane_w.product[46]`; with the kit's cell Liberty -0.555 ns, 120 endpoints; typical and fast met (+1.445 and +2.164 ns) | `make report-setup-no-clear` with the sign-off's parasitics on the final layout of run clean17 |
+| output ports, slow corner | no negative slack against the port budgets | met | whole sign-off run clean17 |
+| reset assertion through the clear pins | no negative slack from a synchronizer | fails at slow in `func`: 6,552 endpoints, worst setup -2.550 ns (`u_operand.operand_a[0]`), hold +1.288 ns; typical +1.475 ns setup, fast met; none in `shift`, where both resets are held inactive | `make check-reset-timing` with the sign-off's parasitics, on the final layout of run clean17 |
+| hold, slow and fast | no negative slack | fails by 20 ps on one path, `u_writeback.out_data[93]` to `u_out_ram_b_hi` `A_DIN[29]`: -0.020 ns slow, -0.018 ns fast, in both modes; +0.024 ns typical | whole sign-off run clean17 |
+| data transition | 0.9 ns | fails at slow on 54 pins in both modes, worst 1.459 ns (`_148273_/A2`); met at typical and fast; no capacitance or fanout miss | whole sign-off run clean17 |
+| clock transition | 0.5 ns at every clock pin | worst 0.416 ns slow, 0.154 ns fast, in both modes; sign-off's 150 ps at typical met (worst 88.76 ps) | `make check-clock-slew` with the sign-off's parasitics; sign-off's clocks check; run clean17 |
+| clock insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.816 ns and 0.423 ns at slow | `make check-clock-latency` with the sign-off's slow parasitics, run clean17; typical and fast in doc/integration.rst (run v9e) |
+| clock trunks | Metal4 and Metal5 at double width and spacing | 788 of 858 trunk nets clean, 70 with Metal2 or Metal3 segments at 0.20 um | `make report-trunks` on the final layout of run clean17 |
+| detailed routing | no violation | 0 router violations, 0 nets over the antenna ratio; global routing overflow 0 in the routing stage, and 227 in the ECO's route of its edited nets, 0 after its first congestion pass | whole sign-off run clean17 |
+| DRC | clean | pass, 0 markers in the kit's main deck (front end, back end, wells); the extra rules were not run | whole sign-off run clean17 |
+| LVS | clean | pass, 11 of 11 items (the SRAMs as the kit's black boxes; 234,095 instances, 63,835 nets, 365 ports compared) | whole sign-off run clean17 |
+| static IR drop | within 2% per rail | VDD 0.24% (2.86 mV), VSS 0.30% (3.63 mV), fed at the TopMetal2 crossings every 150 um | whole sign-off run clean17 |
+| power, transform workload | reported | 57.9 mW (clock 30.2 mW, macros 4.6 mW, leakage 0.017 mW) at typical | whole sign-off run clean17 |
+| TopMetal2 spacing (TM2.bR) | no violation | pass, the block draws no TopMetal2 | `make check-tm2` on the final GDS of run clean17 |
+| scan shift, every chain | passes | 17 of 17 checks on the final netlist | `make check-scan` on the final layout of run clean17 |
+| four-state simulation | no control output unknown after reset | 13 of 13 checks | `make check-xprop`, run clean17 |
+| reset recovery and removal | no negative slack at any clear pin | 1,454 timed pins in `func`, worst +2.725 ns recovery and +0.922 ns removal at slow, +0.346 ns removal at fast; all 5,137 held inactive in `shift` | `make check-reset-timing` with the sign-off's parasitics, on the final layout of run clean17 |
 | hand-off constraints | same slack as sign-off | worst setup and hold equal to sign-off's in all 12 mode and corner pairs, within 0.5 ps | `make handoff-check-sdc` on the views of run clean12 (record *Hand-off constraints*) |
 | hand-off timing models | port arcs within 25 ps of the netlist | fails: at the hand-off constraints' drivers and loads, where the arcs are fitted, 0 of 3,573 port paths outside 25 ps in the five views; with every output at 80 fF and every data input driven by `sg13g2_buf_1`, outputs within 30 ps (hold included, early models) but inputs up to 0.29 ns off at slow, since the input constraints do not depend on the transition | `make handoff-check-model` on the views of run clean12 (record *Timing model*) |
-| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean15 |
-| signal nets within their zones | none joins two zones below the columns | met: no signal net does; 81 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean15 |
-| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean15 |
-| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean15 |
-| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean15 (bench run `workload`) |
-| bench runs | all pass | 16 of 16 | whole sign-off run clean15 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean15 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean15 |
+| floorplan and scan targets | pass | 107 of 107 checks on the final layout | `make check-floorplan`, run clean17 |
+| signal nets within their zones | none joins two zones below the columns | met: no signal net does; 78 clock nets do, which the plan allows | `make check-zones` on the final layout of run clean17 |
+| bench on the netlists | passes from every start | 24 of 24 runs, synthesized and final netlists | whole sign-off run clean17 |
+| logic: size, structure, equivalence, RTL, crossings | pass | pass | whole sign-off run clean17 |
+| throughput, transform workload | at most 8.00 cycles a vertex | 8.00 | whole sign-off run clean17 (bench run `workload`) |
+| bench runs | all pass | 16 of 16 | whole sign-off run clean17 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | whole sign-off run clean17 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95% in control (the control survivor is proven equivalent by `make prove-scalar-tag`, outside CI, see doc/verification.rst) | whole sign-off run clean17 |
 | starting utilization, 3:2 core | 52% | 51.9%, 1,995.84 x 1,330.56 um core, 2,016.00 x 1,353.24 um die | `make core-size` |
-| placed instances | about 32,000 planned, at most 64,000 | 63,969 after the ECO (165,186 fill cells besides), 1,004,628 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean15; count on its final database |
+| placed instances | about 32,000 planned, at most 64,000 | 63,488 after the ECO (170,607 fill cells besides), 984,838 um2 of standard cells; planned size corrected in the specification | whole sign-off run clean17; count on its final database |
 
 The make failed at its end, as it must while anything is open: the command
 ended SIGNOFF OPEN, and of the project's checks the reset timing check and
