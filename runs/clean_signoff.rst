@@ -563,3 +563,14 @@ The reset reaches the 1,454 timed clear pins at 4.98 ns on average and 6.47 ns a
 tree is built as the electrical repair splits a high-fanout net, about two loads a level, and the
 setup repairs then add buffers in series on its branches. A tree of eight loads a level would be
 four levels deep. This was found after the run and is not in the flow.
+
+Probe rt1 (scratch script, not committed) tried such a tree on clean17's ``3_place.odb`` in one STA
+session with ideal clocks and placement estimates: it removed the 292 buffers between the
+``test_mode`` gate and the 1,420 clear pins of the core reset and put in a tree that splits each set
+of pins into eight by location, 585 buffers in four levels (``sg13g2_buf_16`` at the root,
+``sg13g2_buf_8`` below), then legalized. The latest reset arrival at a clear pin fell from 3.894 ns
+to 2.328 ns, but the mean only from 2.291 ns to 2.133 ns, and the worst setup slack of all paths fell
+from -1.950 ns (2,249 endpoints) to -2.526 ns (2,541): the clear pins with the longest paths after
+them (``u_writeback.dot_q[2]`` on the worst) had had the shortest branches of the repaired tree, and
+in the even tree they wait as long as the rest. A mend needs a tree that is both shallow and ordered
+by the slack after each clear pin; this probe does not give one.
