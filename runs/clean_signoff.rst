@@ -572,5 +572,11 @@ of pins into eight by location, 585 buffers in four levels (``sg13g2_buf_16`` at
 to 2.328 ns, but the mean only from 2.291 ns to 2.133 ns, and the worst setup slack of all paths fell
 from -1.950 ns (2,249 endpoints) to -2.526 ns (2,541): the clear pins with the longest paths after
 them (``u_writeback.dot_q[2]`` on the worst) had had the shortest branches of the repaired tree, and
-in the even tree they wait as long as the rest. A mend needs a tree that is both shallow and ordered
-by the slack after each clear pin; this probe does not give one.
+in the even tree they wait as long as the rest. Probe rt2 (the same script) first read, at each clear
+pin, the latest arrival that would leave its worst path through the pin at zero slack: the 64 most
+critical pins need the reset by 0.914 ns after the synchronizer's clock edge, the 256 most critical
+by 1.812 ns, while the synchronizer's clock-to-output and the ``test_mode`` gate alone took 0.868 ns
+on the worst path. With those pins on a tree of their own beside the even tree, the worst slack was
+-2.421 ns (64 pins) and -2.313 ns (256 pins). At placement, with ideal clocks, no buffer tree from
+the one synchronizer brings the reset to these pins in time: the logic after them takes most of the
+cycle.
