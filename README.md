@@ -39,7 +39,7 @@ series, 1.95 ns from the synchronizer's gate to the worst path's clear pin.
 The paths that pass no clear pin miss by up to 0.306 ns. The timing fix on the
 ECO's extracted routes (`make eco-fix`, outside the chain, with
 `FINAL_FROM=eco_fix` for `make final` and `make signoff`) runs in the form of
-probe h4 by default as of this commit; run clean17's figures do not include
+probe h4 by default since commit aa49b07; run clean17's figures do not include
 it (record *Timing fix on the ECO's routed layout*).
 
 | target | required | measured | run |
