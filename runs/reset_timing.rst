@@ -157,8 +157,10 @@ of clean15, and the reset paths 0.76 ns worse (-1.957 ns against -1.199 ns). In 
 figure on these paths (-1.889 ns) was 0.57 ns worse than the repairs' last estimate before routing
 (-1.316 ns), so clean16's reset paths were on course to end worse than clean15's at sign-off. The
 flow now gives them 1.30 ns at the flops and 0.45 ns at the output ports, about 0.5 ns inside
-clean15's sign-off figures, so that the repairs still bring them to about clean15's level and leave
-the rest of their work to the other paths (run clean17, record *Sign-off from a clean checkout*).
+clean15's sign-off figures. In run clean17 with these allowances the other paths ended better than
+clean14's in worst slack and TNS, but the paths through the clear pins ended at -2.351 ns at
+sign-off, 0.46 ns worse than clean15's (record *Sign-off from a clean checkout*, section *Run
+clean17*).
 
 Bad inputs
 ----------
