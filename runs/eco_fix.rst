@@ -160,3 +160,38 @@ three times as many changed nets, so the opens do not follow the edits'
 number; one more route of the open trunks from their global routes closed
 them. The probe's database was not put through sign-off, and the stage in
 this form is not in the chain: both wait for a run of their own.
+
+Probe h5: the default form with hold repair on clean17's layout
+---------------------------------------------------------------
+
+Probe h5 ran ``make eco-fix ECO_FIX_HOLD=1 NUM_CORES=3`` at commit e64d6a5 (the stage in probe h4's
+form, with hold repair, since the ECO's final report showed -0.020 ns of hold at slow) in a clone
+that held run clean17's build folder, then ``make final FINAL_FROM=eco_fix`` and the sign-off
+command with an output folder of its own, and the reset timing check, the report of the paths that
+pass no clear pin and the trunk report on its parasitics. The stage took 83 minutes: it changed
+219 cells, removed the wires of 764 nets, left 59 overflow in their global route, and found 132
+open trunks after the detailed route and none after one more route from their global routes. Its
+report on its final extraction::
+
+    after, on the routed wires: slow setup WNS -1.826 TNS -391.50, hold WNS 0.210 TNS 0.00 ns
+    after, on the routed wires: fast setup WNS 1.682 TNS 0.00, hold WNS 0.052 TNS 0.00 ns
+    after, on the routed wires: 10 slew and 0 capacitance violations
+
+Sign-off on the result, against clean17's (the ECO's database):
+
+==========================================  =========================  =========================
+Figure                                      clean17                    probe h5
+==========================================  =========================  =========================
+Setup, sign-off, ``func`` slow              -2.351 ns, 3,079           -3.126 ns, 3,089
+Through the clear pins, reset check         -2.550 ns                  -3.345 ns
+Paths that pass no clear pin, platform      -0.306 ns, 77, TNS -10.55  -0.623 ns, 96, TNS -15.72
+Hold, worst                                 -0.020 ns                  +0.051 ns (fast)
+Pins over the slew limit                    54, worst 1.459 ns         10, worst 1.194 ns
+Trunks with Metal2 or Metal3 segments       70 of 858                  87 of 858
+==========================================  =========================  =========================
+
+The worst path of both kinds now starts at ``u_operand.b_select_op[16]`` and ends at
+``u_operand.operand_b[29]``. DRC, LVS, antenna and routing passed. The command ended SIGNOFF FAIL
+only because its record check compared the figures with the ``runs/signoff.csv`` of e64d6a5
+(clean15's). As in the forms before, the repair mended hold and most of the slew pins, and the nets
+routed anew made setup worse; the stage stays outside the chain.

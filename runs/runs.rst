@@ -559,6 +559,16 @@ count after its extra iterations.
      - 984,838
      - 63,488 (170,607 fill cells besides)
      - *Sign-off from a clean checkout*
+   * - probe h5: the timing fix in probe h4's form with hold repair on clean17's ECO database (3 threads), then the final steps and the sign-off command
+     - sign-off: SIGNOFF FAIL (record compared with clean15's figures), 26 passed, slack and electrical open
+     - -3.126 (3,089 of 11,447 endpoints), from ``u_core_reset.stage2`` through a clear pin; paths that pass no clear pin -0.623 (96 endpoints)
+     - -3,293
+     - +0.051 fast
+     - 59 in the fix's global route
+     - 0 router violations, 0 antenna, DRC and LVS pass, 10 slew pins over 0.9 ns
+     - 986,132
+     - 63,566
+     - *Timing fix on the ECO's routed layout*
 
 The derived-core run is the same netlist as the one before it, placed in the
 core derived again from its area. Global placement read -0.95 ns and -126.6 ns,
