@@ -158,8 +158,8 @@ eco-fix: eco
 # The flow's finishing steps run in the ECO variant on the ECO's database, or with
 # FINAL_FROM=eco_fix on the timing fix's. The timing fix is not in the chain by default: of its
 # forms, three ended worse than their input on the layouts of runs r13 and clean14, and the one that
-# ended better (probe h4, electrical repair alone) had not been through sign-off (record *Timing fix
-# on the ECO's routed layout*).
+# ended better there (probe h4, electrical repair alone) ended worse in setup at sign-off on run
+# clean17's layout, with hold repair (probe h5; record *Timing fix on the ECO's routed layout*).
 FINAL_FROM ?= eco
 
 final: $(subst _,-,$(FINAL_FROM))

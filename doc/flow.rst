@@ -542,7 +542,9 @@ input:
 As in the ECO, the nets routed anew through a full layout take longer ways than any estimate
 sees. The fourth form, the stage's default (probe h4: electrical repair and the buffers for
 drivers over a limit, 47 changed cells), read -0.428 ns with no slew pin over the limit on
-clean14's ECO layout, against -0.524 ns and 12 before.
+clean14's ECO layout, against -0.524 ns and 12 before. On clean17's ECO layout, with hold repair
+(probe h5), it met hold and left 10 slew pins against 54, but sign-off read -3.126 ns of setup
+against -2.351 ns.
 
 Hand-off
 --------

@@ -40,7 +40,9 @@ The paths that pass no clear pin miss by up to 0.306 ns. The timing fix on the
 ECO's extracted routes (`make eco-fix`, outside the chain, with
 `FINAL_FROM=eco_fix` for `make final` and `make signoff`) runs in the form of
 probe h4 by default since commit aa49b07; run clean17's figures do not include
-it (record *Timing fix on the ECO's routed layout*).
+it. On clean17's layout that form with hold repair (probe h5) met hold and
+left 10 slew pins, but sign-off read -3.126 ns of setup, -0.623 ns on the paths
+that pass no clear pin (record *Timing fix on the ECO's routed layout*).
 
 | target | required | measured | run |
 |---|---|---|---|
